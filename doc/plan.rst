@@ -1,0 +1,444 @@
+.. ===========================================================================
+.. plan.rst  Caliban-SOVA design plan and specification
+.. ===========================================================================
+
+==================================
+Caliban-SOVA design specification
+==================================
+
+1 Design
+========
+
+Caliban-SOVA is the read detection subsystem of a 32-track tape controller.
+Four identical channel partitions (``sova_chan``, instances ``u_chan0`` to
+``u_chan3``) each take eight tracks of equalized 8-bit samples on their own
+sample clock and detect them with soft-output Viterbi engines on a 16-state
+trellis. They pass decided bits with 3-bit reliabilities to the top level
+(``sova_top``), which gathers the 32 tracks into product-code blocks, flags
+unreliable bytes as erasures, corrects them and sends 128-bit words to the
+buffer manager. The kit is ASAP7 and the core clock is 1.05 GHz (0.952 ns).
+
+The size parameter ``ENGINES`` (E) is the number of detector engines in a
+partition. It may be set from 2 to 5, and is 4 in this implementation.
+Figures below are for E = 4 unless they are given as a function of E. The
+ports, protocols and registers are specified in the interface
+specification, which this document does not repeat.
+
+2 Clocks, modes and resets
+==========================
+
+The clocks are listed in the following table. The rx and reg clocks are
+asynchronous to ``core_clk`` and to each other.
+
+===========  =========  ===========  ==========  ===============================
+Clock        Period     Setup unc.   Hold unc.   Reaches
+===========  =========  ===========  ==========  ===============================
+core_clk     0.952 ns   30 ps        8 ps        top and every partition
+rx_clk(p)    4.0 ns     95 ps        8 ps        write side of p's crossing
+reg_clk      10.0 ns    300 ps       8 ps        register port handshake
+===========  =========  ===========  ==========  ===============================
+
+Two modes are timed. In func the clocks run at the periods above with
+``scan_en`` and ``test_mode`` at 0. In shift every clock runs at 10.0 ns
+with ``scan_en`` at 1. Setup is signed off at SS 0.63 V 100 C and hold at SS
+and FF, with 5% OCV and extracted parasitics.
+
+One core reset synchronizer at the top drives a pipelined reset tree of
+three register stages into the four partitions (``core_rst``, active high),
+so that every core register leaves reset in the same cycle. Datapath
+registers use synchronous reset, because the kit's scan flops have no
+asynchronous reset. The reset synchronizers themselves are the only
+registers with asynchronous reset. Each sample crossing is one reset domain
+(section 4.1).
+
+3 Ports
+=======
+
+The top's ports and the partition's ``smp_`` ports are in the interface
+specification. The partition's other ports connect it to the top and are
+listed in the following table. All are on ``core_clk``.
+
+====================  =====  =================================================
+Port                  Dir    Function
+====================  =====  =================================================
+core_rst              in     synchronous reset from the top's tree
+ctl_run               in     run enable (``CTRL.RUN`` and not closing)
+ctl_target[29:0]      in     ``TARGET``
+ctl_metric_shift[1:0] in     ``METRIC_SHIFT``
+ctl_rel_shift[1:0]    in     ``REL_SHIFT``
+det_valid             out    a beat is offered
+det_ready             in     the top takes the beat
+det_track[2:0]        out    track within the partition
+det_block[31:0]       out    block number
+det_window[1:0]       out    window within the block
+det_lost              out    the beat's sample times were dropped
+det_last              out    eighth beat of the window
+det_bits[15:0]        out    decided bits, bit j is symbol 16k+j
+det_rel[47:0]         out    reliabilities, bits [3j+2:3j] for symbol 16k+j
+sts_rx_rst            out    the crossing is in reset (either side)
+sts_drop              out    one-cycle pulse for each dropped unit
+sts_idle              out    no unit, pass, traceback or window is pending
+scan_en, test_mode    in     test controls
+scan_in[9:0]          in     scan chain inputs
+scan_out[9:0]         out    scan chain outputs
+====================  =====  =================================================
+
+A det beat is transferred at a rising edge with ``det_valid`` and
+``det_ready`` both 1, and its fields hold while ``det_valid`` is 1 and
+``det_ready`` is 0. A window is eight consecutive beats of one track, beat k
+carrying symbols 16k to 16k+15. Windows of one track arrive in order, and
+the windows of different tracks interleave freely, but never within a
+window. A lost beat has ``det_bits`` and ``det_rel`` at 0.
+
+4 Channel partition
+===================
+
+4.1 Sample crossing
+-------------------
+
+Two fakeregfile_128x64 macros form a ring of four slots of 64 words, slots 0
+and 1 in macro 0 and slots 2 and 3 in macro 1. The rx side writes one word a
+cycle on ``rx_clk`` and the core side reads on ``core_clk``. The crossing
+unit is a window (a slot pair in one macro) when P is 128 and a slot when P
+is 64 (section 4.2), so that a unit always holds whole passes.
+
+The rx side counts sample times as the interface specification states. For
+each full unit it loads a tag register with the block number, the unit's
+index within the block and a segment-start bit, and then toggles the unit's
+full flag. The tag stays stable until the core side returns the unit, so it
+crosses as qualified data. The core side reads the unit ceil(8/E) times and
+returns it by toggling the unit's free flag. The toggles pass through
+two-stage synchronizers.
+
+The core side keeps the next expected tag. A unit whose tag is not the
+expected one, or has its segment-start bit set, ends the segment of every
+track and starts a new one. The sample times between the expected tag and
+the received one are reported as lost beats when they fall in the block of
+the last unit received or in the block of the new one. An rx reset and a
+run stop end the segment too, and the rest of the block in progress is then
+reported as lost.
+
+A reset on either side clears both halves of every toggle pair and their
+synchronizer stages through a reset handshake. The rx side holds its half in
+reset until the core side has acknowledged its own reset through a
+synchronizer, and the core side does likewise, so that no phantom full or
+free slot survives a reset on one side. ``smp_ready`` is the output of an rx
+register that is cleared asynchronously by either reset, so it falls before
+the first rx edge after assertion. A window of 128 sample times lasts 512
+ns at 250 MHz, which is 537 core cycles.
+
+4.2 Pass scheduling
+-------------------
+
+Track t is served by engine t mod E for its whole life, so that its
+survivor history never moves. A pass covers P sample times of one track,
+where P is 128 for E of 4 or 5 and 64 for E of 2 or 3. The core side reads
+a unit one word a cycle and broadcasts each word to every engine, and each
+engine takes the byte of its current track. Passes run in rounds: in round
+r of a unit, engine e runs track rE + e when that track exists. Engines run
+in lockstep, so one read port feeds them all, and a unit is read ceil(8/E)
+times.
+
+Between passes an engine rotates its active context (16 path metrics and
+the reliability window) with the stored contexts of its other tracks in at
+most 2 cycles. A round therefore takes P + 2 cycles, and the partition's
+capacity is 8P / (ceil(8/E) (P + 2)) samples a core cycle. The following
+table gives it for each E at 1.05 GHz, against the eight tracks' 2.0
+Gsample/s.
+
+===  ===  ======  =========================  =================
+E    P    Rounds  Busy cycles of 537 a unit  Capacity (GS/s)
+===  ===  ======  =========================  =================
+2    64   4       528 (per 128 samples)      2.04
+3    64   3       396                        2.72
+4    128  2       260                        4.14
+5    128  2       260                        4.14
+===  ===  ======  =========================  =================
+
+E = 5 adds no rate over E = 4 in lockstep, and E = 2 keeps a margin of 2%.
+A round starts only when every engine that takes part has its soft-output
+bank free (section 4.4). When the top stops taking det beats the engines
+stall at round boundaries, and the crossing then drops units.
+
+4.3 Detection
+-------------
+
+This section defines the detector's output bit for bit. The reference model
+implements it, and the RTL must match it on every symbol.
+
+**Trellis.** The recorded bits b(n) of a track map to x(n) = 2 b(n) - 1. The
+expected sample for sample time n is e(n) = h0 x(n) + h1 x(n-1) + h2 x(n-2)
++ h3 x(n-3) + h4 x(n-4), saturated to [-128, 127], with the taps from
+``TARGET``. The state after sample n is the 4-bit value S(n) = {b(n),
+b(n-1), b(n-2), b(n-3)}, b(n) in the most significant bit. A branch into
+state s from predecessor p = {s[2:0], d}, d in {0, 1}, has the 5-bit index
+i = {s[3], p}, that is {b(n), b(n-1), b(n-2), b(n-3), b(n-4)}, and its
+expected sample E[i] uses tap hj on bit i[4-j]. The 32 values E[i] form a
+table that is rebuilt whenever ``TARGET`` changes.
+
+**Branch metrics.** For a received sample y (8-bit two's complement),
+BM[i] = min(63, abs(y - E[i]) >> METRIC_SHIFT).
+
+**Add-compare-select.** Path metrics PM[s] are 10-bit numbers taken modulo
+1024. The word length is ceil(log2(2 x 4 x 63)) + 1 = 10 by the formula of
+"Performance Analysis and High-Speed Design of PSS-type Viterbi Algorithm",
+section 4.1.3, with memory 4 and a largest branch metric of 63. For each
+state s at sample n:
+
+- p0 = {s[2:0], 0} and p1 = {s[2:0], 1};
+- m0 = PM[p0] + BM[{s[3], p0}] and m1 = PM[p1] + BM[{s[3], p1}], modulo 1024;
+- D = m0 - m1 modulo 1024, read as a 10-bit two's complement number;
+- the decision is d[s] = 1 when D > 0 and 0 otherwise (a tie keeps p0);
+- the metric difference is delta[s] = abs(D), and the new PM[s] is m0 or
+  m1 by the decision.
+
+**Best state.** The best state is found by a fixed tree of 2-way modulo
+comparisons over the 16 new metrics: level 1 compares states (0,1), (2,3)
+up to (14,15), and each later level compares the winners of neighbouring
+pairs in order. Of a pair (a, b), a wins when PM[a] - PM[b] modulo 1024,
+read as a signed number, is at most 0.
+
+**Reliability window.** Each state holds a window of U = 16 positions, each
+a bit and a 3-bit reliability, position 0 the newest. At sample n, with
+survivor predecessor ps = p_d[s] and competitor pc = p_(1-d[s]), and
+q[s] = min(7, delta[s] >> REL_SHIFT):
+
+- position 0 of the new window of s is (s[3], 7);
+- position j from 1 to 15 takes the bit and reliability of position j-1 of
+  ps, and where that bit differs from position j-1 of pc the reliability
+  becomes min(reliability, q[s]).
+
+After sample n the window of the best state at its position 15 gives the
+soft estimate (bit, reliability) of sample n - 15.
+
+**Segments.** At the first sample of a segment every PM and every window
+position (bit and reliability) is 0. The soft estimates of the first 15
+samples of a segment have no output, and those of the last 15 are never
+produced; both are covered by the rule below.
+
+**Traceback.** The decisions d[s] of every step are kept. For each pass k
+of P samples the decided bits come from the state that is best after the
+last sample of pass k+1: from that state S, for n from the last sample of
+pass k+1 down to the first of pass k, the decided bit of sample n is S[3]
+and S becomes {S[2:0], d_n[S]}. The last pass of a segment is instead
+traced back from the best state after its own last sample.
+
+**Soft output.** The output bit of sample n is the traced-back bit. Its
+reliability is the soft estimate's reliability when the two bits agree,
+and 0 when they differ. The first 16 and the last 16 samples of a segment,
+and every dropped sample time, get reliability 0 (dropped sample times go
+out as lost beats, bits 0).
+
+**Settings.** ``TARGET``, ``METRIC_SHIFT`` and ``REL_SHIFT`` are sampled at
+the start of each pass and held for the pass.
+
+4.4 Detector engine
+-------------------
+
+An engine takes one sample a cycle while a pass runs. Its units follow the
+decoder organization of "Design of a Convolutional Encoder and Viterbi
+Decoder ASIC for Continuous and Burst Mode Communications" (branch metric,
+add-compare-select, path metric storage, survivor storage, timing and
+control). They are listed in pipeline order in the following table.
+
+=============  ==============================================================
+Unit           Function
+=============  ==============================================================
+BMU            the 32 branch metrics of the sample, from the engine's copy
+               of the expected-sample table, registered
+ACSU           16 add-compare-select cells on 10-bit modulo metrics, with
+               registered decisions and metric differences
+RLU            the register-exchange reliability window of 16 states by 16
+               positions, and a pipelined best-state tree whose column of
+               oldest positions is delayed to match it
+SMU            survivor decisions in the engine's fakeregfile_128x64, four
+               steps of 16 decisions a word, two banks a track, and a
+               look-ahead traceback of four steps a cycle
+SOU            soft estimates in the engine's fakeregfile_64x64, sixteen
+               symbols a word, merged with the traceback bits and read out
+               as det beats
+Context store  path metrics and windows of the engine's other tracks in
+               flops (1,184 bits a track), rotated between passes
+=============  ==============================================================
+
+Three one-cycle recursions cannot be pipelined. The ACS loop runs from the
+path metric registers through the modulo add, the difference-sign compare
+and the select back to the same registers, with the butterfly wires inside
+it. The traceback loop runs from the survivor macro's clock through its
+access time and four chained state selections into the state register. The
+read address steps down one word a cycle and does not depend on the state.
+Each step shifts its decision into the state's least significant bit, so
+the selections are built with look-ahead: the first uses the registered
+state, each later one selects among the candidates that the known state
+bits leave, and each new decision drives only the last 2:1 level of the
+next selection. The RLU update is the third, fed by the registered
+decisions and differences.
+
+After pass k+1 of a track the traceback starts at the pass's best final
+state, reads pass k+1 (P steps of merge) and decodes pass k, four steps a
+cycle, so it takes P/2 cycles while the engine runs its next pass. The
+decoded bits are merged into the soft-output bank of pass k, which is then
+read out as a window (P = 128) or as the second half of one (P = 64). The
+soft-output memory holds two banks of P symbols a track when P is 128 and
+three when P is 64, so that the first half of a window is not overwritten
+before its second half is decoded. The following table gives the memory use
+for every E.
+
+===  ===  ============  ==================  ==================  ==========
+E    P    Tracks an     Survivor words      Soft-output words   Busy of
+          engine        (2 banks a track)                       537
+===  ===  ============  ==================  ==================  ==========
+2    64   4             128 of 128          48 of 64 (3 banks)  528
+3    64   3             96 of 128           36 of 64 (3 banks)  396
+4    128  2             128 of 128          32 of 64 (2 banks)  260
+5    128  2             128 of 128          32 of 64 (2 banks)  260
+===  ===  ============  ==================  ==================  ==========
+
+4.5 Output arbiter
+------------------
+
+The arbiter sends whole windows from the engines in round-robin order. Lost
+windows and lost half windows from the core side of the crossing take their
+turn like an engine. A partition produces 2.0 Gsample/s, which is 0.12
+beats a core cycle.
+
+5 Top level
+===========
+
+5.1 Product code
+----------------
+
+The field is GF(2^8) with the polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D)
+and alpha = 0x02. A Reed-Solomon codeword of length n with n - k parity
+bytes has its bytes c_0 to c_(n-1) in order (track order for rows, row
+order for columns), byte c_i at the locator alpha^(n-1-i), so that
+c(x) = c_0 x^(n-1) + ... + c_(n-1). Every codeword has the roots alpha^0
+to alpha^(n-k-1), and the syndromes are S_j = c(alpha^j) for j from 0 to
+n-k-1. Encoding is systematic: the data bytes come first and the parity
+bytes are the remainder of the data polynomial times x^(n-k) divided by the
+generator (x - alpha^0) ... (x - alpha^(n-k-1)). The test data are encoded
+rows first, then columns, so that rows 56 to 63 are also row codewords.
+
+A byte is an erasure when the least reliability of its eight bits is below
+``ERASE_THRESH``, when any of its sample times was lost, when its track is
+disabled in ``TRACK_EN``, or when its partition was excused. Decoding is
+erasure-only, in three passes: rows, columns, rows. In a pass each codeword
+with at least one and at most n - k erasures is corrected: the erasure
+values are found by the Forney algorithm from the erasure locator and the
+syndromes, the bytes are corrected and their flags cleared. A codeword with
+more erasures than n - k is left as it is. After the third pass the block is
+uncorrected (``bm_error``) when any flag is still set or any row or column
+syndrome is not zero, so that a wrong byte that was not flagged is caught by
+the spare syndromes.
+
+5.2 Block management
+--------------------
+
+The top holds up to 14 blocks in the interleave buffer, in a ring of block
+slots. The oldest block held is the head. A window of block B from
+partition p is written to the slot of B when B is from the head to the head
+plus 13. Beats of a block before the head are discarded, and a partition
+whose next block is 14 or more after the head waits. When a slot is given
+to a new block, its flag words are set to all erased, so that a window that
+never arrives stays erased. Each slot counts the beats that each partition
+has delivered. The completion, excuse, lost block and run stop rules are in
+the interface specification, section 4.
+
+5.3 Units
+---------
+
+The top's units are listed in the following table.
+
+==================  ==========================================================
+Unit                Function
+==================  ==========================================================
+Receive (4)         Below each partition. Flags erasures by byte, gathers a
+                    window into one 128-bit word and its 16 flags, and writes
+                    them to the partition's buffer pair. The macros have no
+                    write mask, so each flag word (the flags of eight windows)
+                    is updated by read-modify-write through the arbiter.
+Interleave buffer   Eight fakeram_256x128. Macros 2p and 2p+1 hold partition
+                    p's tracks. A block slot holds 32 data words and 4 flag
+                    words a partition, so the buffer holds 14 blocks. An
+                    arbiter orders receive writes, decoder reads and
+                    corrections, and output reads.
+Erasure decoder     Syndromes, erasure locator and Forney evaluation over
+                    GF(2^8), one engine shared by the row and column passes,
+                    with read-modify-write corrections. A block arrives
+                    every 2,150 core cycles.
+Output              Reads the data in track order, packs 56-byte track
+                    columns into 128-bit words, and drives bm through the
+                    port flops and a two-entry skid buffer.
+Registers           Request and acknowledge handshake on reg_clk, register
+                    file on core_clk.
+Block control       Head, slot ring, beat counts, excuses, lost blocks and
+                    the run stop closing.
+==================  ==========================================================
+
+6 Memories
+==========
+
+The 48 macros are the kit's fake SRAMs, listed in the following table. Their
+views are typical-only, so their timing carries a 10% derate and figures
+that rest on them are estimates.
+
+==================  ===================  ============  ==========  ======
+Use                 Kit macro            Size (um)     Clocks      Count
+==================  ===================  ============  ==========  ======
+Sample crossing     fakeregfile_128x64   8.36 x 33.6   rx, core    8
+Survivor decisions  fakeregfile_128x64   8.36 x 33.6   core        16
+Soft output         fakeregfile_64x64    8.36 x 28.0   core        16
+Interleave buffer   fakeram_256x128      16.72 x 84.0  core        8
+==================  ===================  ============  ==========  ======
+
+Every macro sits behind a wrapper module, and the project's own behavioural
+models (``rtl/mem/``) stand for the kit's views, because the shipped models
+do not match the LEF pins. A read returns the word at the address that was
+registered at the rising edge, at the next edge. A two-port macro read and
+written at one address in one cycle returns the old word.
+
+4.6 Partition internals
+-----------------------
+
+The partition is built from the units in the following table.
+
+================  ===========================================================
+Module            Function
+================  ===========================================================
+sova_xing         the crossing: rx-side counting, tags, drops and
+                  ``smp_ready``; the ring of two macros; toggle handshakes
+                  and the reset handshake; the core-side read port
+sova_sched        core side: expected tag, segment ends, lost windows,
+                  rounds and the sample broadcast, run stop
+sova_engine       one detector engine (E copies)
+sova_outarb       round-robin window arbiter and the det port registers
+================  ===========================================================
+
+The crossing offers the oldest full unit to the scheduler with its tag
+(``unit_valid``, ``unit_block[31:0]``, ``unit_slot[2:0]``, the index of the
+unit's first slot within its block, and ``unit_first``, set on the first
+unit after a reset, a run start or a realignment). The scheduler reads word
+w of that unit with ``rd_en`` and ``rd_word``, gets ``rd_data`` one cycle
+later, and returns the unit with a one-cycle ``unit_done``. The crossing
+also gives ``rx_in_reset`` (level, core domain) and ``drop_pulse`` (one
+core cycle for each dropped unit).
+
+For each round the scheduler waits until a unit is offered and every
+engine that takes part shows ``eng_ready``. It then pulses ``pass_start``
+to every engine, with ``pass_take`` for each engine that has a track in the
+round, ``pass_first`` where the pass begins a segment of that track, and
+the unit's block and slot. The P words follow on P consecutive cycles
+starting two cycles after ``pass_start``, with ``smp_valid`` set. When a
+segment ends the scheduler pulses ``seg_end`` once, after the last round
+of the segment has started, and every engine then traces back the last
+pass of each of its tracks from its stored best state, emits the remaining
+windows, and starts each track's next pass afresh. An engine shows
+``eng_idle`` when it holds no pass, traceback or window. Lost windows are
+emitted by the scheduler through the arbiter, and lost halves of a window
+(P = 64) by the engine within that window.
+
+Each engine emits whole windows of eight beats on a valid and ready port
+(``win_valid``, ``win_ready``, ``win_track``, ``win_block``,
+``win_window``, ``win_lost``, ``win_last``, ``win_bits``, ``win_rel``) with
+the same meaning as the det port. The arbiter grants a whole window at a
+time, round-robin over the engines and the scheduler's lost windows.
