@@ -323,9 +323,15 @@ A byte is an erasure when the least reliability of its eight bits is below
 ``ERASE_THRESH``, when any of its sample times was lost, when its track is
 disabled in ``TRACK_EN``, or when its partition was excused. Decoding is
 erasure-only, in three passes: rows, columns, rows. In a pass each codeword
-with at least one and at most n - k erasures is corrected: the erasure
-values are found by the Forney algorithm from the erasure locator and the
-syndromes, the bytes are corrected and their flags cleared. A codeword with
+with at least one and at most n - k erasures is corrected and the flags of
+its erased bytes are cleared. The values come from the Forney algorithm over
+all n - k syndromes of the codeword as it stands: with the erased locators
+X_l, the erasure locator L(x) = (1 + X_1 x) ... (1 + X_e x), the syndrome
+polynomial S(x) = S_0 + S_1 x + ... + S_(n-k-1) x^(n-k-1) and the
+evaluator W(x) = S(x) L(x) modulo x^(n-k), the value
+X_l W(1/X_l) / L'(1/X_l) is added to the erased byte. The form matters
+where an unflagged wrong byte is present, because other forms then write
+other values into a block that leaves with ``bm_error``. A codeword with
 more erasures than n - k is left as it is. After the third pass the block is
 uncorrected (``bm_error``) when any flag is still set or any row or column
 syndrome is not zero, so that a wrong byte that was not flagged is caught by
