@@ -1,0 +1,19 @@
+// ============================================================================
+// sova_clkgate.v  Latch-based clock gate from the kit cell
+// ============================================================================
+
+module sova_clkgate (
+  input  clk,
+  input  en,
+  input  test_en,
+  output gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
