@@ -54,8 +54,12 @@ rx_rst_n(p)      ``smp(p)_ready`` falls before the first rx edge after
                  top excuses partition p (section 4.3) until the partition
                  delivers a block again. Nothing else changes.
 core_rst_n       Every core-domain register returns to its reset value,
-                 including the register file (table 6.2). ``smp_ready``,
-                 ``bm_valid`` and ``cfg_ack`` are 0 while it is held, and both
+                 including the register file (table 6.1). ``smp_ready``
+                 falls before the first rx edge after assertion. The core
+                 reset reaches the rest through its synchronizer and a
+                 three-stage reset tree, so ``bm_valid`` falls within 8 core
+                 cycles and ``cfg_ack`` within 3 reg cycles of assertion,
+                 and both stay 0 while it is held. Both
                  halves of every crossing are reset. Blocks held in the
                  interleave buffer are discarded without output.
 reg_rst_n        The reg-side handshake returns to idle and ``cfg_ack`` is 0.
@@ -200,7 +204,7 @@ Blocks leave in order of their block numbers, under any stall of
 its windows for it or is excused. A partition has delivered a block when
 all 256 of its beats (32 windows of 8 beats, lost ones included) for that
 block have arrived, or when a beat of a block at least two numbers later
-has arrived from it. Windows of consecutive blocks can overlap by one
+has arrived from it or is offered by it while the top holds it back. Windows of consecutive blocks can overlap by one
 block at the partition's output, which is why one later block is not
 enough.
 A partition is excused for a block while all its eight tracks are disabled

@@ -1,0 +1,122 @@
+{
+  "top": "sova_chan",
+  "files": [
+    "rtl/lib/sova_clkgate.v",
+    "rtl/lib/sova_ram256x128.v",
+    "rtl/lib/sova_rf128x64.v",
+    "rtl/lib/sova_rf64x64.v",
+    "rtl/lib/sova_rst_sync.v",
+    "rtl/lib/sova_sync2.v",
+    "rtl/chan/sova_acsu.v",
+    "rtl/chan/sova_best.v",
+    "rtl/chan/sova_bmu.v",
+    "rtl/chan/sova_chan.v",
+    "rtl/chan/sova_ctx.v",
+    "rtl/chan/sova_engine.v",
+    "rtl/chan/sova_lostgen.v",
+    "rtl/chan/sova_outarb.v",
+    "rtl/chan/sova_rlu.v",
+    "rtl/chan/sova_sched.v",
+    "rtl/chan/sova_smu.v",
+    "rtl/chan/sova_sou.v",
+    "rtl/chan/sova_xing.v",
+    "rtl/chan/sova_xing_core.v",
+    "rtl/chan/sova_xing_rst.v",
+    "rtl/chan/sova_xing_rx.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sova_tb",
+    "files": [
+      "rtl/lib/sova_clkgate.v",
+      "rtl/lib/sova_ram256x128.v",
+      "rtl/lib/sova_rf128x64.v",
+      "rtl/lib/sova_rf64x64.v",
+      "rtl/lib/sova_rst_sync.v",
+      "rtl/lib/sova_sync2.v",
+      "rtl/top/sova_blkctl.v",
+      "rtl/top/sova_ecc.v",
+      "rtl/top/sova_ecc_build.v",
+      "rtl/top/sova_ecc_colsyn.v",
+      "rtl/top/sova_ecc_eval.v",
+      "rtl/top/sova_ecc_rows.v",
+      "rtl/top/sova_gf_inv.v",
+      "rtl/top/sova_gf_mul.v",
+      "rtl/top/sova_gf_pow.v",
+      "rtl/top/sova_ilv_bank.v",
+      "rtl/top/sova_out.v",
+      "rtl/top/sova_reg_port.v",
+      "rtl/top/sova_regfile.v",
+      "rtl/top/sova_rst_tree.v",
+      "rtl/top/sova_rx.v",
+      "rtl/top/sova_top.v",
+      "tb/sova_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_chan0",
+    "plusargs": [
+      "+case=long +workload",
+      "+case=noisy +resets +blocks=12 +ready_pct=20",
+      "+case=long +stalls +blocks=50 +rx_step_khz=100",
+      "+case=one_block +ready_pct=50 +tracks_off=00100020",
+      "+case=clean +silent=3 +disabled=0 +blocks=6",
+      "+case=clean +stopped=1 +blocks=7",
+      "+case=r5_reliable_error +regwrites",
+      "+case=r6_eight_erasures +ready_pct=10 +regwrites",
+      "+case=capability +regwrites +ready_pct=30",
+      "+case=misaligned +misaligned +newvalues +blocks=7 +rx_step_khz=25 +seed=7"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/detect.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sova_chan.cfg.tcl",
+    "sdc": [
+      "constraints/sova_chan.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_detect_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design of a Convolutional Encoder and Viterbi Decoder ASIC for Continuous and Burst Mode Communications",
+      "Performance Analysis and High-Speed Design of PSS-type Viterbi Algorithm"
+    ]
+  }
+}
