@@ -133,7 +133,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "sova_chan"
   ],
   "platform": "asap7",
   "flow": {
