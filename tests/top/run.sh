@@ -1,0 +1,58 @@
+#!/bin/sh
+# ============================================================================
+# run.sh  Build and run the top-level unit test in Verilator
+# ============================================================================
+set -e
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${WORK:-$root/build/top/unit}
+lib=${LIB_DIRS:-"$root/rtl/lib $root/rtl/mem"}
+mkdir -p "$work"
+
+# Library sources
+sources=""
+for dir in $lib; do
+  sources="$sources $(ls "$dir"/*.v 2>/dev/null | tr '\n' ' ')"
+done
+
+python3 "$root/tests/top/gen_cases.py" "$work/cases"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module tb_top -Mdir "$work/obj" -o tb_top \
+  "$root/tests/top/tb_top.sv" "$root/tests/top/tb_chan.sv" "$root/tests/top/tb_ecc.sv" "$root/tests/top/tb_icg.v" \
+  $(ls "$root"/rtl/top/*.v | grep -v 'sova_ecc\|sova_gf') $sources > "$work/build.log" 2>&1 \
+  || { tail -40 "$work/build.log"; exit 1; }
+
+passed=0
+failed=0
+run() {
+  name=$1
+  shift
+  "$work/obj/tb_top" "$@" > "$work/$name.log" 2>&1 || true
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/$name.log" | tail -1)
+  if [ -z "$line" ]; then
+    echo "$name: no result"
+    tail -5 "$work/$name.log"
+    failed=$((failed + 1))
+    return
+  fi
+  grep FAIL "$work/$name.log" | head -5 || true
+  echo "$name: $line"
+  passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+}
+
+cases=$work/cases
+run clean +case=$cases/clean +stall=30
+run flags +case=$cases/flags +stall=30
+run lost +case=$cases/lost +stall=30
+run gap +case=$cases/gap +stall=30
+run settings +case=$cases/settings +stall=30
+run silent +case=$cases/silent +stall=30
+run rxreset +case=$cases/rxreset +stall=30
+run closing +case=$cases/closing +stall=30
+run long +case=$cases/long +stall=50 +hold=60000
+run nostall +case=$cases/long +stall=0
+run resets +case=$cases/clean +stall=10 +resets
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,456 @@
+// ============================================================================
+// tb_top.sv  Top-level unit test with stand-in partitions
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module tb_top;
+
+  // --------------------------------------------------------------------------
+  // Clocks and ports
+  // --------------------------------------------------------------------------
+
+  reg          core_clk = 1'b0;
+  reg          reg_clk = 1'b0;
+  reg          rx_clk = 1'b0;
+  reg          core_rst_n = 1'b0;
+  reg          reg_rst_n = 1'b0;
+  reg  [3:0]   rx_rst_n = 4'h0;
+  reg          bm_ready = 1'b0;
+  reg          cfg_req = 1'b0;
+  reg          cfg_we = 1'b0;
+  reg  [7:0]   cfg_addr = 8'd0;
+  reg  [31:0]  cfg_wdata = 32'd0;
+  wire         cfg_ack;
+  wire [31:0]  cfg_rdata;
+  wire [127:0] bm_data;
+  wire         bm_valid;
+  wire         bm_last;
+  wire         bm_error;
+  wire [3:0]   smp_ready;
+  wire [47:0]  scan_out;
+
+  always #476 core_clk = ~core_clk;
+  always #5000 reg_clk = ~reg_clk;
+  always #2000 rx_clk = ~rx_clk;
+
+  sova_top u_top (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .rx_clk0    (rx_clk),
+    .rx_clk1    (rx_clk),
+    .rx_clk2    (rx_clk),
+    .rx_clk3    (rx_clk),
+    .rx_rst_n0  (rx_rst_n[0]),
+    .rx_rst_n1  (rx_rst_n[1]),
+    .rx_rst_n2  (rx_rst_n[2]),
+    .rx_rst_n3  (rx_rst_n[3]),
+    .smp0_data  (64'd0),
+    .smp0_valid (1'b0),
+    .smp0_sync  (1'b0),
+    .smp0_block (32'd0),
+    .smp0_ready (smp_ready[0]),
+    .smp1_data  (64'd0),
+    .smp1_valid (1'b0),
+    .smp1_sync  (1'b0),
+    .smp1_block (32'd0),
+    .smp1_ready (smp_ready[1]),
+    .smp2_data  (64'd0),
+    .smp2_valid (1'b0),
+    .smp2_sync  (1'b0),
+    .smp2_block (32'd0),
+    .smp2_ready (smp_ready[2]),
+    .smp3_data  (64'd0),
+    .smp3_valid (1'b0),
+    .smp3_sync  (1'b0),
+    .smp3_block (32'd0),
+    .smp3_ready (smp_ready[3]),
+    .bm_data    (bm_data),
+    .bm_valid   (bm_valid),
+    .bm_last    (bm_last),
+    .bm_error   (bm_error),
+    .bm_ready   (bm_ready),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (48'd0),
+    .scan_out   (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Case data
+  // --------------------------------------------------------------------------
+
+  localparam MAX_BLOCKS = 32;
+
+  reg [127:0] expect_data [0:105*MAX_BLOCKS-1];
+  reg [127:0] expect_mask [0:105*MAX_BLOCKS-1];
+  reg [3:0]   expect_error [0:MAX_BLOCKS-1];
+  reg [31:0]  meta [0:6];
+  reg [31:0]  ctrl [0:9];
+  string      folder;
+  integer     passed = 0;
+  integer     failed = 0;
+  integer     stall_pct;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed = passed + 1;
+    end else begin
+      failed = failed + 1;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+
+  task automatic reg_access(input bit write, input [7:0] addr, input [31:0] wdata,
+                            output [31:0] rdata);
+    integer wait_cycles;
+    @(posedge reg_clk);
+    #100;
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    wait_cycles = 0;
+    do begin
+      @(posedge reg_clk);
+      wait_cycles = wait_cycles + 1;
+    end while (!cfg_ack && wait_cycles < 100);
+    rdata = cfg_rdata;
+    if (!cfg_ack)
+      $fatal(1, "no acknowledge at address %h", addr);
+    #100;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_wdata = 32'd0;
+    do
+      @(posedge reg_clk);
+    while (cfg_ack);
+    check(cfg_rdata == 32'd0, "cfg_rdata is 0 without cfg_ack");
+  endtask
+
+  task automatic reg_write(input [7:0] addr, input [31:0] wdata);
+    reg [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read(input [7:0] addr, output [31:0] rdata);
+    reg_access(1'b0, addr, 32'd0, rdata);
+  endtask
+
+  task automatic reg_expect(input [7:0] addr, input [31:0] value, input string what);
+    reg [31:0] rdata;
+    reg_read(addr, rdata);
+    check(rdata == value, $sformatf("%s: read %h, expected %h", what, rdata, value));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Output monitor
+  // --------------------------------------------------------------------------
+
+  integer     word = 0;
+  integer     block = 0;
+  integer     block_bad = 0;
+  integer     blocks_good = 0;
+  integer     blocks_bad = 0;
+  integer     hold_bad = 0;
+  reg         stalled = 1'b0;
+  reg [130:0] stalled_word;
+
+  integer hold_cycles;
+  reg     holding = 1'b0;
+
+  always @(negedge core_clk)
+    bm_ready <= !holding && ($urandom % 100) >= stall_pct;
+
+  // Control outputs never unknown once the resets have been released. Data
+  // of slots that were never written comes from memory that starts unknown.
+  integer unknown_bad = 0;
+  reg     released = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (released && ($isunknown({bm_valid, cfg_ack, smp_ready}) ||
+                     (bm_valid && $isunknown({bm_last, bm_error}))))
+      unknown_bad = unknown_bad + 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (stalled && {bm_valid, bm_last, bm_error, bm_data} !== stalled_word)
+      hold_bad = hold_bad + 1;
+    stalled <= bm_valid && !bm_ready;
+    stalled_word <= {bm_valid, bm_last, bm_error, bm_data};
+    if (bm_valid && bm_ready) begin
+      if (block >= MAX_BLOCKS || ((bm_data ^ expect_data[105 * block + word]) & expect_mask[105 * block + word]) != 0
+          || bm_last != (word == 104) || bm_error != expect_error[block][0]) begin
+        if (block_bad < 4)
+          $display("block %0d word %0d: data %h last %b error %b", block, word, bm_data, bm_last, bm_error);
+        block_bad = block_bad + 1;
+      end
+      if (word == 104) begin
+        if (block_bad == 0)
+          blocks_good = blocks_good + 1;
+        else
+          blocks_bad = blocks_bad + 1;
+        block_bad = 0;
+        word = 0;
+        block = block + 1;
+      end else begin
+        word = word + 1;
+      end
+    end
+  end
+
+  task automatic wait_blocks(input integer count, input integer limit);
+    integer cycles;
+    cycles = 0;
+    while (block < count && cycles < limit) begin
+      @(posedge core_clk);
+      cycles = cycles + 1;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register checks
+  // --------------------------------------------------------------------------
+
+  task automatic register_checks;
+    reg [31:0] value;
+    reg_expect(8'h00, 32'h00000000, "CTRL reset");
+    reg_expect(8'h01, 32'hFFFFFFFF, "TRACK_EN reset");
+    reg_expect(8'h02, 32'h38C00408, "TARGET reset");
+    reg_expect(8'h03, 32'h00000001, "METRIC_SHIFT reset");
+    reg_expect(8'h04, 32'h00000002, "REL_SHIFT reset");
+    reg_expect(8'h05, 32'h00000002, "ERASE_THRESH reset");
+    reg_expect(8'h06, 32'h00000000, "STATUS reset");
+    reg_expect(8'h07, 32'h00000000, "BLOCKS_OUT reset");
+    reg_expect(8'h0A, 32'h00000000, "SLOTS_DROPPED reset");
+
+    reg_write(8'h02, 32'hFFFFFFFF);
+    reg_expect(8'h02, 32'h3FFFFFFF, "TARGET write");
+    reg_write(8'h03, 32'hFFFFFFFE);
+    reg_expect(8'h03, 32'h00000002, "METRIC_SHIFT write");
+    reg_write(8'h04, 32'h00000003);
+    reg_expect(8'h04, 32'h00000003, "REL_SHIFT write");
+    reg_write(8'h05, 32'h0000000D);
+    reg_expect(8'h05, 32'h00000005, "ERASE_THRESH write");
+    reg_write(8'h01, 32'h12345678);
+    reg_expect(8'h01, 32'h12345678, "TRACK_EN write");
+    repeat (8) @(posedge core_clk);
+    check(u_top.g_part[1].u_chan.ctl_target == 30'h3FFFFFFF, "ctl_target at partition 1");
+    check(u_top.g_part[3].u_chan.ctl_metric_shift == 2'd2, "ctl_metric_shift at partition 3");
+    check(u_top.g_part[2].u_chan.ctl_rel_shift == 2'd3, "ctl_rel_shift at partition 2");
+    check(u_top.g_part[0].u_chan.ctl_run == 1'b0, "ctl_run low before RUN");
+
+    reg_write(8'h07, 32'h55555555);
+    reg_expect(8'h07, 32'h00000000, "BLOCKS_OUT is read-only");
+    reg_write(8'h06, 32'hFFFFFFFF);
+    reg_expect(8'h06, 32'h00000000, "STATUS write of ones");
+    reg_write(8'h40, 32'hFFFFFFFF);
+    reg_expect(8'h40, 32'h00000000, "undefined address");
+    reg_expect(8'h0B, 32'h00000000, "address past the map");
+
+    reg_write(8'h01, meta[6]);
+    reg_write(8'h02, meta[2]);
+    reg_write(8'h03, meta[3]);
+    reg_write(8'h04, meta[4]);
+    reg_write(8'h05, meta[5]);
+    reg_expect(8'h02, meta[2], "TARGET restored");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic reset_checks;
+    reg [31:0] value;
+    integer    cycles;
+    integer    bad;
+
+    // Register reset during a read, then an access right after it
+    @(posedge reg_clk);
+    #100;
+    cfg_req = 1'b1;
+    cfg_addr = 8'h02;
+    @(posedge reg_clk);
+    #100;
+    reg_rst_n = 1'b0;
+    #10;
+    check(cfg_ack == 1'b0 && cfg_rdata == 32'd0, "cfg_ack low while reg_rst_n is asserted");
+    cfg_req = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    #100;
+    reg_rst_n = 1'b1;
+    reg_expect(8'h02, meta[2], "access in the first cycle after reg_rst_n");
+    reg_expect(8'h05, meta[5], "registers kept through reg_rst_n");
+
+    // Core reset with a block on its way out
+    reg_write(8'h00, 32'h00000001);
+    cycles = 0;
+    while (!(block >= 1 && word >= 30) && cycles < 200000) begin
+      @(posedge core_clk);
+      cycles = cycles + 1;
+    end
+    check(block >= 1 && word >= 30, "output under way before the core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    bad = 0;
+    repeat (12) begin
+      #10;
+      if (bm_valid !== 1'b0 || cfg_ack !== 1'b0 || smp_ready !== 4'h0)
+        bad = bad + 1;
+      @(posedge core_clk);
+    end
+    check(bad == 0, "bm_valid, cfg_ack and smp_ready low while core_rst_n is asserted");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    block = 0;
+    word = 0;
+    block_bad = 0;
+    blocks_good = 0;
+    blocks_bad = 0;
+    repeat (3) @(posedge reg_clk);
+    reg_expect(8'h00, 32'h00000000, "CTRL after core reset");
+    reg_expect(8'h01, 32'hFFFFFFFF, "TRACK_EN after core reset");
+    reg_expect(8'h07, 32'h00000000, "BLOCKS_OUT after core reset");
+    check(bm_valid == 1'b0, "no word after core reset");
+    check(smp_ready == 4'hF, "smp_ready back after core reset");
+    reg_write(8'h01, meta[6]);
+    reg_write(8'h02, meta[2]);
+    reg_write(8'h03, meta[3]);
+    reg_write(8'h04, meta[4]);
+    reg_write(8'h05, meta[5]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scenario
+  // --------------------------------------------------------------------------
+
+  integer blocks;
+  integer cycles;
+  reg [31:0] value;
+  reg        closing_seen;
+  reg        run_leak;
+
+  initial begin
+    if (!$value$plusargs("case=%s", folder))
+      folder = ".";
+    if (!$value$plusargs("stall=%d", stall_pct))
+      stall_pct = 30;
+    $readmemh({folder, "/bm_data.hex"}, expect_data);
+    $readmemh({folder, "/bm_mask.hex"}, expect_mask);
+    $readmemh({folder, "/bm_err.hex"}, expect_error);
+    $readmemh({folder, "/meta.hex"}, meta);
+    $readmemh({folder, "/ctrl.hex"}, ctrl);
+    blocks = ctrl[4];
+
+    // Resets
+    repeat (20) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    rx_rst_n = ~ctrl[0][3:0];
+    repeat (3) @(posedge reg_clk);
+    released = 1'b1;
+    check(bm_valid === 1'b0 && cfg_ack === 1'b0, "ports idle after reset");
+
+    register_checks();
+    if ($test$plusargs("resets"))
+      reset_checks();
+
+    // Run
+    reg_write(8'h00, 32'h00000001);
+    reg_expect(8'h00, 32'h00000001, "CTRL.RUN set");
+    reg_read(8'h06, value);
+    check(value[9] == 1'b1, "STATUS.ACTIVE during the run");
+    if (!$value$plusargs("hold=%d", hold_cycles))
+      hold_cycles = 0;
+    if (hold_cycles != 0) begin
+      holding = 1'b1;
+      repeat (hold_cycles) @(posedge core_clk);
+      if (blocks > 14)
+        check(u_top.u_blkctl.alloc_count == 14, "every slot held while the output is stalled");
+      holding = 1'b0;
+    end
+
+    wait_blocks(ctrl[3], 400000);
+    check(block == ctrl[3], $sformatf("%0d blocks out before the stop, expected %0d", block, ctrl[3]));
+
+    // Stop
+    cycles = 0;
+    while (!(&{u_top.g_part[0].u_chan.sts_idle, u_top.g_part[1].u_chan.sts_idle,
+               u_top.g_part[2].u_chan.sts_idle, u_top.g_part[3].u_chan.sts_idle}) && cycles < 100000) begin
+      @(posedge core_clk);
+      cycles = cycles + 1;
+    end
+    repeat (200) @(posedge core_clk);
+    if (ctrl[1] == 0)
+      check(block == blocks, "every block out without a stop");
+    reg_write(8'h00, 32'h00000000);
+    closing_seen = 1'b0;
+    run_leak = 1'b0;
+    if (ctrl[2] != 0) begin
+      reg_write(8'h00, 32'h00000001);
+    end
+    cycles = 0;
+    do begin
+      reg_read(8'h06, value);
+      if (value[8])
+        closing_seen = 1'b1;
+      cycles = cycles + 1;
+    end while (value[8] && cycles < 2000);
+    if (ctrl[1] != 0)
+      check(closing_seen, "STATUS.CLOSING seen during the stop");
+    check(value[8] == 1'b0, "closing ends");
+    if (ctrl[2] != 0) begin
+      check(value[9] == 1'b1, "a new run starts after closing");
+      repeat (8) @(posedge core_clk);
+      check(u_top.g_part[0].u_chan.ctl_run == 1'b1, "ctl_run rises after closing");
+      reg_write(8'h00, 32'h00000000);
+      repeat (200) @(posedge core_clk);
+    end
+    reg_read(8'h06, value);
+    check(value[9] == 1'b0, "STATUS.ACTIVE clear after the stop");
+    check(u_top.g_part[0].u_chan.ctl_run == 1'b0, "ctl_run low after the stop");
+
+    wait_blocks(blocks, 100000);
+    repeat (50) @(posedge core_clk);
+
+    // Results
+    check(block == blocks, $sformatf("%0d blocks out, expected %0d", block, blocks));
+    check(blocks_bad == 0, $sformatf("%0d blocks with wrong words", blocks_bad));
+    check(unknown_bad == 0, $sformatf("%0d cycles with an unknown control output", unknown_bad));
+    check(hold_bad == 0, $sformatf("%0d cycles where a stalled word changed", hold_bad));
+    check(u_top.u_ecc.flag_errors == 0, "flag words at decode");
+    check(u_top.u_ecc.decoded == blocks - ctrl[6], $sformatf("%0d blocks decoded", u_top.u_ecc.decoded));
+    reg_expect(8'h07, blocks, "BLOCKS_OUT");
+    reg_expect(8'h08, ctrl[5], "BLOCKS_ERROR");
+    reg_expect(8'h09, ctrl[6], "BLOCKS_LOST");
+    reg_expect(8'h0A, ctrl[7], "SLOTS_DROPPED");
+    reg_read(8'h06, value);
+    check((value & ctrl[9]) == ctrl[8], $sformatf("STATUS.EXCUSED: read %h, expected %h under %h", value, ctrl[8], ctrl[9]));
+    reg_write(8'h06, 32'h0000000F);
+    reg_expect(8'h06, 32'h00000000, "STATUS.EXCUSED cleared by writing ones");
+
+    $display("%s: %0d blocks out, %0d good", folder, block, blocks_good);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #2000000000;
+    $display("timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
