@@ -136,14 +136,14 @@ module sova_blkctl (
   // Slot address table
   // --------------------------------------------------------------------------
 
-  function [7:0] slot_base;
+  function automatic [7:0] slot_base;
     input [3:0] slot;
     begin
       slot_base = {slot, 4'd0} + {3'd0, slot, 1'b0};
     end
   endfunction
 
-  function [3:0] ring_add;
+  function automatic [3:0] ring_add;
     input [3:0] base;
     input [3:0] step;
     reg   [4:0] sum;

@@ -10,7 +10,7 @@ module sova_ecc_colsyn (
   output     [63:0]  syndromes
 );
 
-  function [7:0] alpha_power;
+  function automatic [7:0] alpha_power;
     input integer exponent;
     integer step;
     reg [7:0] value;

@@ -11,7 +11,7 @@ module sova_gf_pow #(
 );
 
   // value = alpha^(POWER (LAST - position)), a table of 64 constants
-  function [511:0] build_table;
+  function automatic [511:0] build_table;
     input integer last;
     input integer power;
     integer index;
