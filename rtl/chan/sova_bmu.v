@@ -23,7 +23,7 @@ module sova_bmu (
 
   // A negative tap is its inverse plus one, and the ones are added as a
   // constant so that each partial sum is a single carry-save tree.
-  function [8:0] flipped_tap;
+  function automatic [8:0] flipped_tap;
     input [5:0] tap;
     input       positive;
     begin
@@ -88,22 +88,25 @@ module sova_bmu (
   // Metrics
   // ==========================================================================
 
+  // The difference is registered before its magnitude is taken, so the
+  // metric is two cycles behind the sample.
+  reg [287:0] difference;
   reg [191:0] metric;
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : g_metric
-      wire        [8:0] diff;
-      wire        [8:0] reverse;
-      wire        [7:0] magnitude;
-      wire        [7:0] scaled;
+      wire [8:0] magnitude;
+      wire [8:0] scaled;
 
-      assign diff      = {sample[7], sample} - {expected[8*i+7], expected[8*i +: 8]};
-      assign reverse   = {expected[8*i+7], expected[8*i +: 8]} - {sample[7], sample};
-      assign magnitude = diff[8] ? reverse[7:0] : diff[7:0];
+      always @(posedge clk) begin
+        difference[9*i +: 9] <= {sample[7], sample} - {expected[8*i+7], expected[8*i +: 8]};
+      end
+
+      assign magnitude = difference[9*i+8] ? -difference[9*i +: 9] : difference[9*i +: 9];
       assign scaled    = magnitude >> shift;
 
       always @(posedge clk) begin
-        metric[6*i +: 6] <= (scaled > 8'd63) ? 6'd63 : scaled[5:0];
+        metric[6*i +: 6] <= (scaled[8:6] != 3'd0) ? 6'd63 : scaled[5:0];
       end
     end
   endgenerate

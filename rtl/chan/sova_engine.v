@@ -38,7 +38,7 @@ module sova_engine #(
   localparam TRACKS = (8 - INDEX + ENGINES - 1) / ENGINES;
   localparam NBANK  = (P == 128) ? 2 : 3;
 
-  function [1:0] bank_after;
+  function automatic [1:0] bank_after;
     input [1:0] bank;
     begin
       if (NBANK == 2) begin
@@ -49,7 +49,7 @@ module sova_engine #(
     end
   endfunction
 
-  function [1:0] track_after;
+  function automatic [1:0] track_after;
     input [1:0] track;
     begin
       if (track == TRACKS - 1) begin
@@ -164,8 +164,8 @@ module sova_engine #(
 
   reg        armed;
   reg  [6:0] count;
-  reg  [7:1] valid;
-  reg  [6:0] index [1:7];
+  reg  [8:1] valid;
+  reg  [6:0] index [1:8];
   wire       word_valid;
 
   assign word_valid = smp_valid & armed;
@@ -190,9 +190,9 @@ module sova_engine #(
 
   always @(posedge clk) begin
     if (rst) begin
-      valid <= 7'd0;
+      valid <= 8'd0;
     end else begin
-      valid <= {valid[6:1], word_valid};
+      valid <= {valid[7:1], word_valid};
     end
   end
 
@@ -204,6 +204,7 @@ module sova_engine #(
     index[5] <= index[4];
     index[6] <= index[5];
     index[7] <= index[6];
+    index[8] <= index[7];
   end
 
   wire step0_bmu;
@@ -212,11 +213,11 @@ module sova_engine #(
   wire step0_est;
   wire last_est;
 
-  assign step0_bmu  = valid[1] & (index[1] == 7'd0);
-  assign step0_acs  = valid[2] & (index[2] == 7'd0);
-  assign step0_back = valid[5] & (index[5] == 7'd0);
-  assign step0_est  = valid[6] & (index[6] == 7'd0);
-  assign last_est   = valid[6] & (index[6] == P - 1);
+  assign step0_bmu  = valid[2] & (index[2] == 7'd0);
+  assign step0_acs  = valid[3] & (index[3] == 7'd0);
+  assign step0_back = valid[6] & (index[6] == 7'd0);
+  assign step0_est  = valid[7] & (index[7] == 7'd0);
+  assign last_est   = valid[7] & (index[7] == P - 1);
 
   // ==========================================================================
   // Sample byte and branch metrics
@@ -245,7 +246,7 @@ module sova_engine #(
   wire [159:0] pm;
   wire [159:0] pm_stored;
   wire [15:0]  dec;
-  wire [95:0]  delta;
+  wire [111:0] delta;
   wire [770:0] window;
   wire [770:0] window_stored;
   wire [63:0]  oldest;
@@ -253,7 +254,7 @@ module sova_engine #(
   sova_acsu u_acsu (
     .clk        (clk),
     .scan_en    (scan_en),
-    .step       (valid[2]),
+    .step       (valid[3]),
     .bm         (bm),
     .load       (step0_bmu),
     .load_zero  (front_first),
@@ -286,7 +287,7 @@ module sova_engine #(
   sova_rlu u_rlu (
     .clk       (clk),
     .scan_en   (scan_en),
-    .step      (valid[3]),
+    .step      (valid[4]),
     .dec       (dec),
     .delta     (delta),
     .rel_shift (rel_shift),
@@ -518,8 +519,8 @@ module sova_engine #(
   ) u_smu (
     .clk             (clk),
     .rst             (rst),
-    .wr_step         (valid[3]),
-    .wr_index        (index[3]),
+    .wr_step         (valid[4]),
+    .wr_index        (index[4]),
     .wr_track        (mid_track),
     .wr_bank         (mid_smu),
     .dec             (dec),
@@ -550,8 +551,8 @@ module sova_engine #(
   ) u_sou (
     .clk                 (clk),
     .rst                 (rst),
-    .est_valid           (valid[7]),
-    .est_index           (index[7]),
+    .est_valid           (valid[8]),
+    .est_index           (index[8]),
     .est_bit             (est_bit),
     .est_rel             (est_rel),
     .est_track           (back_track),

@@ -67,7 +67,7 @@ module sova_outarb #(
     end
   end
 
-  function [ENGINES-1:0] lowest;
+  function automatic [ENGINES-1:0] lowest;
     input [ENGINES-1:0] request;
     reg   [ENGINES-1:0] taken;
     integer             bit_index;

@@ -79,7 +79,7 @@ module sova_sou #(
   reg  [5:0]  write_address;
   reg  [63:0] write_data;
 
-  function [5:0] address;
+  function automatic [5:0] address;
     input [1:0] track;
     input [1:0] bank;
     input [2:0] word;
@@ -271,7 +271,7 @@ module sova_sou #(
   wire [1:0] tag_slot;
 
   assign start      = !active & !queue_empty;
-  assign tag_slot   = queue_entry[1] ? queue_entry[5:4] : queue_entry[3:2];
+  assign tag_slot   = queue_entry[3:2];
   assign issue      = active & !issued[3] & !group_valid & (({1'b0, held} + {2'b00, fetch_valid}) < 3'd2);
   assign issue_lost = (P == 64) & (issued[2] ? second_lost : first_lost);
   assign issue_bank = (P == 64 && issued[2]) ? second_bank : first_bank;
