@@ -1,0 +1,183 @@
+# =============================================================================
+# Makefile  Caliban-SOVA synthesis and layout by stage and level
+# =============================================================================
+# A stage runs again only when the content of its inputs changes: each stage
+# keeps a hash list of its inputs in build/<level>/<stage>.inputs, which is
+# replaced only when it differs.
+
+include tools/tools.mk
+
+SHELL        := /bin/bash
+THREADS      ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ENGINES      ?= 4
+OPENROAD     ?= openroad
+
+# Flops must have a scan twin, and scan flops come only from the swap.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+export THREADS PLATFORM_DIR DONT_USE
+
+CHAN := sova_chan
+TOP  := sova_top
+
+CHAN_RTL        = $(sort $(wildcard rtl/lib/*.v rtl/chan/*.v))
+TOP_RTL         = $(sort $(wildcard rtl/lib/*.v rtl/top/*.v)) rtl/chan/$(CHAN).v
+CHAN_PARAMETERS ?= ENGINES=$(ENGINES)
+TOP_PARAMETERS  ?=
+CHAN_MACROS     = fakeregfile_128x64 fakeregfile_64x64
+TOP_MACROS      = fakeram_256x128
+CHAN_SDC        = $(addprefix constraints/$(CHAN),.sdc .scan.sdc .flow.sdc)
+TOP_SDC         = $(addprefix constraints/$(TOP),.sdc .scan.sdc .flow.sdc)
+CHAN_VIEWS      = $(addprefix build/$(CHAN)/abstract/$(CHAN),.lef _ss.lib _ff.lib _tt.lib)
+
+# =============================================================================
+# Content hashes
+# =============================================================================
+
+# $(call inputs,FILE,files,settings)
+define inputs
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call run,LEVEL,script,log,summary pattern)
+define run
+	LEVEL=$(1) $(PNR_RUN) $(2) > build/$(1)/$(3).log 2>&1 || { tail -20 build/$(1)/$(3).log; exit 1; }
+	@grep -E '$(4)' build/$(1)/$(3).log || true
+endef
+
+# =============================================================================
+# Stages of one level
+# =============================================================================
+# $(1) level, $(2) RTL, $(3) parameters, $(4) macros, $(5) SDC,
+# $(6) black boxes, $(7) views of hardened blocks
+
+define level_rules
+
+build/$(1)/synth.inputs: FORCE
+	$$(call inputs,$$@,$(2) $(5) tools/synth.tcl,$(3) $(4) $(6) $$(SYNTH_EFFORT) $$(DONT_USE))
+
+build/$(1)/synth.v: build/$(1)/synth.inputs
+	@mkdir -p build/$(1)/synth
+	SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC="$(5)" SYNTH_MACROS="$(4)" \
+	SYNTH_BLACKBOXES="$(6)" SYNTH_PARAMETERS="$(3)" SYNTH_EFFORT=$$(SYNTH_EFFORT) \
+	SYNTH_OUT=build/$(1)/synth SYNTH_NETLIST=$$@ \
+	$$(SYNTH_RUN) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	@grep -E 'FLOW-040|^cells|^area|^worst slack|^vt ' build/$(1)/synth/synth.log
+
+build/$(1)/floorplan.inputs: build/$(1)/synth.v $(7) FORCE
+	$$(call inputs,$$@,$$(filter-out FORCE,$$^) $(5) flow/load.tcl flow/$(1).cfg.tcl flow/floorplan.tcl flow/$(1)_size.tcl flow/$(1)_macros.tcl flow/$(1)_pins.tcl)
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
+	$$(call run,$(1),flow/floorplan.tcl,floorplan,^(floorplan|macros|pins):)
+
+build/$(1)/pdn.inputs: build/$(1)/floorplan.odb FORCE
+	$$(call inputs,$$@,$$< flow/load.tcl flow/$(1).cfg.tcl flow/pdn.tcl flow/$(1)_grid.tcl)
+
+build/$(1)/pdn.odb: build/$(1)/pdn.inputs
+	$$(call run,$(1),flow/pdn.tcl,pdn,^pdn:)
+
+build/$(1)/scan.inputs: build/$(1)/pdn.odb FORCE
+	$$(call inputs,$$@,$$< flow/load.tcl flow/$(1).cfg.tcl flow/scan_swap.tcl)
+
+build/$(1)/scan.odb: build/$(1)/scan.inputs
+	$$(call run,$(1),flow/scan_swap.tcl,scan,^scan swap:)
+
+build/$(1)/place.inputs: build/$(1)/scan.odb FORCE
+	$$(call inputs,$$@,$$< $(5) flow/load.tcl flow/$(1).cfg.tcl flow/place.tcl flow/scan_stitch.tcl,$$(DONT_USE))
+
+build/$(1)/place.odb: build/$(1)/place.inputs
+	$$(call run,$(1),flow/place.tcl,place,^scan stitch:|^worst slack|^tns)
+
+build/$(1)/place.def: build/$(1)/place.odb
+
+build/$(1)/report.inputs: build/$(1)/place.odb FORCE
+	$$(call inputs,$$@,$$< $(5) flow/load.tcl flow/$(1).cfg.tcl flow/report_paths.tcl)
+
+build/$(1)/reports/place_summary.rpt: build/$(1)/report.inputs
+	$$(call run,$(1),flow/report_paths.tcl,report_paths, ps|cells)
+
+build/$(1)/check.inputs: build/$(1)/place.def FORCE
+	$$(call inputs,$$@,$$< flow/$(1).cfg.tcl scripts/check_floorplan.tcl)
+
+build/$(1)/check.log: build/$(1)/check.inputs
+	LEVEL=$(1) DEF=build/$(1)/place.def $$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$@.new 2>&1; \
+	status=$$$$?; grep -E '^(pass|FAIL|      |sova)' $$@.new; \
+	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
+
+build/$(1)/picture.inputs: build/$(1)/place.def FORCE
+	$$(call inputs,$$@,$$< flow/$(1).cfg.tcl flow/picture.tcl)
+
+build/flow/pictures/$(1).png: build/$(1)/picture.inputs
+	@mkdir -p $$(@D)
+	LEVEL=$(1) DEF=build/$(1)/place.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > build/$(1)/picture.log 2>&1 \
+	|| { tail -20 build/$(1)/picture.log; exit 1; }
+
+endef
+
+$(eval $(call level_rules,$(CHAN),$(CHAN_RTL),$(CHAN_PARAMETERS),$(CHAN_MACROS),$(CHAN_SDC),,))
+$(eval $(call level_rules,$(TOP),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_MACROS),$(TOP_SDC),$(CHAN),$(CHAN_VIEWS)))
+
+# =============================================================================
+# Partition views for the top
+# =============================================================================
+
+build/$(CHAN)/abstract.inputs: build/$(CHAN)/place.odb FORCE
+	$(call inputs,$@,$< $(CHAN_SDC) flow/load.tcl flow/$(CHAN).cfg.tcl flow/abstract.tcl)
+
+build/$(CHAN)/abstract/view.sdc: build/$(CHAN)/abstract.inputs
+	@mkdir -p $(@D)
+	cat $(CHAN_SDC) | grep -v '^set_driving_cell' > $@
+
+build/$(CHAN)/abstract/$(CHAN)_%.lib: build/$(CHAN)/abstract/view.sdc
+	LEVEL=$(CHAN) CORNER=$* $(PNR_RUN) flow/abstract.tcl > build/$(CHAN)/abstract_$*.log 2>&1 \
+	|| { tail -20 build/$(CHAN)/abstract_$*.log; exit 1; }
+	@grep -E '^abstract:' build/$(CHAN)/abstract_$*.log || true
+
+build/$(CHAN)/abstract/$(CHAN).lef: build/$(CHAN)/abstract/$(CHAN)_ss.lib
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+.PHONY: FORCE all synth-chan floorplan-chan pdn-chan scan-chan place-chan abstract-chan \
+        synth-top floorplan-top pdn-top scan-top place-top pictures check-floorplan \
+        early-chan early-top versions clean-chan clean-top
+
+all: place-chan abstract-chan place-top pictures check-floorplan
+
+synth-chan:     build/$(CHAN)/synth/synth.v
+floorplan-chan: build/$(CHAN)/floorplan.odb
+pdn-chan:       build/$(CHAN)/pdn.odb
+scan-chan:      build/$(CHAN)/scan.odb
+place-chan:     build/$(CHAN)/place.odb build/$(CHAN)/reports/place_summary.rpt
+abstract-chan:  $(CHAN_VIEWS)
+
+synth-top:      build/$(TOP)/synth/synth.v
+floorplan-top:  build/$(TOP)/floorplan.odb
+pdn-top:        build/$(TOP)/pdn.odb
+scan-top:       build/$(TOP)/scan.odb
+place-top:      build/$(TOP)/place.odb build/$(TOP)/reports/place_summary.rpt
+
+pictures: build/flow/pictures/$(CHAN).png build/flow/pictures/$(TOP).png
+
+check-floorplan: build/$(CHAN)/check.log build/$(TOP)/check.log
+
+early-chan: build/$(CHAN)/place.def
+	signoff run signoff/$(CHAN).toml --early $<
+
+early-top: build/$(TOP)/place.def
+	signoff run signoff/$(TOP).toml --early $<
+
+versions:
+	@$(TOOL_VERSIONS); $(OPENROAD) -version
+
+clean-chan:
+	rm -rf build/$(CHAN)
+
+clean-top:
+	rm -rf build/$(TOP)
+
+FORCE:

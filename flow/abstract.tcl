@@ -1,0 +1,54 @@
+# =============================================================================
+# abstract.tcl  Partition abstract and placed timing view, one corner
+# =============================================================================
+# One session a corner: with several corners loaded, every view gets the
+# slow clock-to-output. The SDC has no set_driving_cell, which would
+# otherwise count into every arc of the view.
+
+source flow/load.tcl
+read_db $build/place.odb
+set block [ord::get_db_block]
+read_sdc $build/abstract/view.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $build/abstract
+write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
+if {$corner ne "ss"} {
+    exit
+}
+
+# =============================================================================
+# Abstract
+# =============================================================================
+
+# The abstract blocks M1 to M5 over the whole partition and M6 except the
+# tracks kept for chip buses, which the partition's own obstructions mark.
+# This session is not saved, so the partition's database keeps its own.
+set tech  [ord::get_db_tech]
+set die   [$block getDieArea]
+set bus   [$tech findLayer $bus_layer]
+set bus_tracks {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $bus} {
+        lappend bus_tracks [list [$box yMin] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+foreach name {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+set y [$die yMin]
+foreach track [lsort -integer -index 0 $bus_tracks] {
+    lassign $track low high
+    if {$low > $y} {
+        odb::dbObstruction_create $block $bus [$die xMin] $y [$die xMax] $low
+    }
+    set y $high
+}
+if {$y < [$die yMax]} {
+    odb::dbObstruction_create $block $bus [$die xMin] $y [$die xMax] [$die yMax]
+}
+write_abstract_lef $build/abstract/$design.lef
+puts "abstract: [llength $bus_tracks] $bus_layer tracks left open for the top"

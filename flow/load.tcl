@@ -1,0 +1,40 @@
+# =============================================================================
+# load.tcl  Read the kit, the level's settings and one corner
+# =============================================================================
+
+set level    $::env(LEVEL)
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+set kit_corner [string toupper $corner]
+set platform $::env(PLATFORM_DIR)
+set build    build/$level
+
+source flow/$level.cfg.tcl
+set_thread_count $::env(THREADS)
+
+# =============================================================================
+# Technology and cells
+# =============================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+foreach master $block_masters {
+    read_lef build/$master/abstract/$master.lef
+}
+
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
+    }
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+foreach master $block_masters {
+    read_liberty build/$master/abstract/${master}_$corner.lib
+}
