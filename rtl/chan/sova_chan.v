@@ -98,33 +98,40 @@ module sova_chan #(
   wire [63:0] rd_data;
   wire        unit_done;
   wire        rx_in_reset;
+  wire        xing_reset;
+  wire        rx_running;
+  wire        rx_clock_idle;
   wire        drop_pulse;
+  wire        xing_run;
 
   sova_xing #(
     .ENGINES (ENGINES)
   ) u_xing (
-    .rx_clk      (rx_clk),
-    .rx_rst_n    (rx_rst_n),
-    .smp_data    (smp_data),
-    .smp_valid   (smp_valid),
-    .smp_sync    (smp_sync),
-    .smp_block   (smp_block),
-    .smp_ready   (smp_ready),
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .run         (run),
-    .unit_valid  (unit_valid),
-    .unit_block  (unit_block),
-    .unit_slot   (unit_slot),
-    .unit_first  (unit_first),
-    .rd_en       (rd_en),
-    .rd_word     (rd_word),
-    .rd_data     (rd_data),
-    .unit_done   (unit_done),
-    .rx_in_reset (rx_in_reset),
-    .drop_pulse  (drop_pulse)
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (rx_rst_n),
+    .smp_data        (smp_data),
+    .smp_valid       (smp_valid),
+    .smp_sync        (smp_sync),
+    .smp_block       (smp_block),
+    .smp_ready       (smp_ready),
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .run             (xing_run),
+    .unit_valid      (unit_valid),
+    .unit_block      (unit_block),
+    .unit_slot       (unit_slot),
+    .unit_first      (unit_first),
+    .rd_en           (rd_en),
+    .rd_word         (rd_word),
+    .rd_data         (rd_data),
+    .unit_done       (unit_done),
+    .rx_in_reset     (rx_in_reset),
+    .rx_reset_status (xing_reset),
+    .rx_running      (rx_running),
+    .rx_clock_idle   (rx_clock_idle),
+    .drop_pulse      (drop_pulse)
   );
 
   // ==========================================================================
@@ -154,37 +161,40 @@ module sova_chan #(
   sova_sched #(
     .ENGINES (ENGINES)
   ) u_sched (
-    .clk         (core_clk),
-    .rst         (logic_reset),
-    .scan_en     (scan_en),
-    .run         (run),
-    .unit_valid  (unit_valid),
-    .unit_block  (unit_block),
-    .unit_slot   (unit_slot),
-    .unit_first  (unit_first),
-    .rd_en       (rd_en),
-    .rd_word     (rd_word),
-    .rd_data     (rd_data),
-    .unit_done   (unit_done),
-    .rx_in_reset (rx_in_reset),
-    .eng_ready   (eng_ready),
-    .eng_idle    (eng_idle),
-    .pass_start  (pass_start),
-    .pass_round  (pass_round),
-    .pass_take   (pass_take),
-    .pass_first  (pass_first),
-    .pass_block  (pass_block),
-    .pass_slot   (pass_slot),
-    .smp_valid   (bcast_valid),
-    .smp_word    (bcast_word),
-    .seg_end     (seg_end),
-    .lost_valid  (lost_valid),
-    .lost_ready  (lost_ready),
-    .lost_track  (lost_track),
-    .lost_block  (lost_block),
-    .lost_window (lost_window),
-    .lost_last   (lost_last),
-    .idle        (sched_idle)
+    .clk           (core_clk),
+    .rst           (logic_reset),
+    .scan_en       (scan_en),
+    .run           (run),
+    .xing_run      (xing_run),
+    .unit_valid    (unit_valid),
+    .unit_block    (unit_block),
+    .unit_slot     (unit_slot),
+    .unit_first    (unit_first),
+    .rd_en         (rd_en),
+    .rd_word       (rd_word),
+    .rd_data       (rd_data),
+    .unit_done     (unit_done),
+    .rx_in_reset   (rx_in_reset),
+    .rx_running    (rx_running),
+    .rx_clock_idle (rx_clock_idle),
+    .eng_ready     (eng_ready),
+    .eng_idle      (eng_idle),
+    .pass_start    (pass_start),
+    .pass_round    (pass_round),
+    .pass_take     (pass_take),
+    .pass_first    (pass_first),
+    .pass_block    (pass_block),
+    .pass_slot     (pass_slot),
+    .smp_valid     (bcast_valid),
+    .smp_word      (bcast_word),
+    .seg_end       (seg_end),
+    .lost_valid    (lost_valid),
+    .lost_ready    (lost_ready),
+    .lost_track    (lost_track),
+    .lost_block    (lost_block),
+    .lost_window   (lost_window),
+    .lost_last     (lost_last),
+    .idle          (sched_idle)
   );
 
   // ==========================================================================
@@ -296,7 +306,7 @@ module sova_chan #(
       drop_status     <= 1'b0;
       idle_status     <= 1'b0;
     end else begin
-      rx_reset_status <= rx_in_reset;
+      rx_reset_status <= xing_reset;
       drop_status     <= drop_pulse;
       idle_status     <= idle_now;
     end

@@ -11,6 +11,7 @@ module sova_sched #(
 
   // settings
   input                    run,
+  output                   xing_run,
 
   // crossing
   input                    unit_valid,
@@ -22,6 +23,8 @@ module sova_sched #(
   input  [63:0]            rd_data,
   output                   unit_done,
   input                    rx_in_reset,
+  input                    rx_running,
+  input                    rx_clock_idle,
 
   // engines
   input  [ENGINES-1:0]     eng_ready,
@@ -79,7 +82,6 @@ module sova_sched #(
   reg  [31:0]         cur_block;
   reg  [2:0]          cur_slot;
   reg                 cur_first;
-  reg                 cur_cancel;
 
   reg                 seg_open;
   reg                 had_last;
@@ -89,9 +91,11 @@ module sova_sched #(
   reg  [2:0]          expect_slot;
 
   reg                 run_seen;
-  reg  [5:0]          stop_wait;
+  reg                 run_to_rx;
+  reg                 stop_armed;
   reg                 rx_reset_seen;
   reg                 stop_pending;
+  reg                 stop_is_run;
 
   reg                 done_reg;
   reg                 returned;
@@ -147,33 +151,57 @@ module sova_sched #(
   // ==========================================================================
 
   wire tag_match   = (unit_block == expect_block) && (unit_slot == expect_slot);
-  wire new_segment = unit_first || !had_last || !tag_match;
+  wire new_segment = unit_first || !had_last || !seg_open || !tag_match;
+
+  // A new segment that starts at or before the end of the last unit received
+  // would deliver windows twice, so its unit is returned unread. A half
+  // window that the engines closed at the segment end counts as delivered.
+  // So is a unit that appears once a stop was taken without its echo, from
+  // an rx clock that runs again.
+  wire [31:0] block_step  = unit_block - last_block;
+  wire [3:0]  resume_slot = last_end + {3'd0, last_end[0]};
+  wire        behind      = block_step[31] || ((block_step == 32'd0) && ({1'b0, unit_slot} < resume_slot));
+  wire        stray       = !run_to_rx && !stop_armed;
+  wire        skip        = (new_segment && had_last && behind) || stray;
 
   // ==========================================================================
   // Stop events
   // ==========================================================================
 
-  // Units that the rx side filled before it saw the stop are still on their
-  // way for a few rx cycles, so a run stop takes effect only after 63 cycles,
-  // and units that continue the segment are read before it.
+  // The stop reaches the rx side through run_to_rx, which rises only while
+  // rx_running is 0 and falls only while it is 1. The segment ends once
+  // rx_running has fallen, because the crossing lowers it only after every
+  // unit filled before the stop is offered, however slow the rx clock. An rx
+  // side in reset or with its clock stopped has nothing on the way, so it is
+  // not waited for.
+  wire rx_absent     = rx_in_reset || rx_clock_idle;
   wire run_fall      = run_seen && !run;
   wire rx_reset_rise = rx_in_reset && !rx_reset_seen;
-  wire stop_due      = (stop_wait == 6'd1);
+  wire stop_due      = stop_armed && !run_to_rx && (!rx_running || rx_absent);
   wire event_edge    = stop_due || rx_reset_rise;
-  wire stop_waiting  = (stop_wait != 6'd0) || run_fall;
 
   always @(posedge clk) begin
     if (rst) begin
       run_seen      <= 1'b0;
       rx_reset_seen <= 1'b0;
-      stop_wait     <= 6'd0;
+      run_to_rx     <= 1'b0;
+      stop_armed    <= 1'b0;
     end else begin
       run_seen      <= run;
       rx_reset_seen <= rx_in_reset;
+
+      if (run_to_rx) begin
+        if ((stop_armed || !run) && (rx_running || rx_absent)) begin
+          run_to_rx <= 1'b0;
+        end
+      end else if (run && !stop_armed && !rx_running) begin
+        run_to_rx <= 1'b1;
+      end
+
       if (run_fall) begin
-        stop_wait <= 6'd63;
-      end else if (stop_wait != 6'd0) begin
-        stop_wait <= stop_wait - 6'd1;
+        stop_armed <= 1'b1;
+      end else if (stop_due) begin
+        stop_armed <= 1'b0;
       end
     end
   end
@@ -188,7 +216,7 @@ module sova_sched #(
   wire [2:0] tail_first       = last_end[3:1] + {2'd0, last_end[0]};
   wire [2:0] head_end         = {1'b0, cur_slot[2:1]};
   reg        same_block;
-  wire       stopping         = !drain_for_unit || stop_pending || (!run && !stop_waiting);
+  wire       stopping         = !drain_for_unit;
 
   wire       tail_enable      = had_last && (stopping || !same_block) && (tail_first < 3'd4);
   wire       gap_enable       = had_last && !stopping && same_block && (cur_slot_wide > last_end);
@@ -247,7 +275,6 @@ module sova_sched #(
       cur_block      <= 32'd0;
       cur_slot       <= 3'd0;
       cur_first      <= 1'b0;
-      cur_cancel     <= 1'b0;
       seg_open       <= 1'b0;
       had_last       <= 1'b0;
       last_block     <= 32'd0;
@@ -255,6 +282,7 @@ module sova_sched #(
       expect_block   <= 32'd0;
       expect_slot    <= 3'd0;
       stop_pending   <= 1'b0;
+      stop_is_run    <= 1'b0;
       done_reg       <= 1'b0;
       seg_end_reg    <= 1'b0;
     end else begin
@@ -264,26 +292,34 @@ module sova_sched #(
       if (event_edge) begin
         stop_pending <= 1'b1;
       end
-
-      // a unit read while the crossing resets is not returned
-      if (rx_in_reset && (state != S_IDLE)) begin
-        cur_cancel <= 1'b1;
+      if (stop_due) begin
+        stop_is_run <= 1'b1;
       end
 
       case (state)
 
-        // unit boundary
+        // unit boundary, units first and a pending stop once none is offered
         S_IDLE: begin
-          cur_cancel <= 1'b0;
-          if (event_edge) begin
-            state <= S_IDLE;
-          end else if (unit_valid && !new_segment && (run || stop_waiting || stop_pending)) begin
+          if (unit_valid) begin
             cur_block <= unit_block;
             cur_slot  <= unit_slot;
-            cur_first <= 1'b0;
             round     <= 3'd0;
-            state     <= S_LAUNCH;
-          end else if (stop_pending && !returned) begin
+            if (skip) begin
+              seg_end_reg <= seg_open;
+              seg_open    <= 1'b0;
+              done_reg    <= 1'b1;
+              state       <= S_RETURN;
+            end else if (!new_segment) begin
+              cur_first <= 1'b0;
+              state     <= S_LAUNCH;
+            end else begin
+              seg_end_reg    <= seg_open;
+              seg_open       <= 1'b0;
+              drain_for_unit <= 1'b1;
+              drain_count    <= 2'd0;
+              state          <= S_DRAIN;
+            end
+          end else if (stop_pending && !returned && !event_edge) begin
             if (seg_open || had_last) begin
               seg_end_reg    <= seg_open;
               seg_open       <= 1'b0;
@@ -292,20 +328,7 @@ module sova_sched #(
               state          <= S_DRAIN;
             end else begin
               stop_pending <= 1'b0;
-            end
-          end else if (unit_valid) begin
-            cur_block <= unit_block;
-            cur_slot  <= unit_slot;
-            round     <= 3'd0;
-            if (!run && !stop_waiting) begin
-              done_reg <= 1'b1;
-              state    <= S_RETURN;
-            end else begin
-              seg_end_reg    <= seg_open;
-              seg_open       <= 1'b0;
-              drain_for_unit <= 1'b1;
-              drain_count    <= 2'd0;
-              state          <= S_DRAIN;
+              stop_is_run  <= 1'b0;
             end
           end
         end
@@ -317,14 +340,12 @@ module sova_sched #(
           end
           if (drain_done) begin
             if (stopping) begin
-              had_last     <= 1'b0;
+              // the block is closed, and only a run stop forgets its place
+              last_end     <= 4'd8;
+              had_last     <= had_last && !stop_is_run;
               stop_pending <= 1'b0;
-              if (drain_for_unit && !cur_cancel && !rx_in_reset) begin
-                done_reg <= 1'b1;
-                state    <= S_RETURN;
-              end else begin
-                state <= S_IDLE;
-              end
+              stop_is_run  <= 1'b0;
+              state        <= S_IDLE;
             end else begin
               cur_first <= 1'b1;
               state     <= S_LAUNCH;
@@ -356,7 +377,7 @@ module sova_sched #(
           // unit_done goes with the last read, so that the crossing offers
           // its next unit in time for a launch P + 2 cycles after this one
           if (round_last && (word == LAST_WORD[6:0] - 7'd1)) begin
-            done_reg <= !cur_cancel && !rx_in_reset;
+            done_reg <= 1'b1;
           end
           if (last_word) begin
             gap_count <= 1'b0;
@@ -445,6 +466,9 @@ module sova_sched #(
   assign smp_valid  = word_valid;
   assign smp_word   = word_data;
 
-  assign idle = (state == S_IDLE) && !returned && !stop_pending && !unit_valid && lost_empty && !event_edge && !stop_waiting;
+  assign xing_run = run_to_rx;
+
+  assign idle = (state == S_IDLE) && !returned && !stop_pending && !stop_armed && !unit_valid &&
+                lost_empty && !event_edge;
 
 endmodule

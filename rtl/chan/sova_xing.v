@@ -26,17 +26,24 @@ module sova_xing #(
   output [63:0] rd_data,
   input         unit_done,
   output        rx_in_reset,
+  output        rx_reset_status,
+  output        rx_running,
+  output        rx_clock_idle,
   output        drop_pulse
 );
 
   wire         rx_hold;
   wire         core_hold;
+  wire         core_wait;
   wire [3:0]   full_toggle;
   wire [3:0]   free_toggle;
   wire [127:0] tag_block;
   wire [11:0]  tag_slot;
   wire [3:0]   tag_first;
   wire [2:0]   drop_gray;
+  wire         run_echo;
+  wire         rx_beat;
+  wire         unit_held;
   wire         mem_we0;
   wire         mem_we1;
   wire [6:0]   mem_waddr;
@@ -58,19 +65,12 @@ module sova_xing #(
     .core_clk  (core_clk),
     .core_rst  (core_rst),
     .test_mode (test_mode),
+    .core_busy (unit_held),
     .rx_hold   (rx_hold),
     .smp_ready (smp_ready),
-    .core_hold (core_hold)
+    .core_hold (core_hold),
+    .core_wait (core_wait)
   );
-
-  // registered so that it rises with the fall of unit_valid
-  reg in_reset;
-
-  always @(posedge core_clk) begin
-    in_reset <= core_hold;
-  end
-
-  assign rx_in_reset = in_reset;
 
   // ==========================================================================
   // write side
@@ -93,6 +93,8 @@ module sova_xing #(
     .tag_slot    (tag_slot),
     .tag_first   (tag_first),
     .drop_gray   (drop_gray),
+    .run_echo    (run_echo),
+    .rx_beat     (rx_beat),
     .mem_we0     (mem_we0),
     .mem_we1     (mem_we1),
     .mem_waddr   (mem_waddr),
@@ -134,26 +136,35 @@ module sova_xing #(
   sova_xing_core #(
     .ENGINES (ENGINES)
   ) u_core (
-    .core_clk    (core_clk),
-    .core_hold   (core_hold),
-    .full_toggle (full_toggle),
-    .tag_block   (tag_block),
-    .tag_slot    (tag_slot),
-    .tag_first   (tag_first),
-    .drop_gray   (drop_gray),
-    .free_toggle (free_toggle),
-    .unit_valid  (unit_valid),
-    .unit_block  (unit_block),
-    .unit_slot   (unit_slot),
-    .unit_first  (unit_first),
-    .rd_en       (rd_en),
-    .rd_word     (rd_word),
-    .unit_done   (unit_done),
-    .drop_pulse  (drop_pulse),
-    .mem_re0     (mem_re0),
-    .mem_re1     (mem_re1),
-    .mem_raddr   (mem_raddr),
-    .mem_sel1    (mem_sel1)
+    .core_clk      (core_clk),
+    .core_hold     (core_hold),
+    .core_wait     (core_wait),
+    .core_rst      (core_rst),
+    .run_echo      (run_echo),
+    .rx_beat       (rx_beat),
+    .full_toggle   (full_toggle),
+    .tag_block     (tag_block),
+    .tag_slot      (tag_slot),
+    .tag_first     (tag_first),
+    .drop_gray     (drop_gray),
+    .free_toggle   (free_toggle),
+    .unit_valid    (unit_valid),
+    .unit_block    (unit_block),
+    .unit_slot     (unit_slot),
+    .unit_first    (unit_first),
+    .rd_en         (rd_en),
+    .rd_word       (rd_word),
+    .unit_done     (unit_done),
+    .drop_pulse    (drop_pulse),
+    .unit_held     (unit_held),
+    .in_reset      (rx_in_reset),
+    .hold_status   (rx_reset_status),
+    .rx_running    (rx_running),
+    .rx_clock_idle (rx_clock_idle),
+    .mem_re0       (mem_re0),
+    .mem_re1       (mem_re1),
+    .mem_raddr     (mem_raddr),
+    .mem_sel1      (mem_sel1)
   );
 
   // scan_en is used only by the flow's scan insertion

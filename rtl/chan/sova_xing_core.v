@@ -7,6 +7,10 @@ module sova_xing_core #(
 ) (
   input              core_clk,
   input              core_hold,
+  input              core_wait,
+  input              core_rst,
+  input              run_echo,
+  input              rx_beat,
   input      [3:0]   full_toggle,
   input      [127:0] tag_block,
   input      [11:0]  tag_slot,
@@ -21,6 +25,11 @@ module sova_xing_core #(
   input      [6:0]   rd_word,
   input              unit_done,
   output reg         drop_pulse,
+  output             unit_held,
+  output reg         in_reset,
+  output reg         hold_status,
+  output             rx_running,
+  output             rx_clock_idle,
   output             mem_re0,
   output             mem_re1,
   output     [6:0]   mem_raddr,
@@ -63,8 +72,23 @@ module sova_xing_core #(
   wire       head_full = (full_core[rd_ptr] != free_toggle[rd_ptr]);
   wire       release_unit = unit_valid & unit_done;
 
+  // An offered unit outlives an rx reset until it is returned, so the
+  // scheduler never reads a ring that the reset has remapped. The reset
+  // handshake waits for it, and the rx half stays in reset meanwhile. The
+  // core_rst pin arrives late in the cycle, so the ring clears on it one
+  // cycle later, with the scheduler.
+  reg reset_seen;
+
   always @(posedge core_clk) begin
-    if (core_hold) begin
+    reset_seen <= core_rst;
+  end
+
+  wire ring_clear = reset_seen | (core_wait & ~unit_valid);
+
+  assign unit_held = unit_valid & ~reset_seen;
+
+  always @(posedge core_clk) begin
+    if (ring_clear) begin
       rd_ptr <= 2'd0;
     end else if (release_unit) begin
       rd_ptr <= (rd_ptr == LAST_UNIT) ? 2'd0 : rd_ptr + 2'd1;
@@ -72,7 +96,7 @@ module sova_xing_core #(
   end
 
   always @(posedge core_clk) begin
-    if (core_hold) begin
+    if (ring_clear) begin
       free_toggle <= 4'd0;
     end else if (release_unit) begin
       free_toggle[rd_ptr] <= ~free_toggle[rd_ptr];
@@ -80,13 +104,23 @@ module sova_xing_core #(
   end
 
   always @(posedge core_clk) begin
-    if (core_hold) begin
+    if (ring_clear) begin
       unit_valid <= 1'b0;
     end else if (release_unit) begin
       unit_valid <= 1'b0;
     end else if (head_full) begin
       unit_valid <= 1'b1;
     end
+  end
+
+  // rises with the fall of unit_valid
+  always @(posedge core_clk) begin
+    in_reset <= reset_seen | (core_wait & (~unit_valid | unit_done));
+  end
+
+  // either half in reset, whether or not a unit is still held
+  always @(posedge core_clk) begin
+    hold_status <= core_hold;
   end
 
   // tag capture, stable on the rx side while the unit is full
@@ -115,6 +149,70 @@ module sova_xing_core #(
   end
 
   assign mem_sel1 = read_sel;
+
+  // ==========================================================================
+  // run echo
+  // ==========================================================================
+
+  // Two more stages put the echo behind the full flag synchronizers, so when
+  // rx_running falls every unit that the rx side finished is already offered
+  // or queued behind the unit offered.
+  wire       echo_core;
+  reg  [1:0] echo_delay;
+
+  sova_sync2 u_echo_sync (
+    .clk (core_clk),
+    .d   (run_echo),
+    .q   (echo_core)
+  );
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      echo_delay <= 2'b00;
+    end else begin
+      echo_delay <= {echo_delay[0], echo_core};
+    end
+  end
+
+  assign rx_running = echo_delay[1];
+
+  // ==========================================================================
+  // rx clock watch
+  // ==========================================================================
+
+  // An rx side that has shown no edge for 1024 core cycles (an rx clock
+  // slower than about 1 MHz) is taken as stopped, so that a run stop does not
+  // wait for an echo that cannot come. It is also quiet while in reset.
+  wire       beat_core;
+  reg        beat_seen;
+  reg  [9:0] quiet_count;
+  reg        quiet;
+
+  sova_sync2 u_beat_sync (
+    .clk (core_clk),
+    .d   (rx_beat),
+    .q   (beat_core)
+  );
+
+  always @(posedge core_clk) begin
+    beat_seen <= beat_core;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      quiet_count <= 10'd0;
+      quiet       <= 1'b0;
+    end else if (beat_core != beat_seen) begin
+      quiet_count <= 10'd0;
+      quiet       <= 1'b0;
+    end else if (quiet_count == 10'd1023) begin
+      quiet       <= 1'b1;
+    end else begin
+      quiet_count <= quiet_count + 10'd1;
+    end
+  end
+
+  assign rx_clock_idle = quiet;
 
   // ==========================================================================
   // drop pulses

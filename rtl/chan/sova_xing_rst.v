@@ -8,9 +8,11 @@ module sova_xing_rst (
   input  core_clk,
   input  core_rst,
   input  test_mode,
+  input  core_busy,
   output rx_hold,
   output smp_ready,
-  output core_hold
+  output core_hold,
+  output core_wait
 );
 
   // ==========================================================================
@@ -22,6 +24,7 @@ module sova_xing_rst (
   wire core_ack_rx;
   wire rx_ack_core;
   wire rx_req_core;
+  reg  rx_req_echo;
   reg  core_req;
   reg  rx_req;
   reg  rx_ack;
@@ -75,7 +78,7 @@ module sova_xing_rst (
 
   sova_sync2 u_core_ack_sync (
     .clk (rx_clk),
-    .d   (rx_req_core),
+    .d   (rx_req_echo),
     .q   (core_ack_rx)
   );
 
@@ -118,6 +121,13 @@ module sova_xing_rst (
     end
   end
 
-  assign core_hold = core_rst | core_req | rx_ack_core | rx_req_core;
+  // The rx request is echoed only once the unit offered to the scheduler has
+  // been returned, so the rx half cannot write the ring while it is read.
+  always @(posedge core_clk) begin
+    rx_req_echo <= rx_req_core & (rx_req_echo | ~core_busy);
+  end
+
+  assign core_wait = core_req | rx_ack_core | rx_req_core;
+  assign core_hold = core_rst | core_wait;
 
 endmodule

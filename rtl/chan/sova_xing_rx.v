@@ -19,6 +19,8 @@ module sova_xing_rx #(
   output reg [11:0]  tag_slot,
   output reg [3:0]   tag_first,
   output reg [2:0]   drop_gray,
+  output reg         run_echo,
+  output reg         rx_beat,
   output             mem_we0,
   output             mem_we1,
   output     [6:0]   mem_waddr,
@@ -203,6 +205,33 @@ module sova_xing_rx #(
       drop_gray <= 3'd0;
     end else begin
       drop_gray <= drop_count ^ (drop_count >> 1);
+    end
+  end
+
+  // ==========================================================================
+  // run echo
+  // ==========================================================================
+
+  // The echo falls one rx cycle after the edge that ends counting, so the
+  // full toggle of the last unit always leads it by at least two rx cycles.
+  reg counting;
+
+  always @(posedge rx_clk) begin
+    if (rx_hold) begin
+      counting <= 1'b0;
+      run_echo <= 1'b0;
+    end else begin
+      counting <= run_rx;
+      run_echo <= counting;
+    end
+  end
+
+  // toggles on every rx edge out of reset, so the core can tell a stopped clock
+  always @(posedge rx_clk) begin
+    if (rx_hold) begin
+      rx_beat <= 1'b0;
+    end else begin
+      rx_beat <= ~rx_beat;
     end
   end
 

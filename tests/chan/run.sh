@@ -148,8 +148,29 @@ for engines in $engines_list; do
   run_model "$engines" noisy_stall "$cases/noisy" --stall 40
   run_model "$engines" misaligned "$cases/misaligned"
   run_drops "$engines" long_held "$cases/long" --drops --stall-cycles 15000:30000
-  # rx reset in block 3, whose windows the top excuses
-  run_drops "$engines" rx_reset "$cases/long" --rx-reset-after 1836 --excused 3
+
+  # rx resets in block 3, in the first and the last round of the unit that
+  # ends at 1792, which is still detected whole
+  run_model "$engines" rx_reset "$cases/long" --rx-reset-after 1836 -- --drop 1792:2048
+  run_model "$engines" rx_reset_early "$cases/long" --rx-reset-after 1800 -- --drop 1792:2048
+
+  # the run stops while a long rx reset is held, so nothing follows block 3
+  run_model "$engines" rx_reset_stop "$cases/long" --rx-reset-after 1836 --rx-reset-cycles 400 \
+    --run-stop-at 1900 -- --stop 1792
+
+  # the rx clock stops for good two words before a unit ends, and then the
+  # run, which must close without the rx side
+  if [ "$engines" -ge 4 ]; then
+    run_model "$engines" rx_halt "$cases/clean" --rx-halt-at 1406 -- --stop 1280
+  else
+    run_model "$engines" rx_halt "$cases/clean" --rx-halt-at 1406 -- --stop 1344
+  fi
+
+  # the tape is read again from the start of block 3 and of block 2 after
+  # 300 words of block 3, and detection resumes at the first unit not yet
+  # delivered
+  run_model "$engines" repeat_block "$cases/clean" --repeat 1836:1536 -- --split 1792
+  run_model "$engines" repeat_earlier "$cases/clean" --repeat 1836:1024 -- --split 1792
 
   # a short block ends the segment (block 1 stops after 350 words), and a
   # run stop in block 2 leaves only its last window to report as lost
@@ -159,6 +180,13 @@ for engines in $engines_list; do
     run_model "$engines" cut "$cases/clean" --cut 1:350 -- --drop 832:1024
   fi
   run_model "$engines" stop "$cases/clean" --stop-after 1414 -- --stop 1408
+
+  # the run stops two words before a unit ends while the front end goes on,
+  # so the rx side finishes that unit after the core has seen the stop, with
+  # rx at 250, 50 and 20 MHz
+  for rx_period in 4000 20000 50000; do
+    run_model "$engines" late_stop_$rx_period "$cases/clean" --run-stop-at 1406 --rx-period $rx_period -- --stop 1408
+  done
 done
 
 echo "$total_passed passed, $total_failed failed"

@@ -28,7 +28,6 @@ static const int      PASS          = (ENGINES >= 4) ? 128 : 64;
 static const int      BLOCK_WORDS   = 512;
 static const int      BLOCK_BEATS   = 256;
 static const uint64_t CORE_HALF_PS  = 476;
-static const uint64_t RX_HALF_PS    = 2000;
 static const uint64_t RX_PHASE_PS   = 730;
 
 // ============================================================================
@@ -98,7 +97,12 @@ int main(int argc, char **argv) {
   long cut_words = 0;
   long stop_after = -1;
   long rx_reset_after = -1;
-  long excused_block = -1;
+  int  rx_reset_length = 12;
+  long run_stop_at = -1;
+  long rx_halt_at = -1;
+  long repeat_at = -1;
+  long repeat_to = 0;
+  uint64_t rx_half_ps = 2000;
   long stall_from = -1;
   long stall_to = -1;
   std::string observe_path;
@@ -127,8 +131,16 @@ int main(int argc, char **argv) {
       order_path = argv[++i];
     } else if (!strcmp(argv[i], "--observe") && i + 1 < argc) {
       observe_path = argv[++i];
-    } else if (!strcmp(argv[i], "--excused") && i + 1 < argc) {
-      excused_block = atol(argv[++i]);
+    } else if (!strcmp(argv[i], "--rx-reset-cycles") && i + 1 < argc) {
+      rx_reset_length = atoi(argv[++i]);
+    } else if (!strcmp(argv[i], "--rx-period") && i + 1 < argc) {
+      rx_half_ps = strtoull(argv[++i], nullptr, 10) / 2;
+    } else if (!strcmp(argv[i], "--rx-halt-at") && i + 1 < argc) {
+      rx_halt_at = atol(argv[++i]);
+    } else if (!strcmp(argv[i], "--run-stop-at") && i + 1 < argc) {
+      run_stop_at = atol(argv[++i]);
+    } else if (!strcmp(argv[i], "--repeat") && i + 1 < argc) {
+      sscanf(argv[++i], "%ld:%ld", &repeat_at, &repeat_to);
     } else if (!strcmp(argv[i], "--rx-reset-after") && i + 1 < argc) {
       rx_reset_after = atol(argv[++i]);
     } else if (!strcmp(argv[i], "--stop-after") && i + 1 < argc) {
@@ -178,6 +190,13 @@ int main(int argc, char **argv) {
       break;
     }
     schedule.push_back(n);
+    // the tape is read again from an earlier block start, whose sync repeats
+    // an earlier block number off its spacing
+    if ((long)n + 1 == repeat_at) {
+      for (size_t again = (size_t)repeat_to; again <= n; again++) {
+        schedule.push_back(again);
+      }
+    }
   }
   const size_t words = schedule.size();
 
@@ -229,8 +248,9 @@ int main(int argc, char **argv) {
 
   size_t   fed            = 0;
   size_t   taken_words    = 0;
-  size_t   excused_beats  = 0;
   bool     rx_reset_seen  = false;
+  uint64_t reset_cycle    = 0;
+  uint64_t status_delay   = 0;
   int      reset_cycles   = 0;
   int      ready_cycles   = 0;
   bool     feeding_done   = false;
@@ -252,7 +272,8 @@ int main(int argc, char **argv) {
   uint64_t idle_since     = 0;
 
   FILE *observe = observe_path.empty() ? nullptr : fopen(observe_path.c_str(), "w");
-  uint64_t limit_ps = (uint64_t)(words + 4096) * 2 * RX_HALF_PS + 200000;
+  uint64_t limit_ps = (uint64_t)(words + 4096) * 2 * rx_half_ps + 200000;
+  bool     run_stop_due = false;
   srand(1);
 
   while (now < limit_ps) {
@@ -304,13 +325,8 @@ int main(int argc, char **argv) {
             }
           } else {
             Expected &want = expect[track].front();
-            // the block in progress at an rx reset is compared by place only
-            bool excused = excused_block >= 0 && want.block == first_block + (uint32_t)excused_block;
-            if (excused && want.word != word) {
-              excused_beats++;
-            }
             bool good = want.block == dut->det_block && want.window == dut->det_window &&
-                        (excused || want.word == word) && want.lost == (bool)dut->det_lost &&
+                        want.word == word && want.lost == (bool)dut->det_lost &&
                         (want.beat == 7) == (bool)dut->det_last;
             if (!good && mismatches++ < 10) {
               printf("  mismatch track %d: got block %u window %d lost %d last %d word %016" PRIx64
@@ -324,7 +340,10 @@ int main(int argc, char **argv) {
         if (dut->sts_drop) {
           drops++;
         }
-        if (dut->sts_rx_rst && core_cycle > 100) {
+        if (dut->sts_rx_rst && fed > 0) {
+          if (!rx_reset_seen && reset_cycle != 0) {
+            status_delay = core_cycle - reset_cycle;
+          }
           rx_reset_seen = true;
         }
 
@@ -342,7 +361,7 @@ int main(int argc, char **argv) {
         if (core_cycle == 80) {
           dut->ctl_run = 1;
         }
-        if (feeding_done && stop_cycle == 0) {
+        if ((feeding_done || run_stop_due) && stop_cycle == 0) {
           dut->ctl_run = 0;
           stop_cycle = core_cycle;
         }
@@ -366,7 +385,7 @@ int main(int argc, char **argv) {
         dut->eval();
       }
     } else {
-      next_rx += RX_HALF_PS;
+      next_rx += rx_half_ps;
       if (!dut->rx_clk) {
         bool offered = dut->smp_valid;
         bool taken   = offered && dut->smp_ready;
@@ -387,11 +406,21 @@ int main(int argc, char **argv) {
             feeding_done = true;
             feed_end_ps  = now;
           }
+          // the run stops while the front end goes on sending
+          if (run_stop_at >= 0 && fed == (size_t)run_stop_at) {
+            run_stop_due = true;
+          }
+          // the rx clock stops for good, and then the run
+          if (rx_halt_at >= 0 && fed == (size_t)rx_halt_at) {
+            next_rx      = UINT64_MAX;
+            run_stop_due = true;
+          }
         }
 
-        // rx reset pulse of 12 cycles
+        // rx reset pulse, 12 cycles unless given
         if (rx_reset_after >= 0 && fed == (size_t)rx_reset_after && reset_cycles == 0) {
-          reset_cycles = 12;
+          reset_cycles = rx_reset_length;
+          reset_cycle  = core_cycle;
           dut->rx_rst_n = 0;
         } else if (reset_cycles > 1) {
           reset_cycles--;
@@ -456,22 +485,33 @@ int main(int argc, char **argv) {
   }
   printf("\n");
 
-  if (rx_reset_after < 0) {
-    check(taken_words == words, "samples taken", format("%zu of %zu", taken_words, words));
+  if (rx_reset_after >= 0) {
+    check(taken_words < fed, "words refused in rx reset", format("%zu of %zu taken", taken_words, fed));
+  } else if (rx_halt_at >= 0) {
+    check(taken_words == fed && fed == (size_t)rx_halt_at, "samples taken until the halt",
+          format("%zu of %zu, halt at %ld", taken_words, fed, rx_halt_at));
+  } else if (run_stop_at >= 0) {
+    check(taken_words == fed && fed > (size_t)run_stop_at + 2, "samples taken after the stop",
+          format("%zu of %zu, stop at %ld", taken_words, fed, run_stop_at));
   } else {
-    check(taken_words < words, "words refused in rx reset", format("%zu of %zu taken", taken_words, words));
+    check(taken_words == words, "samples taken", format("%zu of %zu", taken_words, words));
   }
   check(rx_reset_seen == (rx_reset_after >= 0), "sts_rx_rst", rx_reset_seen ? "seen" : "not seen");
-  check(mismatches == 0, "beats match model", format("%zu mismatches", mismatches));
-  if (excused_block >= 0) {
-    printf("beats of the excused block that differ from the model %zu\n", excused_beats);
+  if (rx_reset_after >= 0) {
+    // the request crosses in one rx and three core cycles, then two registers
+    uint64_t rx_cycles = (2 * rx_half_ps + 2 * CORE_HALF_PS - 1) / (2 * CORE_HALF_PS);
+    uint64_t bound = 2 * rx_cycles + 8;
+    check(status_delay > 0 && status_delay <= bound, "sts_rx_rst follows the reset",
+          format("after %" PRIu64 " core cycles, bound %" PRIu64, status_delay, bound));
   }
+  check(mismatches == 0, "beats match model", format("%zu mismatches", mismatches));
   check(missing == 0, "every beat delivered", format("%zu missing", missing));
   check(extra == 0, "no extra beats", format("%zu extra", extra));
   if (expect_drops) {
     check(drops > 0 && lost_beats > 0, "units dropped and reported",
           format("%zu drops, %zu lost beats", drops, lost_beats));
-  } else if (cut_block < 0 && stop_after < 0 && rx_reset_after < 0) {
+  } else if (cut_block < 0 && stop_after < 0 && rx_reset_after < 0 && run_stop_at < 0 && rx_halt_at < 0 &&
+             repeat_at < 0) {
     check(drops == 0, "no dropped units", format("%zu drops", drops));
   } else {
     printf("dropped units %zu\n", drops);

@@ -6,7 +6,7 @@ ROOT      := $(abspath ../..)
 BUILD     := $(ROOT)/build/xing
 VERILATOR ?= verilator
 THREADS   := 1
-SEQ_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ICG_MODEL := $(ROOT)/tests/engine/icg_cell.v
 
 XING_RTL := $(ROOT)/rtl/chan/sova_xing.v \
             $(ROOT)/rtl/chan/sova_xing_rst.v \
@@ -27,6 +27,7 @@ CLOCKS := 4004:952 10002:952 4004:6002 4004:20002
 all: lib xing
 
 $(BUILD)/e%/Vtb_xing: tb_xing.sv tb_xing_scenarios.svh $(XING_RTL)
+	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) -GENGINES=$* -I. --top-module tb_xing --Mdir $(BUILD)/e$* -o Vtb_xing tb_xing.sv $(XING_RTL)
 
 xing: $(BUILD)/e4/Vtb_xing $(BUILD)/e2/Vtb_xing
@@ -37,8 +38,9 @@ xing: $(BUILD)/e4/Vtb_xing $(BUILD)/e2/Vtb_xing
 	  echo "PASS engines $$engines rx $$rx ps core $$core ps"; \
 	done; done
 
-$(BUILD)/lib/Vtb_lib: tb_lib.sv $(ROOT)/rtl/lib/*.v $(ROOT)/rtl/mem/*.v
-	$(VERILATOR) $(VFLAGS) --top-module tb_lib --Mdir $(BUILD)/lib -o Vtb_lib tb_lib.sv $(ROOT)/rtl/lib/*.v $(ROOT)/rtl/mem/*.v $(SEQ_CELLS)
+$(BUILD)/lib/Vtb_lib: tb_lib.sv $(ROOT)/rtl/lib/*.v $(ROOT)/rtl/mem/*.v $(ICG_MODEL)
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_lib --Mdir $(BUILD)/lib -o Vtb_lib tb_lib.sv $(ROOT)/rtl/lib/*.v $(ROOT)/rtl/mem/*.v $(ICG_MODEL)
 
 lib: $(BUILD)/lib/Vtb_lib
 	@$(BUILD)/lib/Vtb_lib > $(BUILD)/lib.log; grep -q '^PASS' $(BUILD)/lib.log || { cat $(BUILD)/lib.log; exit 1; }

@@ -69,6 +69,7 @@ module tb_xing;
   wire [63:0] rd_data;
   reg         unit_done = 1'b0;
   wire        rx_in_reset;
+  wire        rx_running;
   wire        drop_pulse;
 
   sova_xing #(
@@ -95,6 +96,7 @@ module tb_xing;
     .rd_data     (rd_data),
     .unit_done   (unit_done),
     .rx_in_reset (rx_in_reset),
+    .rx_running  (rx_running),
     .drop_pulse  (drop_pulse)
   );
 
@@ -284,6 +286,7 @@ module tb_xing;
   reg        count_drops = 1'b1;
   reg        reset_pending = 1'b0;
   reg        phantom_watch = 1'b0;
+  reg        core_rst_before = 1'b1;
 
   localparam IDLE  = 0;
   localparam READ1 = 1;
@@ -333,8 +336,21 @@ module tb_xing;
     rd_en     <= 1'b0;
     unit_done <= 1'b0;
 
-    if (!core_rst && $isunknown({unit_valid, rx_in_reset, drop_pulse})) begin
+    if (!core_rst && $isunknown({unit_valid, rx_in_reset, rx_running, drop_pulse})) begin
       fail("unknown core control output after reset");
+    end
+
+    // only a core reset may take back a unit before unit_done
+    if (!unit_valid && !core_rst_before && ((state == READ1) || (state == HOLD) || (state == READ2))) begin
+      fail($sformatf("unit block %0d slot %0d withdrawn before unit_done", unit_block, unit_slot));
+      state = IDLE;
+      read_pending = 1'b0;
+    end
+    core_rst_before = core_rst;
+
+    // once rx_running is 0, every unit that the rx side finished has crossed
+    if (!rx_running && !core_rst && !dut.u_core.core_hold && (dut.u_core.full_core !== dut.u_rx.full_toggle)) begin
+      fail($sformatf("rx_running is 0 with full flags %b on the rx side and %b on the core side", dut.u_rx.full_toggle, dut.u_core.full_core));
     end
 
     if (rx_in_reset) begin

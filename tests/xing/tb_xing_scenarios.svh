@@ -30,6 +30,9 @@
     sched_stall = 1'b0;
     sched_hold  = 0;
     rx_cycles(3);
+    if (!rx_running) begin
+      fail($sformatf("%s: rx_running is 0 while the run is on", name));
+    end
     run = 1'b0;
     fe_on = 1'b0;
     quiet = 0;
@@ -45,6 +48,9 @@
     end
     rx_cycles(20);
     core_cycles(20);
+    if (rx_running) begin
+      fail($sformatf("%s: rx_running still 1 after the run stop", name));
+    end
     if (guard >= 400000) begin
       fail($sformatf("%s: crossing did not drain", name));
     end
@@ -109,7 +115,6 @@
     ready_before = ready_checked;
     model_reset();
     reset_pending = 1'b1;
-    sched_stall   = 1'b1;
     fe_on         = 1'b0;
     if (kind == 0) begin
       rx_rst_n = 1'b0;
@@ -140,6 +145,7 @@
     if (reset_pending) begin
       fail($sformatf("%s: rx_in_reset never rose", name));
     end
+    sched_stall   = 1'b1;
     phantom_watch = 1'b1;
     #(30000000);
     phantom_watch = 1'b0;
@@ -249,6 +255,13 @@
     wait_count(2 * UNIT + 90);
     run = 1'b0;
     rx_cycles(3);
+    run = 1'b1;
+    rx_cycles(1500);
+
+    // the rx side finishes a unit after the run has fallen
+    wait_count(3 * UNIT - 2);
+    run = 1'b0;
+    rx_cycles(300);
     run = 1'b1;
     rx_cycles(1500);
     quiesce("run fall", fast_core);
