@@ -144,18 +144,18 @@ build/$(CHAN)/abstract/$(CHAN).lef: build/$(CHAN)/abstract/$(CHAN)_ss.lib
 
 .PHONY: FORCE all synth-chan floorplan-chan pdn-chan scan-chan place-chan abstract-chan \
         synth-top floorplan-top pdn-top scan-top place-top pictures check-floorplan \
-        early-chan early-top versions clean-chan clean-top
+        early-chan early-top check-slack test test-model test-xing test-engine test-chan test-ecc test-top cases versions clean-chan clean-top
 
 all: place-chan abstract-chan place-top pictures check-floorplan
 
-synth-chan:     build/$(CHAN)/synth/synth.v
+synth-chan:     build/$(CHAN)/synth.v
 floorplan-chan: build/$(CHAN)/floorplan.odb
 pdn-chan:       build/$(CHAN)/pdn.odb
 scan-chan:      build/$(CHAN)/scan.odb
 place-chan:     build/$(CHAN)/place.odb build/$(CHAN)/reports/place_summary.rpt
 abstract-chan:  $(CHAN_VIEWS)
 
-synth-top:      build/$(TOP)/synth/synth.v
+synth-top:      build/$(TOP)/synth.v
 floorplan-top:  build/$(TOP)/floorplan.odb
 pdn-top:        build/$(TOP)/pdn.odb
 scan-top:       build/$(TOP)/scan.odb
@@ -170,6 +170,36 @@ early-chan: build/$(CHAN)/place.def
 
 early-top: build/$(TOP)/place.def
 	signoff run signoff/$(TOP).toml --early $<
+
+check-slack: build/$(CHAN)/place.odb build/$(TOP)/place.odb
+	python3 scripts/check_slack.py $(CHAN) $(TOP)
+
+# =============================================================================
+# Own tests
+# =============================================================================
+
+test: test-model test-xing test-engine test-chan test-ecc test-top
+
+test-model:
+	python3 tests/model/test_model.py
+
+test-xing:
+	$(MAKE) -C tests/xing all
+
+test-engine:
+	tests/engine/run.sh
+
+test-chan:
+	tests/chan/run.sh
+
+test-ecc:
+	tests/ecc/run.sh
+
+test-top:
+	tests/top/run.sh
+
+cases:
+	python3 model/gen_cases.py
 
 versions:
 	@$(TOOL_VERSIONS); $(OPENROAD) -version

@@ -22,8 +22,10 @@ set_output_delay -clock core_clk -min 0                  $core_scan_outputs
 set_output_delay -clock rx_clk   -max $scan_outside_rx   [get_ports {scan_out[9]}]
 set_output_delay -clock rx_clk   -min 0                  [get_ports {scan_out[9]}]
 
-# Scan data moves only at the 10 ns shift clock, so in functional mode the
-# scan port paths get as many cycles of their clock as one shift cycle.
+# Scan data moves only at the 10 ns shift clock. With scan_en held at 0 no
+# flop captures a scan input, and the tester reads scan outputs only while
+# shifting, so in functional mode the scan port paths get as many cycles of
+# their clock as one shift cycle.
 foreach {clock period chains} [list core_clk $core_period {0 1 2 3 4 5 6 7 8} rx_clk $rx_period {9}] {
     set shift_cycles [expr {int(ceil(10000.0 / $period))}]
     if {$shift_cycles < 2} continue

@@ -39,8 +39,10 @@ set_input_delay  -clock reg_clk -min 0 [get_ports {scan_in[47]}]
 set_output_delay -clock reg_clk -max [expr {round(0.3 * $reg_period)}] [get_ports {scan_out[47]}]
 set_output_delay -clock reg_clk -min 0 [get_ports {scan_out[47]}]
 
-# Scan data moves only at the 10 ns shift clock, so in functional mode the
-# scan port paths get as many cycles of their clock as one shift cycle.
+# Scan data moves only at the 10 ns shift clock. With scan_en held at 0 no
+# flop captures a scan input, and the tester reads scan outputs only while
+# shifting, so in functional mode the scan port paths get as many cycles of
+# their clock as one shift cycle.
 set rx_scan_bits {9 19 29 39}
 foreach {period bits} [list $core_period $core_scan_bits $rx_period $rx_scan_bits $reg_period {47}] {
     set shift_cycles [expr {int(ceil(10000.0 / $period))}]

@@ -2,7 +2,6 @@
   "top": "sova_chan",
   "files": [
     "rtl/lib/sova_clkgate.v",
-    "rtl/lib/sova_ram256x128.v",
     "rtl/lib/sova_rf128x64.v",
     "rtl/lib/sova_rf64x64.v",
     "rtl/lib/sova_rst_sync.v",
@@ -52,12 +51,7 @@
   "bench": {
     "top": "sova_tb",
     "files": [
-      "rtl/lib/sova_clkgate.v",
       "rtl/lib/sova_ram256x128.v",
-      "rtl/lib/sova_rf128x64.v",
-      "rtl/lib/sova_rf64x64.v",
-      "rtl/lib/sova_rst_sync.v",
-      "rtl/lib/sova_sync2.v",
       "rtl/top/sova_blkctl.v",
       "rtl/top/sova_ecc.v",
       "rtl/top/sova_ecc_build.v",

@@ -47,8 +47,10 @@ is in reset.
 Reset held       Effect
 ===============  ==============================================================
 rx_rst_n(p)      ``smp(p)_ready`` falls before the first rx edge after
-                 assertion. Both halves of partition p's crossing are reset,
-                 and samples already handed over are discarded. The core side
+                 assertion. Both halves of partition p's crossing are reset.
+                 A unit that the core side is already reading is read to its
+                 end first, and the rx half stays in reset until then; other
+                 samples not yet detected are discarded. The core side
                  ends the segment of every track of the partition (section
                  3.3) and reports the rest of the current block as lost. The
                  top excuses partition p (section 4.3) until the partition
@@ -163,6 +165,15 @@ segment of every track is detected on its own: the path metrics start from
 0 at its first sample, the last pass is traced back from the best state of
 the segment's last step, and the first 16 and the last 16 symbols of the
 segment get reliability 0.
+
+A unit whose block number is lower than that of the last unit received,
+or equal to it with a slot that does not come after that unit, ends the
+segment and is returned unread, as is every such unit that follows, so that
+no window is delivered twice. Detection resumes as a new segment at the
+first unit after the last one received, and only the sample times between
+the two are reported as lost. When ENGINES is 2 or 3, a window whose first
+half was received counts as received. Block numbers are compared by their
+32-bit difference, so that they may wrap through 0.
 
 Dropped sample times reach the top as det beats with ``det_lost`` set, for
 every block of which at least one unit was received. A block of which no

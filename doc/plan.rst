@@ -116,7 +116,16 @@ track and starts a new one. The sample times between the expected tag and
 the received one are reported as lost beats when they fall in the block of
 the last unit received or in the block of the new one. An rx reset and a
 run stop end the segment too, and the rest of the block in progress is then
-reported as lost.
+reported as lost. A unit that the core side is reading when an rx reset
+arrives is read to its end first: the crossing keeps its read mapping and
+holds its half of the reset handshake until the unit is returned, so that
+the engines never see words of another unit. The run stop is handed to the
+rx side through a four-phase handshake, and the rx side echoes it at the
+edge at which it stops counting and drops its partial unit. The scheduler
+ends the segment once the echo has arrived, so that every unit completed
+before the stop is still detected. An rx side that shows no edge for 1,024
+core cycles, or is in reset, is not waited for, and a unit that arrives from
+it later is returned unread.
 
 A reset on either side clears both halves of every toggle pair and their
 synchronizer stages through a reset handshake. The rx side holds its half in
@@ -302,6 +311,55 @@ windows and lost half windows from the core side of the crossing take their
 turn like an engine. A partition produces 2.0 Gsample/s, which is 0.12
 beats a core cycle.
 
+4.6 Partition internals
+-----------------------
+
+The partition is built from the units in the following table.
+
+================  ===========================================================
+Module            Function
+================  ===========================================================
+sova_xing         the crossing: rx-side counting, tags, drops and
+                  ``smp_ready``; the ring of two macros; toggle handshakes
+                  and the reset handshake; the core-side read port
+sova_sched        core side: expected tag, segment ends, lost windows,
+                  rounds and the sample broadcast, run stop
+sova_engine       one detector engine (E copies)
+sova_outarb       round-robin window arbiter and the det port registers
+================  ===========================================================
+
+The crossing offers the oldest full unit to the scheduler with its tag
+(``unit_valid``, ``unit_block[31:0]``, ``unit_slot[2:0]``, the index of the
+unit's first slot within its block, and ``unit_first``, set on the first
+unit after a reset, a run start or a realignment). The scheduler reads word
+w of that unit with ``rd_en`` and ``rd_word``, gets ``rd_data`` one cycle
+later, and returns the unit with a one-cycle ``unit_done``. The crossing
+also gives ``rx_in_reset`` (level, core domain, rising once the unit being
+read is returned), ``rx_reset_status`` (which drives ``sts_rx_rst`` at once),
+``rx_running`` (the echo of the run handshake), ``rx_clock_idle`` and
+``drop_pulse`` (one core cycle for each dropped unit). The crossing's ``run``
+input comes from the scheduler.
+
+For each round the scheduler waits until a unit is offered and every
+engine that takes part shows ``eng_ready``. It then pulses ``pass_start``
+to every engine, with ``pass_take`` for each engine that has a track in the
+round, ``pass_first`` where the pass begins a segment of that track, and
+the unit's block and slot. The P words follow on P consecutive cycles
+starting two cycles after ``pass_start``, with ``smp_valid`` set. When a
+segment ends the scheduler pulses ``seg_end`` once, after the last round
+of the segment has started, and every engine then traces back the last
+pass of each of its tracks from its stored best state, emits the remaining
+windows, and starts each track's next pass afresh. An engine shows
+``eng_idle`` when it holds no pass, traceback or window. Lost windows are
+emitted by the scheduler through the arbiter, and lost halves of a window
+(P = 64) by the engine within that window.
+
+Each engine emits whole windows of eight beats on a valid and ready port
+(``win_valid``, ``win_ready``, ``win_track``, ``win_block``,
+``win_window``, ``win_lost``, ``win_last``, ``win_bits``, ``win_rel``) with
+the same meaning as the det port. The arbiter grants a whole window at a
+time, round-robin over the engines and the scheduler's lost windows.
+
 5 Top level
 ===========
 
@@ -403,48 +461,235 @@ do not match the LEF pins. A read returns the word at the address that was
 registered at the rising edge, at the next edge. A two-port macro read and
 written at one address in one cycle returns the old word.
 
-4.6 Partition internals
------------------------
+7 Port budgets
+==============
 
-The partition is built from the units in the following table.
+Port budgets are given as the time taken outside the level, in ps, and
+count from the mean clock arrival at the port registers, except the sample
+interface, which counts from the ``rx_clk(p)`` pin because the front end
+forwards that clock with the samples. Every port has a BUFx4_ASAP7_75t_R
+driver and a 10 fF load. The top's budgets are listed in the following
+table.
 
-================  ===========================================================
-Module            Function
-================  ===========================================================
-sova_xing         the crossing: rx-side counting, tags, drops and
-                  ``smp_ready``; the ring of two macros; toggle handshakes
-                  and the reset handshake; the core-side read port
-sova_sched        core side: expected tag, segment ends, lost windows,
-                  rounds and the sample broadcast, run stop
-sova_engine       one detector engine (E copies)
-sova_outarb       round-robin window arbiter and the det port registers
-================  ===========================================================
+=========================  =========  ======  ======  ===========================
+Ports                      Clock      Input   Output  Counted from
+=========================  =========  ======  ======  ===========================
+smp(p)_data, _valid,       rx_clk(p)  1400            rx_clk(p) pin
+_sync, _block
+smp(p)_ready               rx_clk(p)          1400    rx_clk(p) pin
+bm_ready                   core_clk   480             mean arrival
+bm_data, _valid, _last,    core_clk           480     mean arrival
+_error
+cfg_req, _we, _addr,       reg_clk    4000            mean arrival
+_wdata
+cfg_ack, cfg_rdata         reg_clk            4000    mean arrival
+=========================  =========  ======  ======  ===========================
 
-The crossing offers the oldest full unit to the scheduler with its tag
-(``unit_valid``, ``unit_block[31:0]``, ``unit_slot[2:0]``, the index of the
-unit's first slot within its block, and ``unit_first``, set on the first
-unit after a reset, a run start or a realignment). The scheduler reads word
-w of that unit with ``rd_en`` and ``rd_word``, gets ``rd_data`` one cycle
-later, and returns the unit with a one-cycle ``unit_done``. The crossing
-also gives ``rx_in_reset`` (level, core domain) and ``drop_pulse`` (one
-core cycle for each dropped unit).
+The partition's budgets follow from the top's. The sample pins pass through
+the top to the partition's north pins with one port buffer on the data and
+about 2 um of wire, so the partition takes the top's 1400 ps plus 50 ps for
+that buffer. The core_clk ports face the top's receive units, register file
+and reset tree, whose wires to a partition pin run up to about 150 um, so
+the top keeps 60% of the period on each side and the partition 40%. Because
+every ``det_`` output and every ``ctl_`` input is registered at the
+partition pin, the partition's 381 ps holds a clock-to-output, a port
+buffer and the wire to the pin with room to spare. The partition's budgets
+are listed in the following table.
 
-For each round the scheduler waits until a unit is offered and every
-engine that takes part shows ``eng_ready``. It then pulses ``pass_start``
-to every engine, with ``pass_take`` for each engine that has a track in the
-round, ``pass_first`` where the pass begins a segment of that track, and
-the unit's block and slot. The P words follow on P consecutive cycles
-starting two cycles after ``pass_start``, with ``smp_valid`` set. When a
-segment ends the scheduler pulses ``seg_end`` once, after the last round
-of the segment has started, and every engine then traces back the last
-pass of each of its tracks from its stored best state, emits the remaining
-windows, and starts each track's next pass afresh. An engine shows
-``eng_idle`` when it holds no pass, traceback or window. Lost windows are
-emitted by the scheduler through the arbiter, and lost halves of a window
-(P = 64) by the engine within that window.
+=========================  =========  ======  ======  ===========================
+Ports                      Clock      Input   Output  Counted from
+=========================  =========  ======  ======  ===========================
+smp_data, _valid, _sync,   rx_clk     1450            rx_clk pin
+_block
+smp_ready                  rx_clk             1450    rx_clk pin
+core_rst, ctl_*,           core_clk   571             mean arrival
+det_ready
+det_*, sts_*               core_clk           571     mean arrival
+=========================  =========  ======  ======  ===========================
 
-Each engine emits whole windows of eight beats on a valid and ready port
-(``win_valid``, ``win_ready``, ``win_track``, ``win_block``,
-``win_window``, ``win_lost``, ``win_last``, ``win_bits``, ``win_rel``) with
-the same meaning as the det port. The arbiter grants a whole window at a
-time, round-robin over the engines and the scheduler's lost windows.
+Scan ports take 30% of their chain clock's period outside the level in
+both modes, which is 3000 ps in shift mode. Because scan data moves only
+at the 10 ns shift clock, the scan port paths are multicycle paths in
+functional mode, with as many cycles of their clock as one shift cycle
+lasts (11 of core_clk, 3 of rx_clk). These multicycle paths are safe. A
+scan input reaches only the scan inputs of flops, which no flop captures
+in functional mode because ``scan_en`` is held at 0 there (case analysis),
+and a scan output is read by the tester only in shift mode, which times
+both at the 10 ns shift clock. The minimum delay of every budget is 0.
+
+The other exceptions are few. Crossings between ``rx_clk`` and
+``core_clk`` in a partition, and between ``reg_clk`` and ``core_clk`` at
+the top, pass through two-stage synchronizers or as qualified data, and
+are bounded to one core period (952 ps) with no hold check. At the top the
+core reset tree also reaches the partitions' rx side, which gets the same
+bound. The reset ports are asserted asynchronously and bounded likewise.
+Reset assertion clears ``cfg_ack``, ``cfg_rdata``, ``bm_valid`` and
+``smp(p)_ready`` through gates, and those port-to-port paths get their
+output budget on top of the 952 ps bound.
+
+The layout runs read a third file for each level. It holds ``test_mode``
+at 0 and leaves ``scan_en`` free, so that the shift paths get hold repair,
+and gives ``scan_en`` one shift cycle (10 ns) for setup. The sign-off modes
+hold both by case analysis and do not read it.
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The partition is sized from its first synthesis, so that the placement
+utilization (standard cells and taps over the core less the macros) is
+58% once every flop has its scan twin. The derivation is given in the
+following table for ENGINES = 4.
+
+===================================  ===============  ========================
+Item                                 Value            Source
+===================================  ===============  ========================
+Standard cells                       64,421           synthesis
+Registers (scan twins)               16,484 (16,460)  synthesis, scan swap
+Standard cell area                   9,644 um2        synthesis
+Scan swap gain                       1,201 um2        SDFHx1 1.350 um against
+                                                      DFFHQNx1 1.080 um wide
+Taps                                 1.2%             tap pitch 25 um
+Placed cell area                     10,975 um2       (9,644 + 1,201) x 1.012
+Macro area                           2,622 um2        six 8.36 x 33.6 and four
+                                                      8.36 x 28.0
+Core area                            21,544 um2       2,622 + 10,975 / 0.58
+Core                                 149.47 x 144.18  aspect 0.964, 0.54 um rows
+Die                                  151.63 x 146.34  1.08 um core margin
+===================================  ===============  ========================
+
+The partition is therefore about 8% wider and taller than the first
+outline of 140 x 135 um, because synthesis gives 2% to 4% more cells
+than the estimate and the scan twins add 12% to the cell area. The
+placed utilization after repair is 59.3% (64.3% with the macros). The crossing pair stands at the north edge
+centre. Each pair places the survivor or west macro mirrored (MY), so that
+both pin edges face a 14 um channel and the pair is 30.72 um wide. The
+four engine pairs stand at the south edge, two stacked from the west edge
+and two from the east edge, which leaves a 26.6 um gap at the south edge
+centre for the output arbiter and the south pins. Each engine's ACS and
+RLU array is placed above its pair. Macros have a 1 um halo, and rows are
+cut there. The channel of every pair carries a partial placement blockage
+of 70%, so that about 140 um2 a channel stays free for the hold buffers
+that the macro inputs will need once the clock tree is built (about five
+buffers an input).
+
+The pins are placed as in the following table. They sit on M3 and M5
+(north and south) at a spacing of two tracks.
+
+==============================================  ======  ====================
+Pins                                            Count   Region
+==============================================  ======  ====================
+smp_*, rx_clk, rx_rst_n                         101     north, the crossing
+                                                        pair's channel
+det_*, ctl_*, sts_*, core_clk, core_rst,        167     south, the gap
+scan_*, test_mode                                       between engine pairs
+==============================================  ======  ====================
+
+The partition routes on M2 to M6. One third of the M6 tracks (763 of
+2,287 at a 0.064 um pitch) is blocked across the full width, spread over
+the tracks that the M6 supply straps leave free, so that the top can run
+chip buses across the row of partitions on them. The abstract leaves
+exactly those tracks open.
+
+8.2 Top
+-------
+
+The four partitions stand in a row along the north edge, west to east in
+instance order, 2 um below the die edge, with 10 um channels between them
+and a 5 um margin at each side. The width follows from the partition, and
+is 2 x 5 + 4 x 151.63 + 3 x 10 + 2 x 1.08 = 648.7 um, against the first
+outline of 600 um. The height stays at 260 um. Below each partition its two fakeram_256x128 stand upright 6 um
+under the partition, the west one mirrored, with a 14 um channel between
+them that holds the receive unit under the partition's south pins, with
+the same 70% partial blockage. The strip of 21 um below the RAMs and the
+space between the RAM pairs hold the erasure decoder, the output unit and
+the register unit. The pin regions are listed in the following table.
+
+==============================================  ============================
+Pins                                            Region
+==============================================  ============================
+smp(p)_*, rx_clk(p), rx_rst_n(p)                north, above partition p's
+                                                own sample pins
+bm_*, core_clk, core_rst_n                      south, 120 um at the centre
+cfg_*, reg_clk, reg_rst_n                       west, lower half
+scan_*, test_mode                               east, lower half
+==============================================  ============================
+
+The top routes on M2 to M7.
+
+9 Clock structure
+=================
+
+The clock trees are built in the next stage. Placement times the clocks
+as ideal, with the uncertainties of section 2 and 5% OCV. The macro clock
+pins form the scheduled groups, which the tree taps ahead of the last
+buffer and clock gate stages of the register tree, so that they run early
+by the planned offset. The groups are found by query, as in the following
+table.
+
+============  =========  ===============================================  ======
+Group         Level      Members                                          Offset
+============  =========  ===============================================  ======
+xing_write    partition  ``wclk`` of the fakeregfile_128x64 whose         -60 ps
+                         ``wclk`` and ``rclk`` nets differ
+xing_read     partition  ``rclk`` of the same two macros                  -60 ps
+engine_ram    partition  both clocks of the other fakeregfile_128x64 and  -60 ps
+                         of every fakeregfile_64x64
+ilv_ram       top        ``clk`` of every fakeram_256x128                 -60 ps
+============  =========  ===============================================  ======
+
+A planned offset is the midpoint of its SS and FF values, so -60 ps is
+expected to land near -75 ps at SS and -45 ps at FF. The register trees
+aim at 380 ps of insertion in a partition and 650 ps from the top's root.
+
+10 Power grid
+=============
+
+The static IR drop limit of 2.5% is split into 1.0% inside a partition and
+1.5% at the top. The grid is listed in the following table.
+
+=====  ===========  =======  ========  =======  ============================
+Layer  Direction    Width    Spacing   Pitch    Use
+=====  ===========  =======  ========  =======  ============================
+M1     horizontal   0.018    rows      0.54     rails, both levels
+M2     horizontal   0.018    rows      0.54     rails, both levels
+M5     vertical     0.120    0.072     5.4      straps, both levels
+M6     horizontal   0.288    0.096     5.4      straps, the partition's pins
+M7     vertical     0.544    0.096     10.8     top only
+=====  ===========  =======  ========  =======  ============================
+
+Widths, spacings and pitches are in um. The register files and RAMs carry
+their supplies as M4 bars, which M5 straps join over the macro. The top's
+M7 straps join the partitions' M6 pins. The V6 cuts between M6 and M7 are
+placed at a 0.078 um pitch, because the default cut arrays break the
+cut spacing rule.
+
+11 Test and scan
+================
+
+Scan is full. After the floorplan every DFFHQNx1 to DFFHQNx3 is replaced
+by SDFHx1 to SDFHx3 of the same threshold, whose SE pin joins
+``scan_en``. The first stages of the two-stage synchronizers and the
+reset synchronizers (asynchronous flops with no scan twin) stay off the
+chains, as does ``smp_ready``'s register. After global placement the
+chains are stitched by location, one clock root a chain, as a snake over
+10 um bands cut into chains of equal length. SDFH has only a QN output, so
+every chain inverts at each flop. ``scan_en`` is buffered as a tree by
+placement repair, with a fan-out limit of 24. The chains are listed in the
+following table.
+
+=========  ==========================  ========  =========================
+Level      Bits                        Clock     Flops a chain
+=========  ==========================  ========  =========================
+sova_chan  scan_in/scan_out[8:0]       core_clk  1,801 to 1,806
+sova_chan  scan_in/scan_out[9]         rx_clk    211
+sova_top   bits 10p to 10p+9           as above  partition p's chains
+sova_top   bits 40 to 46               core_clk  1,170 to 1,173
+sova_top   bit 47                      reg_clk   80
+=========  ==========================  ========  =========================
+
+Every chain holds at most 2,000 flops. The floorplan check
+(``make check-floorplan``) traces each chain from its ``scan_in`` port
+to its ``scan_out`` port through any buffers that repair added.

@@ -202,6 +202,20 @@ module sova_top (
   wire [7:0]   rx_mem_gnt;
   wire [1023:0] ram_rdata;
 
+  wire [3:0]   ctl_run_all;
+  wire [119:0] ctl_target_all;
+  wire [7:0]   ctl_metric_shift_all;
+  wire [7:0]   ctl_rel_shift_all;
+  wire [3:0]   det_valid_all;
+  wire [3:0]   det_ready_all;
+  wire [11:0]  det_track_all;
+  wire [127:0] det_block_all;
+  wire [7:0]   det_window_all;
+  wire [3:0]   det_lost_all;
+  wire [3:0]   det_last_all;
+  wire [63:0]  det_bits_all;
+  wire [191:0] det_rel_all;
+
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_part
@@ -242,37 +256,19 @@ module sova_top (
       wire [15:0] det_bits;
       wire [47:0] det_rel;
 
-      sova_chan u_chan (
-        .core_clk         (core_clk),
-        .core_rst         (rst_chan[p]),
-        .rx_clk           (rx_clk_all[p]),
-        .rx_rst_n         (rx_rst_n_all[p]),
-        .smp_data         (smp_data_all[64*p +: 64]),
-        .smp_valid        (smp_valid_all[p]),
-        .smp_sync         (smp_sync_all[p]),
-        .smp_block        (smp_block_all[32*p +: 32]),
-        .smp_ready        (smp_ready_all[p]),
-        .ctl_run          (ctl_run),
-        .ctl_target       (ctl_target),
-        .ctl_metric_shift (ctl_metric_shift),
-        .ctl_rel_shift    (ctl_rel_shift),
-        .det_valid        (det_valid),
-        .det_ready        (det_ready),
-        .det_track        (det_track),
-        .det_block        (det_block),
-        .det_window       (det_window),
-        .det_lost         (det_lost),
-        .det_last         (det_last),
-        .det_bits         (det_bits),
-        .det_rel          (det_rel),
-        .sts_rx_rst       (sts_rx_rst[p]),
-        .sts_drop         (sts_drop[p]),
-        .sts_idle         (sts_idle[p]),
-        .scan_en          (scan_en),
-        .test_mode        (test_mode),
-        .scan_in          (scan_in[10*p +: 10]),
-        .scan_out         (scan_out[10*p +: 10])
-      );
+      assign ctl_run_all[p]               = ctl_run;
+      assign ctl_target_all[30*p +: 30]   = ctl_target;
+      assign ctl_metric_shift_all[2*p +: 2] = ctl_metric_shift;
+      assign ctl_rel_shift_all[2*p +: 2]  = ctl_rel_shift;
+      assign det_valid                    = det_valid_all[p];
+      assign det_ready_all[p]             = det_ready;
+      assign det_track                    = det_track_all[3*p +: 3];
+      assign det_block                    = det_block_all[32*p +: 32];
+      assign det_window                   = det_window_all[2*p +: 2];
+      assign det_lost                     = det_lost_all[p];
+      assign det_last                     = det_last_all[p];
+      assign det_bits                     = det_bits_all[16*p +: 16];
+      assign det_rel                      = det_rel_all[48*p +: 48];
 
       sova_rx u_rx (
         .clk          (core_clk),
@@ -305,6 +301,136 @@ module sova_top (
       );
     end
   endgenerate
+
+  // Channel partitions
+
+  sova_chan u_chan0 (
+    .core_clk         (core_clk),
+    .core_rst         (rst_chan[0]),
+    .rx_clk           (rx_clk_all[0]),
+    .rx_rst_n         (rx_rst_n_all[0]),
+    .smp_data         (smp_data_all[0 +: 64]),
+    .smp_valid        (smp_valid_all[0]),
+    .smp_sync         (smp_sync_all[0]),
+    .smp_block        (smp_block_all[0 +: 32]),
+    .smp_ready        (smp_ready_all[0]),
+    .ctl_run          (ctl_run_all[0]),
+    .ctl_target       (ctl_target_all[0 +: 30]),
+    .ctl_metric_shift (ctl_metric_shift_all[0 +: 2]),
+    .ctl_rel_shift    (ctl_rel_shift_all[0 +: 2]),
+    .det_valid        (det_valid_all[0]),
+    .det_ready        (det_ready_all[0]),
+    .det_track        (det_track_all[0 +: 3]),
+    .det_block        (det_block_all[0 +: 32]),
+    .det_window       (det_window_all[0 +: 2]),
+    .det_lost         (det_lost_all[0]),
+    .det_last         (det_last_all[0]),
+    .det_bits         (det_bits_all[0 +: 16]),
+    .det_rel          (det_rel_all[0 +: 48]),
+    .sts_rx_rst       (sts_rx_rst[0]),
+    .sts_drop         (sts_drop[0]),
+    .sts_idle         (sts_idle[0]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[0 +: 10]),
+    .scan_out         (scan_out[0 +: 10])
+  );
+
+  sova_chan u_chan1 (
+    .core_clk         (core_clk),
+    .core_rst         (rst_chan[1]),
+    .rx_clk           (rx_clk_all[1]),
+    .rx_rst_n         (rx_rst_n_all[1]),
+    .smp_data         (smp_data_all[64 +: 64]),
+    .smp_valid        (smp_valid_all[1]),
+    .smp_sync         (smp_sync_all[1]),
+    .smp_block        (smp_block_all[32 +: 32]),
+    .smp_ready        (smp_ready_all[1]),
+    .ctl_run          (ctl_run_all[1]),
+    .ctl_target       (ctl_target_all[30 +: 30]),
+    .ctl_metric_shift (ctl_metric_shift_all[2 +: 2]),
+    .ctl_rel_shift    (ctl_rel_shift_all[2 +: 2]),
+    .det_valid        (det_valid_all[1]),
+    .det_ready        (det_ready_all[1]),
+    .det_track        (det_track_all[3 +: 3]),
+    .det_block        (det_block_all[32 +: 32]),
+    .det_window       (det_window_all[2 +: 2]),
+    .det_lost         (det_lost_all[1]),
+    .det_last         (det_last_all[1]),
+    .det_bits         (det_bits_all[16 +: 16]),
+    .det_rel          (det_rel_all[48 +: 48]),
+    .sts_rx_rst       (sts_rx_rst[1]),
+    .sts_drop         (sts_drop[1]),
+    .sts_idle         (sts_idle[1]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[10 +: 10]),
+    .scan_out         (scan_out[10 +: 10])
+  );
+
+  sova_chan u_chan2 (
+    .core_clk         (core_clk),
+    .core_rst         (rst_chan[2]),
+    .rx_clk           (rx_clk_all[2]),
+    .rx_rst_n         (rx_rst_n_all[2]),
+    .smp_data         (smp_data_all[128 +: 64]),
+    .smp_valid        (smp_valid_all[2]),
+    .smp_sync         (smp_sync_all[2]),
+    .smp_block        (smp_block_all[64 +: 32]),
+    .smp_ready        (smp_ready_all[2]),
+    .ctl_run          (ctl_run_all[2]),
+    .ctl_target       (ctl_target_all[60 +: 30]),
+    .ctl_metric_shift (ctl_metric_shift_all[4 +: 2]),
+    .ctl_rel_shift    (ctl_rel_shift_all[4 +: 2]),
+    .det_valid        (det_valid_all[2]),
+    .det_ready        (det_ready_all[2]),
+    .det_track        (det_track_all[6 +: 3]),
+    .det_block        (det_block_all[64 +: 32]),
+    .det_window       (det_window_all[4 +: 2]),
+    .det_lost         (det_lost_all[2]),
+    .det_last         (det_last_all[2]),
+    .det_bits         (det_bits_all[32 +: 16]),
+    .det_rel          (det_rel_all[96 +: 48]),
+    .sts_rx_rst       (sts_rx_rst[2]),
+    .sts_drop         (sts_drop[2]),
+    .sts_idle         (sts_idle[2]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[20 +: 10]),
+    .scan_out         (scan_out[20 +: 10])
+  );
+
+  sova_chan u_chan3 (
+    .core_clk         (core_clk),
+    .core_rst         (rst_chan[3]),
+    .rx_clk           (rx_clk_all[3]),
+    .rx_rst_n         (rx_rst_n_all[3]),
+    .smp_data         (smp_data_all[192 +: 64]),
+    .smp_valid        (smp_valid_all[3]),
+    .smp_sync         (smp_sync_all[3]),
+    .smp_block        (smp_block_all[96 +: 32]),
+    .smp_ready        (smp_ready_all[3]),
+    .ctl_run          (ctl_run_all[3]),
+    .ctl_target       (ctl_target_all[90 +: 30]),
+    .ctl_metric_shift (ctl_metric_shift_all[6 +: 2]),
+    .ctl_rel_shift    (ctl_rel_shift_all[6 +: 2]),
+    .det_valid        (det_valid_all[3]),
+    .det_ready        (det_ready_all[3]),
+    .det_track        (det_track_all[9 +: 3]),
+    .det_block        (det_block_all[96 +: 32]),
+    .det_window       (det_window_all[6 +: 2]),
+    .det_lost         (det_lost_all[3]),
+    .det_last         (det_last_all[3]),
+    .det_bits         (det_bits_all[48 +: 16]),
+    .det_rel          (det_rel_all[144 +: 48]),
+    .sts_rx_rst       (sts_rx_rst[3]),
+    .sts_drop         (sts_drop[3]),
+    .sts_idle         (sts_idle[3]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[30 +: 10]),
+    .scan_out         (scan_out[30 +: 10])
+  );
 
   assign scan_out[47:40] = 8'd0;
 
