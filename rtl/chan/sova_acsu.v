@@ -12,12 +12,12 @@ module sova_acsu (
   input      [159:0] pm_restore,
   output     [159:0] pm,
   output     [15:0]  dec,
-  output     [95:0]  delta
+  output     [127:0] delta
 );
 
   reg [159:0] metric;
   reg [15:0]  decision;
-  reg [95:0]  difference;
+  reg [127:0] difference;
   wire        metric_clk;
 
   sova_clkgate u_gate (
@@ -37,22 +37,18 @@ module sova_acsu (
 
       wire [9:0] m0;
       wire [9:0] m1;
-      wire [9:0] d01;
       wire [9:0] d10;
       wire       pick;
-      wire [9:0] magnitude;
       wire [9:0] restore;
       wire [9:0] next0;
       wire [9:0] next1;
 
       assign m0  = metric[10*P0 +: 10] + {4'd0, bm[6*I0 +: 6]};
       assign m1  = metric[10*P1 +: 10] + {4'd0, bm[6*I1 +: 6]};
-      assign d01 = metric[10*P0 +: 10] + {4'd0, bm[6*I0 +: 6]} - metric[10*P1 +: 10] - {4'd0, bm[6*I1 +: 6]};
       assign d10 = metric[10*P1 +: 10] + {4'd0, bm[6*I1 +: 6]} - metric[10*P0 +: 10] - {4'd0, bm[6*I0 +: 6]};
 
       // sign of the modulo difference, a tie keeps p0
-      assign pick      = d10[9];
-      assign magnitude = pick ? d01 : d10;
+      assign pick = d10[9];
 
       // the decision steers only the last mux level
       assign restore = load_zero ? 10'd0 : pm_restore[10*s +: 10];
@@ -63,9 +59,11 @@ module sova_acsu (
         metric[10*s +: 10] <= pick ? next1 : next0;
       end
 
+      // The magnitude is taken after the register from the low six bits and
+      // two flags on the upper four.
       always @(posedge clk) begin
         decision[s]          <= pick;
-        difference[6*s +: 6] <= (magnitude[9:6] != 4'd0) ? 6'd63 : magnitude[5:0];
+        difference[8*s +: 8] <= {d10[9:6] == 4'hf, d10[9:6] == 4'h0, d10[5:0]};
       end
     end
   endgenerate

@@ -37,6 +37,7 @@ module sova_engine #(
   localparam P      = (ENGINES >= 4) ? 128 : 64;
   localparam TRACKS = (8 - INDEX + ENGINES - 1) / ENGINES;
   localparam NBANK  = (P == 128) ? 2 : 3;
+  localparam BW     = (P == 128) ? 1 : 2;
 
   function automatic [1:0] bank_after;
     input [1:0] bank;
@@ -46,6 +47,16 @@ module sova_engine #(
       end else begin
         bank_after = (bank == 2'd2) ? 2'd0 : bank + 2'd1;
       end
+    end
+  endfunction
+
+  // With two banks of each kind a pass has the same number in both, so the
+  // survivor bank follows the soft-output bank and needs no register.
+  function automatic survivor_bank;
+    input [1:0] bank;
+    input       own;
+    begin
+      survivor_bank = (P == 128) ? bank[0] : own;
     end
   endfunction
 
@@ -70,21 +81,21 @@ module sova_engine #(
   // Bank allocation
   // ==========================================================================
 
-  reg  [1:0]          alloc_sou [0:TRACKS-1];
-  reg                 alloc_smu [0:TRACKS-1];
-  reg  [1:0]          last_track;
-  reg  [4*TRACKS-1:0] busy;
-  wire [1:0]          new_sou;
-  wire                new_smu;
-  wire                release_valid;
-  wire [1:0]          release_track;
-  wire [1:0]          release_first_bank;
-  wire [1:0]          release_second_bank;
-  wire                release_first_lost;
-  wire                release_second_lost;
+  reg  [BW-1:0]           alloc_sou [0:TRACKS-1];
+  reg                     alloc_smu [0:TRACKS-1];
+  reg  [1:0]              last_track;
+  reg  [NBANK*TRACKS-1:0] busy;
+  wire [BW-1:0]           new_sou;
+  wire                    new_smu;
+  wire                    release_valid;
+  wire [1:0]              release_track;
+  wire [1:0]              release_first_bank;
+  wire [1:0]              release_second_bank;
+  wire                    release_first_lost;
+  wire                    release_second_lost;
 
   assign new_sou = bank_after(alloc_sou[round]);
-  assign new_smu = !alloc_smu[round];
+  assign new_smu = survivor_bank(new_sou, !alloc_smu[round]);
 
   integer t;
 
@@ -108,13 +119,13 @@ module sova_engine #(
       busy <= 0;
     end else begin
       if (release_valid && !release_first_lost) begin
-        busy[4*release_track + release_first_bank] <= 1'b0;
+        busy[NBANK*release_track + release_first_bank[BW-1:0]] <= 1'b0;
       end
       if (release_valid && P == 64 && !release_second_lost) begin
-        busy[4*release_track + release_second_bank] <= 1'b0;
+        busy[NBANK*release_track + release_second_bank[BW-1:0]] <= 1'b0;
       end
       if (take) begin
-        busy[4*round + new_sou] <= 1'b1;
+        busy[NBANK*round + new_sou] <= 1'b1;
       end
     end
   end
@@ -123,22 +134,20 @@ module sova_engine #(
   // Pass descriptors
   // ==========================================================================
 
-  reg [1:0]  front_track;
-  reg [2:0]  front_byte;
-  reg        front_first;
-  reg        front_odd;
-  reg [1:0]  front_sou;
-  reg [1:0]  front_prev_sou;
-  reg        front_smu;
-  reg [29:0] target;
-  reg [1:0]  metric_shift;
-  reg [1:0]  front_rel_shift;
-  reg        table_load;
+  reg [1:0]    front_track;
+  reg          front_first;
+  reg          front_odd;
+  reg [BW-1:0] front_sou;
+  reg [BW-1:0] front_prev_sou;
+  reg          front_smu;
+  reg [29:0]   target;
+  reg [1:0]    metric_shift;
+  reg [1:0]    front_rel_shift;
+  reg          table_load;
 
   always @(posedge clk) begin
     if (take) begin
       front_track     <= round;
-      front_byte      <= round * ENGINES + INDEX;
       front_first     <= pass_first;
       front_odd       <= pass_slot[0];
       front_sou       <= new_sou;
@@ -226,6 +235,10 @@ module sova_engine #(
   reg  [7:0]   sample;
   wire [191:0] bm;
 
+  wire [2:0] front_byte;
+
+  assign front_byte = front_track * ENGINES + INDEX;
+
   always @(posedge clk) begin
     sample <= smp_word[8*front_byte +: 8];
   end
@@ -246,7 +259,7 @@ module sova_engine #(
   wire [159:0] pm;
   wire [159:0] pm_stored;
   wire [15:0]  dec;
-  wire [111:0] delta;
+  wire [127:0] delta;
   wire [770:0] window;
   wire [770:0] window_stored;
   wire [63:0]  oldest;
@@ -264,13 +277,13 @@ module sova_engine #(
     .delta      (delta)
   );
 
-  reg [1:0] mid_track;
-  reg       mid_first;
-  reg       mid_odd;
-  reg [1:0] mid_sou;
-  reg [1:0] mid_prev_sou;
-  reg       mid_smu;
-  reg [1:0] rel_shift;
+  reg [1:0]    mid_track;
+  reg          mid_first;
+  reg          mid_odd;
+  reg [BW-1:0] mid_sou;
+  reg [BW-1:0] mid_prev_sou;
+  reg          mid_smu;
+  reg [1:0]    rel_shift;
 
   always @(posedge clk) begin
     if (step0_acs) begin
@@ -328,12 +341,12 @@ module sova_engine #(
     .est_rel (est_rel)
   );
 
-  reg [1:0] back_track;
-  reg       back_first;
-  reg       back_odd;
-  reg [1:0] back_sou;
-  reg [1:0] back_prev_sou;
-  reg       back_smu;
+  reg [1:0]    back_track;
+  reg          back_first;
+  reg          back_odd;
+  reg [BW-1:0] back_sou;
+  reg [BW-1:0] back_prev_sou;
+  reg          back_smu;
 
   always @(posedge clk) begin
     if (step0_back) begin
@@ -351,8 +364,8 @@ module sova_engine #(
   // ==========================================================================
 
   reg [1:0]        in_flight;
-  reg [1:0]        record_sou      [0:TRACKS-1];
-  reg [1:0]        record_prev_sou [0:TRACKS-1];
+  reg [BW-1:0]     record_sou      [0:TRACKS-1];
+  reg [BW-1:0]     record_prev_sou [0:TRACKS-1];
   reg              record_smu      [0:TRACKS-1];
   reg              record_first    [0:TRACKS-1];
   reg              record_odd      [0:TRACKS-1];
@@ -395,19 +408,19 @@ module sova_engine #(
     end
   end
 
-  reg       pending_valid;
-  reg [1:0] pending_track;
-  reg       pending_final;
-  reg [3:0] pending_state;
-  reg       pending_bank_merge;
-  reg       pending_bank_decode;
-  reg [1:0] pending_sou;
-  reg [1:0] pending_prev_sou;
-  reg       pending_first;
-  reg       pending_odd;
-  wire      regular_job;
-  wire      job_start;
-  wire      smu_busy;
+  reg          pending_valid;
+  reg [1:0]    pending_track;
+  reg          pending_final;
+  reg [3:0]    pending_state;
+  reg          pending_bank_merge;
+  reg          pending_bank_decode;
+  reg [BW-1:0] pending_sou;
+  reg [BW-1:0] pending_prev_sou;
+  reg          pending_first;
+  reg          pending_odd;
+  wire         regular_job;
+  wire         job_start;
+  wire         smu_busy;
 
   assign regular_job = last_est & !back_first;
   assign close_pick  = closing & (in_flight == 2'd0) & !take & !pending_valid & close_found;
@@ -450,7 +463,7 @@ module sova_engine #(
       pending_track       <= back_track;
       pending_final       <= 1'b0;
       pending_state       <= best;
-      pending_bank_merge  <= back_smu;
+      pending_bank_merge  <= survivor_bank(back_sou, back_smu);
       pending_bank_decode <= record_smu[back_track];
       pending_sou         <= record_sou[back_track];
       pending_prev_sou    <= record_prev_sou[back_track];
@@ -460,7 +473,7 @@ module sova_engine #(
       pending_track       <= close_track;
       pending_final       <= 1'b1;
       pending_state       <= record_best[close_track];
-      pending_bank_merge  <= record_smu[close_track];
+      pending_bank_merge  <= survivor_bank(record_sou[close_track], record_smu[close_track]);
       pending_bank_decode <= record_smu[close_track];
       pending_sou         <= record_sou[close_track];
       pending_prev_sou    <= record_prev_sou[close_track];
@@ -473,15 +486,15 @@ module sova_engine #(
   // Active traceback job
   // ==========================================================================
 
-  reg       job_valid;
-  reg [1:0] job_track;
-  reg       job_final;
-  reg [1:0] job_sou;
-  reg [1:0] job_prev_sou;
-  reg       job_first;
-  reg       job_odd;
-  wire      merge_done;
-  wire      push_valid;
+  reg          job_valid;
+  reg [1:0]    job_track;
+  reg          job_final;
+  reg [BW-1:0] job_sou;
+  reg [BW-1:0] job_prev_sou;
+  reg          job_first;
+  reg          job_odd;
+  wire         merge_done;
+  wire         push_valid;
 
   assign job_start = pending_valid & !job_valid & !smu_busy;
 
@@ -522,14 +535,14 @@ module sova_engine #(
     .wr_step         (valid[4]),
     .wr_index        (index[4]),
     .wr_track        (mid_track),
-    .wr_bank         (mid_smu),
+    .wr_bank         (survivor_bank(mid_sou, mid_smu)),
     .dec             (dec),
     .job_start       (job_start),
     .job_final       (pending_final),
     .job_track       (pending_track),
     .job_state       (pending_state),
     .job_bank_merge  (pending_bank_merge),
-    .job_bank_decode (pending_bank_decode),
+    .job_bank_decode (survivor_bank(pending_sou, pending_bank_decode)),
     .busy            (smu_busy),
     .group_valid     (group_valid),
     .group_bits      (group_bits),
@@ -605,15 +618,15 @@ module sova_engine #(
   // The next pass may start P + 1 cycles after this one, which leaves the
   // one empty word cycle that every stage needs for its context swap.
 
-  reg  [6:0] spacing;
-  reg        ready;
-  wire [1:0] next_track;
-  wire [1:0] next_bank;
-  wire       next_clear;
+  reg  [6:0]    spacing;
+  reg           ready;
+  wire [1:0]    next_track;
+  wire [BW-1:0] next_bank;
+  wire          next_clear;
 
   assign next_track = track_after(last_track);
   assign next_bank  = bank_after(alloc_sou[next_track]);
-  assign next_clear = !busy[4*next_track + next_bank] &
+  assign next_clear = !busy[NBANK*next_track + next_bank] &
                       !(job_valid & job_track == next_track) &
                       !pending_valid;
 

@@ -11,7 +11,7 @@ module sova_rlu (
   input              scan_en,
   input              step,
   input      [15:0]  dec,
-  input      [95:0]  delta,
+  input      [127:0] delta,
   input      [1:0]   rel_shift,
   input              load,
   input              load_zero,
@@ -52,12 +52,18 @@ module sova_rlu (
       localparam PRED1 = PRED0 + 1;
 
       wire       d;
+      wire       in_range;
+      wire [5:0] low;
+      wire [5:0] magnitude;
       wire [5:0] scaled;
       wire [2:0] q;
 
-      assign d      = dec[s];
-      assign scaled = delta[6*s +: 6] >> rel_shift;
-      assign q      = (scaled[5:3] != 3'd0) ? 3'd7 : scaled[2:0];
+      assign d         = dec[s];
+      assign in_range  = delta[8*s+6] | (delta[8*s+7] & (delta[8*s +: 6] != 6'd0));
+      assign low       = d ? -delta[8*s +: 6] : delta[8*s +: 6];
+      assign magnitude = in_range ? low : 6'd63;
+      assign scaled    = magnitude >> rel_shift;
+      assign q         = (scaled[5:3] != 3'd0) ? 3'd7 : scaled[2:0];
 
       // position 4 of the survivor always differs from the competitor's
       always @(posedge window_clk) begin

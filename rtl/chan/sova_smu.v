@@ -123,20 +123,25 @@ module sova_smu #(
   // State loop
   // ==========================================================================
 
-  // Word layout is step 4j+t in bits [16t+15:16t]. The state is also held
-  // one-hot for each number of known low bits, so the first selection is an
-  // AND-OR from a register and each later decision only steers the last 2:1
-  // level of the next one.
+  // Word layout is step 4j+t in bits [16t+15:16t]. The one-hot forms of the
+  // state are decoded from its register while the macro is being read, so
+  // the first selection is an AND-OR and each later decision steers only the
+  // last 2:1 level of the next one.
 
   reg  [3:0]  state;
-  reg  [15:0] hot4;
-  reg  [7:0]  hot3;
-  reg  [3:0]  hot2;
-  reg  [1:0]  hot1;
+  wire [15:0] hot4;
+  wire [7:0]  hot3;
+  wire [3:0]  hot2;
+  wire [1:0]  hot1;
   wire [15:0] step3;
   wire [15:0] step2;
   wire [15:0] step1;
   wire [15:0] step0;
+
+  assign hot4 = 16'd1 << state;
+  assign hot3 = 8'd1 << state[2:0];
+  assign hot2 = 4'd1 << state[1:0];
+  assign hot1 = 2'd1 << state[0];
 
   assign step3 = read_data[63:48];
   assign step2 = read_data[47:32];
@@ -153,8 +158,6 @@ module sova_smu #(
   wire [3:0] e0;
   wire [1:0] f0;
   wire       d0;
-  wire [7:0] upper3;
-  wire [3:0] next_state;
 
   // first selection
   assign d3 = |(step3 & hot4);
@@ -191,26 +194,11 @@ module sova_smu #(
   assign f0[1] = d2 ? e0[3] : e0[1];
   assign d0    = d1 ? f0[1] : f0[0];
 
-  assign next_state = job_start ? job_state : {d3, d2, d1, d0};
-  assign upper3     = 8'd1 << next_state[3:1];
-
-  generate
-    for (k = 0; k < 8; k = k + 1) begin : g_hot
-      always @(posedge clk) begin
-        if (job_start || data_valid) begin
-          hot4[2*k]     <= upper3[k] & !next_state[0];
-          hot4[2*k + 1] <= upper3[k] & next_state[0];
-        end
-      end
-    end
-  endgenerate
-
   always @(posedge clk) begin
-    if (job_start || data_valid) begin
-      state <= next_state;
-      hot3  <= 8'd1 << next_state[2:0];
-      hot2  <= 4'd1 << next_state[1:0];
-      hot1  <= 2'd1 << next_state[0];
+    if (job_start) begin
+      state <= job_state;
+    end else if (data_valid) begin
+      state <= {d3, d2, d1, d0};
     end
   end
 

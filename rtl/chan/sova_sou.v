@@ -71,6 +71,7 @@ module sova_sou #(
   localparam SLOTS      = TRACKS * NBANK;
   localparam QUEUE_BITS = (SLOTS <= 2) ? 1 : (SLOTS <= 4) ? 2 : (SLOTS <= 8) ? 3 : 4;
   localparam QUEUE      = 1 << QUEUE_BITS;
+  localparam ENTRY      = (P == 128) ? 3 : 8;
 
   wire [63:0] read_data;
   reg         read_enable;
@@ -214,19 +215,35 @@ module sova_sou #(
   // Window queue
   // ==========================================================================
 
-  reg [7:0]            queue [0:QUEUE-1];
-  reg [QUEUE_BITS:0]   queue_head;
-  reg [QUEUE_BITS:0]   queue_tail;
+  // A window of P = 128 is one bank and is never half lost, so its entry
+  // holds the track and bank alone.
+  reg  [ENTRY-1:0]     queue [0:QUEUE-1];
+  reg  [QUEUE_BITS:0]  queue_head;
+  reg  [QUEUE_BITS:0]  queue_tail;
   wire                 queue_empty;
+  wire [ENTRY-1:0]     queue_head_entry;
+  wire [ENTRY-1:0]     queue_push_entry;
   wire [7:0]           queue_entry;
   wire                 start;
 
-  assign queue_empty = (queue_head == queue_tail);
-  assign queue_entry = queue[queue_head[QUEUE_BITS-1:0]];
+  assign queue_empty      = (queue_head == queue_tail);
+  assign queue_head_entry = queue[queue_head[QUEUE_BITS-1:0]];
+
+  generate
+    if (P == 128) begin : g_entry_window
+      assign queue_push_entry = {push_track, push_second_bank[0]};
+      assign queue_entry      = {queue_head_entry[2:1], 1'b0, queue_head_entry[0],
+                                 1'b0, queue_head_entry[0], 2'b00};
+    end else begin : g_entry_slot
+      assign queue_push_entry = {push_track, push_first_bank, push_second_bank,
+                                 push_first_lost, push_second_lost};
+      assign queue_entry      = queue_head_entry;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (push_valid) begin
-      queue[queue_tail[QUEUE_BITS-1:0]] <= {push_track, push_first_bank, push_second_bank, push_first_lost, push_second_lost};
+      queue[queue_tail[QUEUE_BITS-1:0]] <= queue_push_entry;
     end
   end
 
@@ -248,13 +265,17 @@ module sova_sou #(
   // Read-out
   // ==========================================================================
 
-  reg        active;
-  reg [3:0]  issued;
-  reg [1:0]  out_track;
-  reg [1:0]  first_bank;
-  reg [1:0]  second_bank;
-  reg        first_lost;
-  reg        second_lost;
+  reg                 active;
+  reg [3:0]           issued;
+  reg [1:0]           out_track;
+  reg [BANK_BITS-1:0] held_first_bank;
+  reg [BANK_BITS-1:0] held_second_bank;
+  reg                 held_first_lost;
+  reg                 held_second_lost;
+  wire [1:0]          first_bank;
+  wire [1:0]          second_bank;
+  wire                first_lost;
+  wire                second_lost;
   reg [31:0] block;
   reg [1:0]  window;
   reg        fetch_valid;
@@ -270,6 +291,13 @@ module sova_sou #(
   wire       pop_last;
   wire [1:0] tag_slot;
 
+  assign first_bank  = (P == 64) ? held_first_bank : held_second_bank;
+  assign second_bank = held_second_bank;
+  assign first_lost  = (P == 64) & held_first_lost;
+  assign second_lost = (P == 64) & held_second_lost;
+
+  // The second bank always belongs to the pass that closed the window, so
+  // its tag is right also when the first half was lost.
   assign start      = !active & !queue_empty;
   assign tag_slot   = queue_entry[3:2];
   assign issue      = active & !issued[3] & !group_valid & (({1'b0, held} + {2'b00, fetch_valid}) < 3'd2);
@@ -290,14 +318,14 @@ module sova_sou #(
 
   always @(posedge clk) begin
     if (start) begin
-      out_track   <= queue_entry[7:6];
-      first_bank  <= queue_entry[5:4];
-      second_bank <= queue_entry[3:2];
-      first_lost  <= queue_entry[1];
-      second_lost <= queue_entry[0];
-      block       <= slot_block[queue_entry[7:6] * NBANK + tag_slot];
-      window      <= slot_window[queue_entry[7:6] * NBANK + tag_slot];
-      issued      <= 4'd0;
+      out_track        <= queue_entry[7:6];
+      held_first_bank  <= queue_entry[4 +: BANK_BITS];
+      held_second_bank <= queue_entry[2 +: BANK_BITS];
+      held_first_lost  <= queue_entry[1];
+      held_second_lost <= queue_entry[0];
+      block            <= slot_block[queue_entry[7:6] * NBANK + tag_slot];
+      window           <= slot_window[queue_entry[7:6] * NBANK + tag_slot];
+      issued           <= 4'd0;
     end else if (issue) begin
       issued <= issued + 4'd1;
     end

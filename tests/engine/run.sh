@@ -10,13 +10,22 @@ out=${ENGINE_BUILD:-$root/build/engine}
 threads=${ENGINE_THREADS:-4}
 sizes=${ENGINE_SIZES:-"4:0 4:1 4:2 4:3 2:0 2:1 3:2 5:4"}
 cases=${ENGINE_CASES:-"clean one_block noisy settings misaligned long"}
+rtl=${ENGINE_RTL:-$root/rtl/chan}
 
-sources="$root/tests/engine/tb_engine.sv $root/tests/engine/icg_cell.v
-  $root/rtl/chan/sova_engine.v $root/rtl/chan/sova_bmu.v $root/rtl/chan/sova_acsu.v
-  $root/rtl/chan/sova_rlu.v $root/rtl/chan/sova_best.v $root/rtl/chan/sova_smu.v
-  $root/rtl/chan/sova_sou.v $root/rtl/chan/sova_ctx.v
+design="$root/tests/engine/icg_cell.v
+  $rtl/sova_engine.v $rtl/sova_bmu.v $rtl/sova_acsu.v $rtl/sova_rlu.v
+  $rtl/sova_best.v $rtl/sova_smu.v $rtl/sova_sou.v $rtl/sova_ctx.v
   $root/rtl/lib/sova_clkgate.v $root/rtl/lib/sova_rf128x64.v $root/rtl/lib/sova_rf64x64.v
   $root/rtl/mem/fakeregfile_128x64.v $root/rtl/mem/fakeregfile_64x64.v"
+
+# segment runs take their samples from one case
+segment_case=$root/tests/cases/${ENGINE_SEGMENT_CASE:-noisy}
+segment_options=(
+  ""
+  "+stall=60 +tight=1 +delay=1 +drain=1"
+  "+stall=30 +burst=3000 +delay=2 +jitter=40 +seed=7"
+  "+burst=1500 +delay=2 +drain=1 +seed=3"
+)
 
 passed=0
 failed=0
@@ -30,7 +39,7 @@ run() {
   shift
   local log
   log=$("$binary" "$@" 2>&1)
-  echo "$log" | grep -E '^(engine|mismatch|track|scheduler|beat)' | head -n 8
+  echo "$log" | grep -E '^(engine|mismatch|    model|track|scheduler|beat|extra)' | head -n 8
   if echo "$log" | grep -q '^PASS$'; then
     passed=$((passed + 1))
   else
@@ -50,7 +59,7 @@ for size in $sizes; do
   mkdir -p "$dir"
   if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
        --top-module tb_engine -GENGINES="$engines" -GINDEX="$index" \
-       -Mdir "$dir" $sources > "$dir/build.log" 2>&1; then
+       -Mdir "$dir" "$root/tests/engine/tb_engine.sv" $design > "$dir/build.log" 2>&1; then
     echo "build failed for ENGINES $engines INDEX $index, see $dir/build.log"
     failed=$((failed + 1))
     continue
@@ -68,6 +77,39 @@ for size in $sizes; do
     part=$(( (engines + index) % 4 ))
     run "$dir/Vtb_engine" +case="$case_dir" +part=$part
     run "$dir/Vtb_engine" +case="$case_dir" +part=$part +stall=60 +tight=1
+  done
+done
+
+
+# ----------------------------------------------------------------------------
+# Segment ends, drops and stops
+# ----------------------------------------------------------------------------
+
+for size in $sizes; do
+  engines=${size%:*}
+  index=${size#*:}
+  part=$(( (engines + index) % 4 ))
+  dir=$out/seg_e${engines}_i${index}
+  mkdir -p "$dir"
+  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+       --top-module tb_segment -GENGINES="$engines" -GINDEX="$index" \
+       -Mdir "$dir" "$root/tests/engine/tb_segment.sv" $design > "$dir/build.log" 2>&1; then
+    echo "build failed for the segment bench, ENGINES $engines INDEX $index, see $dir/build.log"
+    failed=$((failed + 1))
+    continue
+  fi
+  for scenario in $(python3 "$root/tests/engine/segments.py" --case "$segment_case" \
+                      --engines "$engines" --index "$index" --list); do
+    files=$dir/$scenario
+    if ! python3 "$root/tests/engine/segments.py" --case "$segment_case" --partition "$part" \
+         --engines "$engines" --index "$index" --scenario "$scenario" --out "$files" > /dev/null; then
+      echo "no expected beats for $scenario"
+      failed=$((failed + 1))
+      continue
+    fi
+    for options in "${segment_options[@]}"; do
+      run "$dir/Vtb_segment" +case="$segment_case" +run="$files" +part=$part $options
+    done
   done
 done
 
