@@ -254,12 +254,14 @@ control). They are listed in pipeline order in the following table.
 Unit           Function
 =============  ==============================================================
 BMU            the 32 branch metrics of the sample, from the engine's copy
-               of the expected-sample table, registered
+               of the expected-sample table, in two registered stages (the
+               difference, then its magnitude, shift and saturation)
 ACSU           16 add-compare-select cells on 10-bit modulo metrics, with
-               registered decisions and metric differences
+               registered decisions and differences (the magnitude of the
+               difference is taken in the next stage)
 RLU            the register-exchange reliability window of 16 states by 16
-               positions, and a pipelined best-state tree whose column of
-               oldest positions is delayed to match it
+               positions, and a pipelined best-state tree that carries its
+               winners' oldest positions along with their indices
 SMU            survivor decisions in the engine's fakeregfile_128x64, four
                steps of 16 decisions a word, two banks a track, and a
                look-ahead traceback of four steps a cycle
@@ -267,7 +269,9 @@ SOU            soft estimates in the engine's fakeregfile_64x64, sixteen
                symbols a word, merged with the traceback bits and read out
                as det beats
 Context store  path metrics and windows of the engine's other tracks in
-               flops (1,184 bits a track), rotated between passes
+               flops, rotated between passes. Positions 0 to 3 of a window
+               always equal the state's bits with reliability 7, so they are
+               not stored, and a track takes 931 bits rather than 1,184
 =============  ==============================================================
 
 Three one-cycle recursions cannot be pipelined. The ACS loop runs from the

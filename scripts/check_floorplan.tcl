@@ -169,6 +169,59 @@ foreach inst [concat $macros $blocks] {
 }
 rule [expr {$intruders == 0}] "no standard cell inside a macro halo of $macro_halo um ($intruders found)"
 
+# Every macro lies fixed inside the core, on the manufacturing grid, and
+# overlaps no other macro.
+set grid [$tech getManufacturingGrid]
+set illegal 0
+set hard [concat $macros $blocks]
+foreach inst $hard {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        puts "      $name is [$inst getPlacementStatus]"
+        incr illegal
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        puts "      $name lies outside the core"
+        incr illegal
+    }
+    if {$grid > 0 && ([$box xMin] % $grid != 0 || [$box yMin] % $grid != 0)} {
+        puts "      $name is off the manufacturing grid"
+        incr illegal
+    }
+    foreach other $hard {
+        if {[$other getName] <= $name} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            puts "      $name overlaps [$other getName]"
+            incr illegal
+        }
+    }
+}
+rule [expr {$illegal == 0}] "[llength $hard] macros fixed inside the core, on the grid, without overlap ($illegal faults)"
+
+# =============================================================================
+# Supplies
+# =============================================================================
+
+# Every supply pin of every instance, macros and taps included, is on a net
+# of its own kind.
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            if {$unconnected < 5} {
+                puts "      [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+            }
+            incr unconnected
+        }
+    }
+}
+rule [expr {$unconnected == 0}] "every supply pin on a supply net of its kind ($unconnected unconnected)"
+
 # =============================================================================
 # Pins
 # =============================================================================
