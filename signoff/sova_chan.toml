@@ -29,11 +29,11 @@ sdc  = ["constraints/sova_chan.shift.sdc"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["rtl/mem/fakeregfile_128x64.v"]
+model = ["rtl/mem/regfile_model.v", "rtl/mem/fakeregfile_128x64.v"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["rtl/mem/fakeregfile_64x64.v"]
+model = ["rtl/mem/regfile_model.v", "rtl/mem/fakeregfile_64x64.v"]
 
 # The top's interleave macros appear only in the bench, which runs the
 # partition where it stands in the top.

@@ -33,11 +33,11 @@ model = ["rtl/mem/fakeram_256x128.v"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["rtl/mem/fakeregfile_128x64.v"]
+model = ["rtl/mem/regfile_model.v", "rtl/mem/fakeregfile_128x64.v"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["rtl/mem/fakeregfile_64x64.v"]
+model = ["rtl/mem/regfile_model.v", "rtl/mem/fakeregfile_64x64.v"]
 
 [[macro]]
 name  = "sova_chan"

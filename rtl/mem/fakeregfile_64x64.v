@@ -2,36 +2,32 @@
 // fakeregfile_64x64.v  Behavioural model of the 64x64 register file
 // ============================================================================
 
-// The read address is registered at rclk and the word appears after that
-// edge. A read and a write of one address at one time return the old word,
-// because the write lands through a nonblocking update.
-
 module fakeregfile_64x64 (
-  input             rclk,
-  input             ren_in,
-  input      [5:0]  raddr_in,
-  output reg [63:0] rdata_out,
-  input             wclk,
-  input             wen_in,
-  input      [5:0]  waddr_in,
-  input      [63:0] wdata_in,
-  input      [63:0] wmask_in
+  input         rclk,
+  input         ren_in,
+  input  [5:0]  raddr_in,
+  output [63:0] rdata_out,
+  input         wclk,
+  input         wen_in,
+  input  [5:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in
 );
 
-  reg [63:0] memory [0:63];
-
-  // write port, mask bit 1 writes
-  always @(posedge wclk) begin
-    if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-    end
-  end
-
-  // read port, output holds while ren_in is 0
-  always @(posedge rclk) begin
-    if (ren_in) begin
-      rdata_out <= memory[raddr_in];
-    end
-  end
+  regfile_model #(
+    .WORDS     (64),
+    .ADDR_BITS (6),
+    .WIDTH     (64)
+  ) u_model (
+    .rclk      (rclk),
+    .ren_in    (ren_in),
+    .raddr_in  (raddr_in),
+    .rdata_out (rdata_out),
+    .wclk      (wclk),
+    .wen_in    (wen_in),
+    .waddr_in  (waddr_in),
+    .wdata_in  (wdata_in),
+    .wmask_in  (wmask_in)
+  );
 
 endmodule

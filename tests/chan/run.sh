@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${CHAN_BUILD:-$root/build/chan}
 cases=$root/tests/cases
-sources=${CHAN_SOURCES:-"$root/rtl/chan/*.v $root/rtl/lib/*.v $root/rtl/mem/*.v $root/tests/engine/icg_cell.v"}
+sources=${CHAN_SOURCES:-"$root/rtl/chan/*.v $root/rtl/lib/*.v $root/rtl/mem/*.v $root/tests/models/icg_cell.v"}
 engines_list=${CHAN_ENGINES:-"4 3 2"}
 threads=${CHAN_THREADS:-4}
 

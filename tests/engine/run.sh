@@ -12,11 +12,11 @@ sizes=${ENGINE_SIZES:-"4:0 4:1 4:2 4:3 2:0 2:1 3:2 5:4"}
 cases=${ENGINE_CASES:-"clean one_block noisy settings misaligned long"}
 rtl=${ENGINE_RTL:-$root/rtl/chan}
 
-design="$root/tests/engine/icg_cell.v
+design="$root/tests/models/icg_cell.v
   $rtl/sova_engine.v $rtl/sova_bmu.v $rtl/sova_acsu.v $rtl/sova_rlu.v
   $rtl/sova_best.v $rtl/sova_smu.v $rtl/sova_sou.v $rtl/sova_ctx.v
   $root/rtl/lib/sova_clkgate.v $root/rtl/lib/sova_rf128x64.v $root/rtl/lib/sova_rf64x64.v
-  $root/rtl/mem/fakeregfile_128x64.v $root/rtl/mem/fakeregfile_64x64.v"
+  $root/rtl/mem/regfile_model.v $root/rtl/mem/fakeregfile_128x64.v $root/rtl/mem/fakeregfile_64x64.v"
 
 # segment runs take their samples from one case
 segment_case=$root/tests/cases/${ENGINE_SEGMENT_CASE:-noisy}
@@ -59,7 +59,7 @@ for size in $sizes; do
   mkdir -p "$dir"
   if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
        --top-module tb_engine -GENGINES="$engines" -GINDEX="$index" \
-       -Mdir "$dir" "$root/tests/engine/tb_engine.sv" $design > "$dir/build.log" 2>&1; then
+       -I"$root/tests/engine" -Mdir "$dir" "$root/tests/engine/tb_engine.sv" $design > "$dir/build.log" 2>&1; then
     echo "build failed for ENGINES $engines INDEX $index, see $dir/build.log"
     failed=$((failed + 1))
     continue
@@ -93,7 +93,7 @@ for size in $sizes; do
   mkdir -p "$dir"
   if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
        --top-module tb_segment -GENGINES="$engines" -GINDEX="$index" \
-       -Mdir "$dir" "$root/tests/engine/tb_segment.sv" $design > "$dir/build.log" 2>&1; then
+       -I"$root/tests/engine" -Mdir "$dir" "$root/tests/engine/tb_segment.sv" $design > "$dir/build.log" 2>&1; then
     echo "build failed for the segment bench, ENGINES $engines INDEX $index, see $dir/build.log"
     failed=$((failed + 1))
     continue

@@ -247,10 +247,10 @@ module tb_top;
     reg_write(8'h01, 32'h12345678);
     reg_expect(8'h01, 32'h12345678, "TRACK_EN write");
     repeat (8) @(posedge core_clk);
-    check(u_top.g_part[1].u_chan.ctl_target == 30'h3FFFFFFF, "ctl_target at partition 1");
-    check(u_top.g_part[3].u_chan.ctl_metric_shift == 2'd2, "ctl_metric_shift at partition 3");
-    check(u_top.g_part[2].u_chan.ctl_rel_shift == 2'd3, "ctl_rel_shift at partition 2");
-    check(u_top.g_part[0].u_chan.ctl_run == 1'b0, "ctl_run low before RUN");
+    check(u_top.u_chan1.ctl_target == 30'h3FFFFFFF, "ctl_target at partition 1");
+    check(u_top.u_chan3.ctl_metric_shift == 2'd2, "ctl_metric_shift at partition 3");
+    check(u_top.u_chan2.ctl_rel_shift == 2'd3, "ctl_rel_shift at partition 2");
+    check(u_top.u_chan0.ctl_run == 1'b0, "ctl_run low before RUN");
 
     reg_write(8'h07, 32'h55555555);
     reg_expect(8'h07, 32'h00000000, "BLOCKS_OUT is read-only");
@@ -387,8 +387,8 @@ module tb_top;
 
     // Stop
     cycles = 0;
-    while (!(&{u_top.g_part[0].u_chan.sts_idle, u_top.g_part[1].u_chan.sts_idle,
-               u_top.g_part[2].u_chan.sts_idle, u_top.g_part[3].u_chan.sts_idle}) && cycles < 100000) begin
+    while (!(&{u_top.u_chan0.sts_idle, u_top.u_chan1.sts_idle,
+               u_top.u_chan2.sts_idle, u_top.u_chan3.sts_idle}) && cycles < 100000) begin
       @(posedge core_clk);
       cycles = cycles + 1;
     end
@@ -414,13 +414,13 @@ module tb_top;
     if (ctrl[2] != 0) begin
       check(value[9] == 1'b1, "a new run starts after closing");
       repeat (8) @(posedge core_clk);
-      check(u_top.g_part[0].u_chan.ctl_run == 1'b1, "ctl_run rises after closing");
+      check(u_top.u_chan0.ctl_run == 1'b1, "ctl_run rises after closing");
       reg_write(8'h00, 32'h00000000);
       repeat (200) @(posedge core_clk);
     end
     reg_read(8'h06, value);
     check(value[9] == 1'b0, "STATUS.ACTIVE clear after the stop");
-    check(u_top.g_part[0].u_chan.ctl_run == 1'b0, "ctl_run low after the stop");
+    check(u_top.u_chan0.ctl_run == 1'b0, "ctl_run low after the stop");
 
     wait_blocks(blocks, 100000);
     repeat (50) @(posedge core_clk);

@@ -6,7 +6,7 @@ ROOT      := $(abspath ../..)
 BUILD     := $(ROOT)/build/xing
 VERILATOR ?= verilator
 THREADS   := 1
-ICG_MODEL := $(ROOT)/tests/engine/icg_cell.v
+ICG_MODEL := $(ROOT)/tests/models/icg_cell.v
 
 XING_RTL := $(ROOT)/rtl/chan/sova_xing.v \
             $(ROOT)/rtl/chan/sova_xing_rst.v \
@@ -15,6 +15,7 @@ XING_RTL := $(ROOT)/rtl/chan/sova_xing.v \
             $(ROOT)/rtl/lib/sova_rf128x64.v \
             $(ROOT)/rtl/lib/sova_sync2.v \
             $(ROOT)/rtl/lib/sova_rst_sync.v \
+            $(ROOT)/rtl/mem/regfile_model.v \
             $(ROOT)/rtl/mem/fakeregfile_128x64.v
 
 VFLAGS := --binary --timing -j 4 --threads $(THREADS) -Wno-fatal -Wno-lint -Wno-style
