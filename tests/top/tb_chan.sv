@@ -56,12 +56,13 @@ module sova_chan (
   assign scan_out = 10'd0;
   assign sts_idle = !playing && (next >= windows || !ctl_run);
 
+  // the partition number is the digit after the instance name u_chan
   function integer part_index(input string path);
     integer i;
     part_index = 0;
-    for (i = 0; i < path.len() - 1; i = i + 1)
-      if (path[i] == "[")
-        return path[i + 1] - "0";
+    for (i = 0; i + 6 < path.len(); i = i + 1)
+      if (path.substr(i, i + 5) == "u_chan")
+        part_index = path[i + 6] - "0";
   endfunction
 
   initial begin
