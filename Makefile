@@ -144,7 +144,7 @@ build/$(CHAN)/abstract/$(CHAN).lef: build/$(CHAN)/abstract/$(CHAN)_ss.lib
 
 .PHONY: FORCE all synth-chan floorplan-chan pdn-chan scan-chan place-chan abstract-chan \
         synth-top floorplan-top pdn-top scan-top place-top pictures check-floorplan \
-        early-chan early-top check-slack test test-model test-xing test-engine test-chan test-ecc test-top cases versions clean-chan clean-top
+        early-chan early-top check-slack doc-pictures test test-model test-xing test-engine test-chan test-ecc test-top cases versions clean-chan clean-top
 
 all: place-chan abstract-chan place-top pictures check-floorplan
 
@@ -170,6 +170,11 @@ early-chan: build/$(CHAN)/place.def
 
 early-top: build/$(TOP)/place.def
 	signoff run signoff/$(TOP).toml --early $<
+
+# The README's pictures are small copies of the flow's.
+doc-pictures: pictures
+	convert build/flow/pictures/$(TOP).png -resize 900x doc/images/$(TOP).png
+	convert build/flow/pictures/$(CHAN).png -resize 600x doc/images/$(CHAN).png
 
 check-slack: build/$(CHAN)/place.odb build/$(TOP)/place.odb
 	python3 scripts/check_slack.py $(CHAN) $(TOP)

@@ -65,8 +65,9 @@ minor otherwise.
        halves of every toggle pair, and ``smp_ready`` is cleared
        asynchronously by either reset.
      - Bench: each reset alone, in mid-traffic, with an access in the first
-       cycle after it ends. Crossing test: rx reset of 1 cycle and 40 ns at
-       both toggle parities, then a 30 us stall, no phantom unit.
+       cycle after it ends (passes). Crossing test: rx reset of 1 cycle and
+       40 ns at both toggle parities, and a core reset, each followed by a
+       30 us stall, with no phantom unit (passes at four clock ratios).
    * - R4
      - serious
      - With ``rx_clk3`` absent, partitions 0 to 2 fill all 14 block slots in
@@ -101,14 +102,16 @@ minor otherwise.
        of window j before pass 2j+1 is decoded.
      - Three soft-output banks a track when P is 64, and a per-E memory
        table.
-     - Partition simulation at ENGINES 2 and 3 compared with the model.
+     - Partition simulation at ENGINES 2 and 3 compared with the model,
+       with drops, resets and run stops (passes), and the engine test with
+       half-lost windows at P = 64 (passes).
    * - R8
      - minor
      - In lockstep, E = 5 detects 4.14 Gsample/s, not 5.25, and E = 2
        detects 2.04, a margin of 2%.
      - The rate formula 8P / (ceil(8/E) (P + 2)) x 1.05 GHz is stated.
-     - Partition simulation at ENGINES 2 over at least 64 slots with no
-       lost beat.
+     - Partition simulation at ENGINES 2 over 192 slots: no lost beat, 2.000
+       Gsample/s, the input rate.
    * - R9
      - minor
      - The plan gave 128 survivor words for every E, while E = 3 uses 96.
@@ -130,8 +133,8 @@ minor otherwise.
        their pins are on the long edge, and rotated they need 61.6 um.
      - Each macro pair stands upright side by side, one mirrored, pin edges
        facing across a channel of about 14 um that holds their logic.
-     - CI floorplan check of orientation and pin side. Placed run with no
-       congestion at macro edges.
+     - CI floorplan check of orientation and pin side (passes). Placed runs
+       c12 and t8 with no global-route overflow.
    * - R12
      - serious
      - An offset of -80 ps at SS made of skipped buffer and gate delay is
@@ -152,15 +155,16 @@ minor otherwise.
      - The plan's 58% counts cells over core less macros, while the
        command's ``utilisation_pct`` reads about 64% for the same layout.
      - The definition is stated, and the floorplan check reports both.
-     - CI floorplan check.
+     - CI floorplan check, which reports both (59.5% and 64.4% in run
+       c12).
    * - R15
      - serious
      - Four chained 16:1 selections after a 240 ps derated macro access
        give about 1,190 ps of logic, against 952 ps.
      - Look-ahead traceback: the first selection uses the registered state
        and each new decision drives only the last 2:1 level of the next.
-     - Synthesis and placed timing at SS through the traceback state
-       register with the derated macro view, in the run record.
+     - Placed timing at SS through the traceback state register with the
+       derated macro view: +70.9 ps in run c12.
    * - R16
      - serious
      - A sample budget counted from the mean register arrival hides the rx
@@ -215,7 +219,9 @@ minor otherwise.
        progress as lost, and the top, once every partition is idle, closes
        every held block with its missing windows erased. A new run starts
        only after that.
-     - Bench: run stopped in mid-block, then restarted. Not yet run.
+     - Partition test: run stop in mid-block, and a late run stop with a
+       slow rx clock (pass). Top unit test: closing after a stop (passes).
+       A top-level bench run with a stop in mid-block is not yet written.
    * - R22
      - serious
      - An 8-bit block number repeats every 524 us, so a 600 us output stall
@@ -226,3 +232,16 @@ minor otherwise.
        of zeros with ``bm_error``, without decoding, so the backlog clears.
      - Bench: the 300 us stall run checks that every block number leaves
        once and in order.
+   * - R23
+     - minor
+     - The reset target (8, 16, 0, -16, -8) has no DC response, so its
+       all-zeros and all-ones bit patterns both expect samples near 0. A
+       dropout (samples scaled toward 0) is then decided with full
+       reliability and often wrongly, so its bytes are not erased and the
+       block leaves with ``bm_error`` instead of being corrected.
+     - None yet. Erasing a dropout needs a signal that the detector does
+       not have, such as a dropout flag from the front end or an amplitude
+       check, which is an architecture change. Noise bursts are erased as
+       planned.
+     - Found by the case generator, which makes its erasures with noise
+       bursts for this reason. Open.

@@ -58,30 +58,30 @@ The top's ports and the partition's ``smp_`` ports are in the interface
 specification. The partition's other ports connect it to the top and are
 listed in the following table. All are on ``core_clk``.
 
-====================  =====  =================================================
-Port                  Dir    Function
-====================  =====  =================================================
-core_rst              in     synchronous reset from the top's tree
-ctl_run               in     run enable (``CTRL.RUN`` and not closing)
-ctl_target[29:0]      in     ``TARGET``
-ctl_metric_shift[1:0] in     ``METRIC_SHIFT``
-ctl_rel_shift[1:0]    in     ``REL_SHIFT``
-det_valid             out    a beat is offered
-det_ready             in     the top takes the beat
-det_track[2:0]        out    track within the partition
-det_block[31:0]       out    block number
-det_window[1:0]       out    window within the block
-det_lost              out    the beat's sample times were dropped
-det_last              out    eighth beat of the window
-det_bits[15:0]        out    decided bits, bit j is symbol 16k+j
-det_rel[47:0]         out    reliabilities, bits [3j+2:3j] for symbol 16k+j
-sts_rx_rst            out    the crossing is in reset (either side)
-sts_drop              out    one-cycle pulse for each dropped unit
-sts_idle              out    no unit, pass, traceback or window is pending
-scan_en, test_mode    in     test controls
-scan_in[9:0]          in     scan chain inputs
-scan_out[9:0]         out    scan chain outputs
-====================  =====  =================================================
+======================  =====  =================================================
+Port                    Dir    Function
+======================  =====  =================================================
+core_rst                in     synchronous reset from the top's tree
+ctl_run                 in     run enable (``CTRL.RUN`` and not closing)
+ctl_target[29:0]        in     ``TARGET``
+ctl_metric_shift[1:0]   in     ``METRIC_SHIFT``
+ctl_rel_shift[1:0]      in     ``REL_SHIFT``
+det_valid               out    a beat is offered
+det_ready               in     the top takes the beat
+det_track[2:0]          out    track within the partition
+det_block[31:0]         out    block number
+det_window[1:0]         out    window within the block
+det_lost                out    the beat's sample times were dropped
+det_last                out    eighth beat of the window
+det_bits[15:0]          out    decided bits, bit j is symbol 16k+j
+det_rel[47:0]           out    reliabilities, bits [3j+2:3j] for symbol 16k+j
+sts_rx_rst              out    the crossing is in reset (either side)
+sts_drop                out    one-cycle pulse for each dropped unit
+sts_idle                out    no unit, pass, traceback or window is pending
+scan_en, test_mode      in     test controls
+scan_in[9:0]            in     scan chain inputs
+scan_out[9:0]           out    scan chain outputs
+======================  =====  =================================================
 
 A det beat is transferred at a rising edge with ``det_valid`` and
 ``det_ready`` both 1, and its fields hold while ``det_valid`` is 1 and

@@ -1,0 +1,71 @@
+.. ===========================================================================
+.. README.rst  Run table of the flow
+.. ===========================================================================
+
+====
+Runs
+====
+
+1 Run table
+===========
+
+Every run that placed a level at full size is listed in the following
+table. Setup and hold are at SS 0.63 V 100 C with 5% OCV and the
+specification's uncertainties, scan flops and clock gates in, and ideal
+clocks, because no clock tree is built yet. Partition runs are sova_chan at
+ENGINES = 4, and top runs use the partition's placed abstract and timing
+views. Slacks are in ps, areas in um2 of standard cells (macros and taps
+excluded). Overflow is that of the global route after placement, and no run
+has reached detailed routing, so no DRC count exists yet. The RTL was still
+being written during runs c1 to t7, so their cell counts differ.
+
+=====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
+Run    Level  Stage       WNS     TNS       Hold     Overflow  DRC   Area     Note
+=====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
+c1     chan   scan swap   -       -         -        -         -     -        stopped, see c01
+c2     chan   placement   +8.9    0         -15.4    0         -     10,755   first full placement
+c3     chan   placement   +9.0    0         -15.4    0         -     10,750
+c4     chan   placement   +1.6    0         -15.4    0         -     10,750
+t1     top    placement   -1,143  -5,930    -        0         -     7,560    see t01
+c5     chan   placement   +13.5   0         +14.3    0         -     10,750
+t2     top    placement   -218    -863      -        0         -     7,222    see t01
+t3     top    placement   +54.1   0         +41.2    0         -     6,973
+c6     chan   placement   +67.3   0         -20.6    0         -     11,005
+t4     top    placement   +51.1   -94       +35.5    0         -     6,871
+c7     chan   placement   -277.5  -11,457   +10.4    0         -     11,023   see c07
+c8     chan   placement   -294.0  -12,276   -19.1    0         -     10,996   see c07
+c9     chan   placement   +65.9   0         +10.3    0         -     11,047   see c07
+t5     top    placement   +14.0   -57.7     +38.5    0         -     7,019
+t6     top    placement   +84.4   0         +37.7    0         -     6,832
+c11    chan   placement   +49.4   0         +10.7    0         -     11,124
+t7     top    placement   +22.0   0         +36.5    0         -     6,841
+c12    chan   placement   +57.2   0         +10.7    0         -     11,192   clean checkout, d3b2e7f
+t8     top    placement   +70.6   0         +40.9    0         -     6,880    clean checkout, d3b2e7f
+=====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
+
+2 Latest placement
+==================
+
+Runs c12 and t8 were built by ``make`` from a clean checkout of commit
+d3b2e7f, in 4 minutes on 6 threads for both levels. Their main figures are
+given in the following table.
+
+==============================  ===========  ===========
+Figure                          sova_chan    sova_top
+==============================  ===========  ===========
+Cells at synthesis              64,960       40,364
+Estimate                        63,000       35,000
+SLVT share of cells             2.1%         1.3%
+Placed cells (taps apart)       69,388       46,945
+Placement utilization           59.5%        -
+Utilization with macros         64.4%        -
+Worst core_clk setup slack      +57.2        +70.6
+ACS loop                        +70.3        -
+Traceback loop                  +70.9        -
+RLU update                      +106.3       -
+Row and column syndromes        -            +119.4
+Interleave RAM inputs           -            +70.6
+Worst hold, ideal clocks        +10.7        +40.9
+==============================  ===========  ===========
+
+The records in ``records/`` describe the runs that decided something.
