@@ -697,3 +697,28 @@ sova_top   bit 47                      reg_clk   80
 Every chain holds at most 2,000 flops. The floorplan check
 (``make check-floorplan``) traces each chain from its ``scan_in`` port
 to its ``scan_out`` port through any buffers that repair added.
+
+12 Budgets and margins
+======================
+
+The budgets of the design are listed in the following table with the
+margin that the plan derives and the figure measured so far. Measured
+figures are from placement with ideal clocks (runs c12 and t8 of the run
+table), so that the clock tree and routing will still take from each.
+
+==========================  ============================  =====================
+Item                        Budget or derivation          Measured
+==========================  ============================  =====================
+Partition rate              8P / (ceil(8/E) (P + 2))      2.0 Gsample/s taken
+                            x 1.05 GHz = 4.14 Gsample/s   with no lost beat
+                            at E = 4, against 2.0         (bench workload run)
+ACS loop at SS              952 ps less 30 ps and 5% OCV  +70.3 ps slack
+Traceback loop at SS        240 ps derated access and     +70.9 ps slack
+                            look-ahead selection
+RLU update at SS            one cycle                     +106.3 ps slack
+Cells                       63,000 a partition,           64,960 and 40,364
+                            35,000 top logic              at synthesis
+Partition utilization       58%                           59.5% placed
+Channels                    at most 12 um                 10 um
+IR drop                     1.0% partition, 1.5% top      not yet analysed
+==========================  ============================  =====================
