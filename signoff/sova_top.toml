@@ -68,3 +68,15 @@ input_ns = [0.0, 0.286]
 output_ns = [0.0, 0.286]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# =============================================================================
+# Benches
+# =============================================================================
+# The 300 us bm_ready stall takes about 30 s alone, so it stands beside the
+# main list, which must stay under 40 s together. It counts in the coverage
+# and mutant checks, not in the bench check.
+
+[[extra_bench]]
+top      = "sova_tb"
+files    = ["tb/sova_tb.sv"]
+plusargs = ["+case=long +stall_long +blocks=200 +rx_step_khz=100"]
