@@ -179,12 +179,19 @@ module sova_xing_rx #(
   end
 
   // The tag is loaded when a free unit is started, so it has been stable for
-  // a whole unit before the full toggle crosses.
+  // a whole unit before the full toggle crosses. Each unit is selected with a
+  // constant part-select, because a netlist writer turns a variable one on
+  // the left into a read at a negative offset, which some simulators return
+  // as zero.
+  integer tag_unit;
+
   always @(posedge rx_clk) begin
-    if (accept) begin
-      tag_block[32*wr_ptr +: 32] <= word_block;
-      tag_slot[3*wr_ptr +: 3]    <= slot_index;
-      tag_first[wr_ptr]          <= block_first;
+    for (tag_unit = 0; tag_unit < 4; tag_unit = tag_unit + 1) begin
+      if (accept && wr_ptr == tag_unit) begin
+        tag_block[32*tag_unit +: 32] <= word_block;
+        tag_slot[3*tag_unit +: 3]    <= slot_index;
+        tag_first[tag_unit]          <= block_first;
+      end
     end
   end
 
