@@ -360,16 +360,28 @@ module sova_ecc (
   end
 
   // flag word and erased rows of the column
+  // Each field is written through a constant part-select, because a netlist
+  // writer turns a variable one on the left into a read at a negative offset,
+  // which some simulators return as zero.
+  integer field;
+
   always @(posedge clk) begin
     if (stream_pending && stream_pending_flag) begin
       flag_word    <= stream_rdata;
       flag_changed <= 1'b0;
     end else if (visit && phase == FINAL) begin
-      flag_word[16*flag_field +: 16] <= flags_final;
+      for (field = 0; field < 8; field = field + 1) begin
+        if (flag_field == field)
+          flag_word[16*field +: 16] <= flags_final;
+      end
       flag_changed <= flag_changed || flags_final != flags_raw;
     end
-    if (visit && phase == COLUMNS)
-      column_erased[16*stream_pending_window +: 16] <= flags_raw & ~rc1_bits;
+    if (visit && phase == COLUMNS) begin
+      for (field = 0; field < 4; field = field + 1) begin
+        if (stream_pending_window == field)
+          column_erased[16*field +: 16] <= flags_raw & ~rc1_bits;
+      end
+    end
   end
 
   sova_ecc_colsyn u_colsyn (
