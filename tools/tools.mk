@@ -17,4 +17,7 @@ PNR_RUN       = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
 # the simulator compiles and runs a file list in one call
 SIM_RUN       = $(SIM_TOOL) sim
 
+# four states from unknown registers, one seed and thread count for repeats
+SIM_FOUR_STATE = $(SIM_TOOL) sim --threads 4 --seed 1
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
