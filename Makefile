@@ -216,3 +216,15 @@ clean-top:
 	rm -rf build/$(TOP)
 
 FORCE:
+
+# =============================================================================
+# Own checks of netlists and resets
+# =============================================================================
+
+test-scan: build/$(CHAN)/place.odb build/$(TOP)/place.odb
+	tests/scan/run.sh
+
+test-xcheck:
+	tests/xcheck/run.sh
+
+.PHONY: test-scan test-xcheck

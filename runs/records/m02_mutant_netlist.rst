@@ -2,46 +2,52 @@
 .. m02_mutant_netlist.rst  Mutant runs, bench fails on the mutant netlist
 .. ===========================================================================
 
-================================================
-Mutant runs m2 and m3: no mutant on, bench fails
-================================================
+=======================================================
+Mutant runs m2 to m4: variable part-selects on the left
+=======================================================
 
 After the static functions were made automatic (record m1), the mutant
-runs at both levels still stop before drawing a mutant. The bench fails on
-the RTL as the mutant front end reads it, with no mutant selected::
+runs at both levels still stopped before drawing a mutant. The bench failed
+on the RTL as the mutant front end reads it, with no mutant selected::
 
    error run: with no mutant on, run case=long,workload of sova_tb does not
    pass on the RTL as Yosys reads it: BENCH FAIL at 10020.276 ns: block 0
    bm_error 1, model 0
 
-Eight of the ten bench runs fail the same way at the partition level, and
-the silent-partition run passes. The bench passes on the RTL itself.
+The partition test (``tests/chan/run.sh``, ENGINES 4) placed the fault. It
+passed on the RTL, on each partition unit translated alone, and on the
+whole partition translated and written out with the front end's own
+writer, but failed on the check's netlist (``mutated.v``, mutant select
+tied to none): 104 passed, 18 failed, with 512 lost beats in a clean case.
+Rebuilding that netlist from the check's design with one more mapping pass
+at a time showed that mapping the ``$shiftx`` cells alone made it pass.
 
-The following was run to place the difference, on the RTL of commit
-d3b2e7f, with the partition test (``tests/chan/run.sh`` at ENGINES 4):
+Two lines of the crossing's rx side wrote the unit tags through a variable
+part-select on the left (``tag_block[32*wr_ptr +: 32] <= word_block``). The
+front end turns such a write into a shift whose offset can be negative, and
+the netlist writer prints it as a read that starts below bit 0. The
+language standard reads the bits outside the vector as x. Verilator 5.046
+instead puts the vector at bit 0 (its SELRANGE warning, which the check's
+build turns off), so only unit 0's tag was ever stored, and the scheduler
+saw gaps. A four-line example shows the same difference between Verilator
+and Icarus on that netlist.
 
-==========================================================  =================
-Partition netlist in the test                               Result
-==========================================================  =================
-RTL                                                         all pass
-Each partition unit alone through the front end, the        all pass
-rest as RTL (crossing, scheduler, arbiter, lost windows,
-every engine unit)
-Whole partition through the front end and the command's     64 passed,
-own pass list, written out by the front end's writer        0 failed
-The mutant netlist of the sign-off run (``mutated.v``),     55 passed,
-with the mutant select tied to none                         9 failed
-==========================================================  =================
+The RTL now writes each field through constant part-selects in a loop over
+the units, which means the same in every reader. The decoder's flag word
+and column erasure fields had the same form and were rewritten alike. The
+figures before and after are given in the following table.
 
-The failing runs report lost beats in a clean case (512 lost) and model
-mismatches, so the scheduler sees a gap in the unit tags that the RTL does
-not see. A partition netlist written out directly by the front end also
-passes, inside the top, the bench run of the r5 case that fails on the
-mutant netlist, with Verilator's ``--x-initial unique`` and ``--x-assign
-unique`` as the mutant build uses. The difference therefore lies in the translation from
-the front end's design to the mutant netlist, which the project does not
-write. A register-by-register comparison of the two netlists was started
-and is not finished.
+=====================================================  ===========  ==========
+Check                                                  Before       After
+=====================================================  ===========  ==========
+Partition test on the check's netlist (ENGINES 4)      104 / 18     122 / 0
+Partition mutant check, bench with no mutant on        fails        passes
+Partition mutants caught, all (bar 85%)                not drawn    20 of 30
+Partition mutants caught, control logic (bar 70%)      not drawn    11 of 20
+=====================================================  ===========  ==========
 
-Both levels' ``mutants`` items stand in ``signoff/pending`` until the
-difference is found. The bench runs themselves pass at both levels.
+The partition's survivors sit mostly in segment ends, lost windows, rx
+reset and run-stop handling, which the partition test exercises but the
+top-level bench, the only bench the check counts, reaches seldom. They
+need bench runs that reach those cases, and stand in ``signoff/pending``
+until then.
