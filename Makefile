@@ -121,6 +121,35 @@ $(eval $(call level_rules,$(CHAN),$(CHAN_RTL),$(CHAN_PARAMETERS),$(CHAN_MACROS),
 $(eval $(call level_rules,$(TOP),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_MACROS),$(TOP_SDC),$(CHAN),$(CHAN_VIEWS)))
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+# $(1) level, $(2) SDC. The clock report runs once a corner, and fails the
+# target when a tree or a scheduled group misses its limit.
+
+define cts_rules
+
+build/$(1)/cts.inputs: build/$(1)/place.odb FORCE
+	$$(call inputs,$$@,$$< $(2) flow/$(1).cfg.tcl flow/cts.tcl,$$(DONT_USE))
+
+build/$(1)/cts.odb: build/$(1)/cts.inputs
+	$$(call run,$(1),flow/cts.tcl,cts,^cts (group|tap)|^register mean|^worst|^TNS|^hold buffers)
+
+build/$(1)/cts.def: build/$(1)/cts.odb
+
+build/$(1)/clock.inputs: build/$(1)/cts.odb FORCE
+	$$(call inputs,$$@,$$< $(2) flow/load.tcl flow/$(1).cfg.tcl scripts/clock_report.tcl)
+
+build/$(1)/reports/clock_%.rpt: build/$(1)/clock.inputs
+	@mkdir -p $$(@D)
+	LEVEL=$(1) CORNER=$$* $$(PNR_RUN) scripts/clock_report.tcl > build/$(1)/clock_$$*.log 2>&1; \
+	status=$$$$?; grep -vE '^(read |\[|wrote |generated-by)' build/$(1)/clock_$$*.log > $$@.new; cat $$@.new; \
+	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
+
+endef
+
+$(eval $(call cts_rules,$(CHAN),$(CHAN_SDC)))
+
+# =============================================================================
 # Partition views for the top
 # =============================================================================
 
@@ -143,7 +172,7 @@ build/$(CHAN)/abstract/$(CHAN).lef: build/$(CHAN)/abstract/$(CHAN)_ss.lib
 # =============================================================================
 
 .PHONY: FORCE all synth-chan floorplan-chan pdn-chan scan-chan place-chan abstract-chan \
-        synth-top floorplan-top pdn-top scan-top place-top pictures check-floorplan \
+        synth-top floorplan-top pdn-top scan-top place-top cts-chan pictures check-floorplan \
         early-chan early-top check-slack doc-pictures test test-model test-xing test-engine test-chan test-ecc test-top cases versions clean-chan clean-top
 
 all: place-chan abstract-chan place-top pictures check-floorplan
@@ -160,6 +189,8 @@ floorplan-top:  build/$(TOP)/floorplan.odb
 pdn-top:        build/$(TOP)/pdn.odb
 scan-top:       build/$(TOP)/scan.odb
 place-top:      build/$(TOP)/place.odb build/$(TOP)/reports/place_summary.rpt
+
+cts-chan:       build/$(CHAN)/cts.def build/$(CHAN)/reports/clock_ss.rpt build/$(CHAN)/reports/clock_ff.rpt
 
 pictures: build/flow/pictures/$(CHAN).png build/flow/pictures/$(TOP).png
 

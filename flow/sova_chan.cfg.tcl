@@ -75,3 +75,55 @@ set named_paths {
     {traceback loop} {-to [get_pins *.u_smu.state*/D]}
     {RLU update}     {-to [get_pins *.u_rlu.position*/D]}
 }
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set cts_wire_layer        M5
+set cts_root_buffer       BUFx16f_ASAP7_75t_L
+set cts_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew          40
+set cts_max_slew          60
+set cts_cluster_size      24
+set cts_cluster_diameter  40
+set cts_hold_margin       5
+set cts_insertion_limit   380
+set cts_skew_limit        60
+
+# The rx tree is three levels deep, too short to tap its crossing macros
+# 75 ps ahead of it, so it gets one more buffer at its root.
+set cts_root_delay        {rx_clk BUFx4_ASAP7_75t_L}
+
+# Scheduled groups by master, clock pins and whether the two clock nets of a
+# macro differ. Offsets are the planned midpoint of SS and FF in ps, and each
+# corner is expected at the plan times its scale.
+set cts_macro_clock_pins  {wclk rclk}
+set cts_groups {
+    xing_write {fakeregfile_128x64} {wclk}      split
+    xing_read  {fakeregfile_128x64} {rclk}      split
+    engine_ram {fakeregfile_128x64} {wclk rclk} shared
+    engine_ram {fakeregfile_64x64}  {wclk rclk} any
+}
+set cts_offsets {
+    xing_write -60
+    xing_read  -60
+    engine_ram -60
+}
+set cts_corner_scale      {ss 1.25 ff 0.75}
+set cts_offset_tolerance  20
+set cts_offset_limit      150
+
+# Taps are looked for on tree nets within reach of the macro clock pin. The
+# wire to the pin is guessed at 0.3 ps/um and the buffer at 25 ps before
+# each try is timed, and other drives are tried when no net lands within
+# the tolerance.
+set cts_tap_reach         60
+set cts_tap_wire          0.3
+set cts_tap_delay         25
+set cts_tap_tries         12
+set cts_tap_tolerance     6
+set cts_tap_buffer        BUFx6f_ASAP7_75t_L
+set cts_tap_buffers       {BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set cts_tap_input         A
+set cts_tap_output        Y

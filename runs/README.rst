@@ -41,6 +41,7 @@ c11    chan   placement   +49.4   0         +10.7    0         -     11,124
 t7     top    placement   +22.0   0         +36.5    0         -     6,841
 c12    chan   placement   +57.2   0         +10.7    0         -     11,192   clean checkout, d3b2e7f
 t8     top    placement   +70.6   0         +40.9    0         -     6,880    clean checkout, d3b2e7f
+c13    chan   clock tree  +33.9   0         +5.8 FF  -         -     11,339   see c13, estimated wires
 =====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
 
 2 Latest placement

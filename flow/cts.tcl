@@ -1,0 +1,425 @@
+# =============================================================================
+# cts.tcl  Clock trees, scheduled macro taps and post-tree repair
+# =============================================================================
+
+set level    $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+set build    build/$level
+
+source flow/$level.cfg.tcl
+set_thread_count $::env(THREADS)
+
+# =============================================================================
+# Technology and both corners
+# =============================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+foreach master $block_masters {
+    read_lef build/$master/abstract/$master.lef
+}
+
+# Hold is repaired at SS and FF together, so both corners stay loaded.
+define_corners ss ff
+foreach corner {ss ff} {
+    set kit_corner [string toupper $corner]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
+        }
+        read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]
+    }
+    foreach master $macro_masters {
+        read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+    foreach master $block_masters {
+        read_liberty -corner $corner build/$master/abstract/${master}_$corner.lib
+    }
+}
+
+read_db $build/place.odb
+set block [ord::get_db_block]
+foreach file $sdc_files {
+    read_sdc $file
+}
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+
+# The platform prices clock wires at 51 ohm/um, but the trunks are routed
+# on M5 with 19 ohm/um, and the stock figure builds a deeper tree.
+set_wire_rc -clock -layer $cts_wire_layer
+
+# =============================================================================
+# Scheduled groups
+# =============================================================================
+
+# {group instance {pin net ...}} for each macro, found from its master and the
+# nets on its clock pins
+set scheduled {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $macro_masters} continue
+    set nets {}
+    foreach pin $cts_macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets $pin [[$iterm getNet] getName]
+        }
+    }
+    set split [expr {[llength [lsort -unique [dict values $nets]]] > 1}]
+    foreach {group masters pins condition} $cts_groups {
+        if {$master ni $masters} continue
+        if {$condition eq "split" && !$split} continue
+        if {$condition eq "shared" && $split} continue
+        set members {}
+        foreach pin $pins {
+            if {[dict exists $nets $pin]} {
+                dict set members $pin [dict get $nets $pin]
+            }
+        }
+        if {[dict size $members]} {
+            lappend scheduled [list $group [$inst getName] $members]
+        }
+    }
+}
+foreach group [dict keys $cts_offsets] {
+    set count [llength [lsearch -all -index 0 $scheduled $group]]
+    puts [format "cts group: %-11s %2d macros" $group $count]
+}
+
+# =============================================================================
+# Register trees
+# =============================================================================
+
+# The macro clock pins come off the nets while the tree is built, because the
+# builder puts them on a macro tree of their own that it balances against
+# nothing. They are hung back on the tree below, ahead of the last stages.
+foreach member $scheduled {
+    lassign $member group instance members
+    set inst [$block findInst $instance]
+    foreach pin [dict keys $members] {
+        [$inst findITerm $pin] disconnect
+    }
+}
+
+clock_tree_synthesis \
+    -root_buf     $cts_root_buffer \
+    -buf_list     $cts_buffers \
+    -max_skew     $cts_max_skew \
+    -max_slew     $cts_max_slew \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -no_inverters
+set_propagated_clock [all_clocks]
+
+# A short register tree gets a buffer at its root, so that its scheduled
+# macros can be tapped ahead of it and still run early by the plan.
+foreach {clock cell} $cts_root_delay {
+    insert_buffer -buffer_cell $cell -net $clock -buffer_name clock_delay_$clock -net_name clock_delay_net_$clock
+}
+estimate_parasitics -placement
+
+# =============================================================================
+# Scheduled taps
+# =============================================================================
+
+# latency of a rising clock edge at a pin, midway between early and late
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc register_mean {clock scene} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] ref_name] in $::macro_masters} continue
+        set time [clock_arrival $pin $scene]
+        if {$time eq ""} continue
+        set total [expr {$total + $time}]
+        incr count
+    }
+    expr {$count ? $total / $count : 0.0}
+}
+
+# Nets of a clock tree, from the root through buffers only. Nets behind
+# clock gates are left out, because the macros are never gated, and so are
+# the taps of other macros.
+proc tree_nets {root_net} {
+    set found {}
+    set queue [list $root_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[$iterm getInst] getMaster]
+            if {![string match BUF* [$master getName]]} continue
+            if {[string match clock_tap_* [[$iterm getInst] getName]]} continue
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# {distance pin} of the pin of a net nearest to a point, in um
+proc nearest_pin {net x y} {
+    set best [list 1e9 ""]
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok px py
+        if {!$ok} continue
+        set distance [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]
+        if {$distance < [lindex $best 0]} {
+            set best [list $distance [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $best
+}
+
+proc measure_means {} {
+    upvar register_means means
+    foreach clock [dict keys $means] {
+        foreach scene {ss ff} {
+            dict set means $clock $scene [register_mean $clock $scene]
+        }
+        puts [format "cts register mean: %-9s SS %6.1f ps  FF %6.1f ps" $clock [dict get $means $clock ss] [dict get $means $clock ff]]
+    }
+}
+
+set register_means {}
+foreach clock [lsort -unique [concat {*}[lmap member $scheduled { dict values [lindex $member 2] }]]] {
+    dict set register_means $clock {}
+}
+measure_means
+
+# Each macro gets a buffer of its own beside its clock pins, because a macro
+# clock pin loads 25 fF, and a tree net under it would slow its registers.
+# The buffer input is hung on the tree net whose arrival lands closest to
+# the planned offset at both corners, trying the likeliest nets in turn.
+# The taps' wires load the trunk and delay the registers by up to 20 ps, so
+# a second pass measures the registers again and tunes every tap once more.
+set tap_master [[ord::get_db] findMaster $cts_tap_buffer]
+set tap_delay  $cts_tap_delay
+foreach pass {1 2} {
+    if {$pass == 2} {
+        measure_means
+    }
+    set tap_report {}
+    set tap_index  0
+    foreach member $scheduled {
+        lassign $member group instance members
+        set plan  [dict get $cts_offsets $group]
+        set clock [lindex [dict values $members] 0]
+        set inst  [$block findInst $instance]
+        set probe [get_pins $instance/[lindex [dict keys $members] 0]]
+        lassign [[$inst findITerm [lindex [dict keys $members] 0]] getAvgXY] ok x y
+
+        if {$pass == 1} {
+            set tap_net [odb::dbNet_create $block clock_tap_net_$tap_index]
+            $tap_net setSigType CLOCK
+            foreach pin [dict keys $members] {
+                [$inst findITerm $pin] connect $tap_net
+            }
+            set buffer [odb::dbInst_create $block $tap_master clock_tap_$tap_index]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm $cts_tap_output] connect $tap_net
+            set tried {}
+        } else {
+            set buffer [$block findInst clock_tap_$tap_index]
+            set current [[$buffer findITerm $cts_tap_input] getNet]
+            [$buffer findITerm $cts_tap_input] disconnect
+            set tried [list $current]
+        }
+        set tap_input [$buffer findITerm $cts_tap_input]
+        incr tap_index
+
+        set candidates {}
+        foreach net [tree_nets [$block findNet $clock]] {
+            lassign [nearest_pin $net $x $y] distance nearest
+            if {$distance > $cts_tap_reach} continue
+            set arrival [clock_arrival [get_pins $nearest] ss]
+            if {$arrival eq ""} continue
+            lappend candidates [list [expr {$arrival + $cts_tap_wire * $distance - [dict get $register_means $clock ss]}] $net]
+        }
+
+        # The guess of the tap buffer's delay is corrected by every timed
+        # try. The second pass times the standing tap first.
+        set goal [expr {$plan * [dict get $cts_corner_scale ss]}]
+        set best ""
+        set best_miss 1e9
+        for {set try 0} {$try < $cts_tap_tries && $best_miss > $cts_tap_tolerance} {incr try} {
+            if {$try == 0 && $pass == 2} {
+                set net $current
+                set predicted ""
+            } else {
+                set net ""
+                set closest 1e9
+                foreach candidate $candidates {
+                    lassign $candidate guess option
+                    if {$option in $tried} continue
+                    set error [expr {abs($guess + $tap_delay - $goal)}]
+                    if {$error < $closest} {
+                        set closest $error
+                        set net $option
+                        set predicted $guess
+                    }
+                }
+                if {$net eq ""} break
+                lappend tried $net
+            }
+            $tap_input connect $net
+            estimate_parasitics -placement
+            set miss 0.0
+            set offsets {}
+            foreach scene {ss ff} {
+                set offset [expr {[clock_arrival $probe $scene] - [dict get $register_means $clock $scene]}]
+                lappend offsets $offset
+                set miss [expr {max($miss, abs($offset - $plan * [dict get $cts_corner_scale $scene]))}]
+            }
+            $tap_input disconnect
+            if {$predicted ne ""} {
+                set tap_delay [expr {($tap_delay + [lindex $offsets 0] - $predicted) / 2.0}]
+            }
+            if {$miss < $best_miss} {
+                set best_miss $miss
+                set best [list $net $offsets]
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no tree net within $cts_tap_reach um of $instance"
+        }
+        lassign $best net offsets
+        $tap_input connect $net
+
+        # The drive of the tap buffer trims what the choice of net leaves.
+        set size [[$buffer getMaster] getName]
+        foreach cell $cts_tap_buffers {
+            if {$best_miss <= $cts_tap_tolerance} break
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set miss 0.0
+            set trial {}
+            foreach scene {ss ff} {
+                set offset [expr {[clock_arrival $probe $scene] - [dict get $register_means $clock $scene]}]
+                lappend trial $offset
+                set miss [expr {max($miss, abs($offset - $plan * [dict get $cts_corner_scale $scene]))}]
+            }
+            if {$miss < $best_miss} {
+                set best_miss $miss
+                set offsets $trial
+                set size $cell
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        lappend tap_report [format "cts tap: %-11s %-44s %-28s %-20s SS %6.1f FF %6.1f ps" $group $instance [$net getName] $size {*}$offsets]
+    }
+}
+estimate_parasitics -placement
+puts [join $tap_report \n]
+
+# Repair would size and move the root and tap buffers as data buffers, which
+# undoes the offsets, so they are kept as they are.
+foreach {clock cell} $cts_root_delay {
+    set_dont_touch [get_cells clock_delay_$clock*]
+}
+for {set index 0} {$index < $tap_index} {incr index} {
+    set_dont_touch [get_cells clock_tap_$index]
+    set_dont_touch [get_nets clock_tap_net_$index]
+}
+
+# =============================================================================
+# Budgets and repair
+# =============================================================================
+
+# Port budgets follow the built tree once the SDC is read again.
+set ::clock_tree_built 1
+foreach file $sdc_files {
+    read_sdc $file
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -skip_pin_swap
+
+set before_hold {}
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# =============================================================================
+# Detailed placement
+# =============================================================================
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Setup repair after the snapshot adds buffers too, so only the hold
+# repair's own cells are counted.
+set hold_area  0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before_hold [$inst getName]]} continue
+    if {![string match hold* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    incr hold_count
+}
+write_db $build/cts.odb
+write_def $build/cts.def
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+
+set summary [open $reports/cts_summary.rpt w]
+foreach clock [dict keys $register_means] {
+    puts $summary [format "%-28s SS %6.1f ps (%6.1f at the taps), FF %6.1f ps (%6.1f)" "register mean $clock" \
+        [register_mean $clock ss] [dict get $register_means $clock ss] [register_mean $clock ff] [dict get $register_means $clock ff]]
+}
+puts $summary [format "%-28s %8.1f ps" "worst setup SS" [sta::worst_slack -max -scene ss]]
+puts $summary [format "%-28s %8.1f ps" "TNS SS" [sta::total_negative_slack -max -scene ss]]
+puts $summary [format "%-28s %8.1f ps" "worst hold SS" [sta::worst_slack -min -scene ss]]
+puts $summary [format "%-28s %8.1f ps" "worst hold FF" [sta::worst_slack -min -scene ff]]
+puts $summary [format "%-28s %8d cells, %.1f um2, %.2f%% of %.0f um2" "hold buffers" $hold_count $hold_area [expr {100.0 * $hold_area / $area}] $area]
+puts $summary [join $tap_report \n]
+close $summary
+puts [exec cat $reports/cts_summary.rpt]
+
+report_clock_latency -scene ss > $reports/cts_latency.rpt
+report_clock_skew -scene ss >> $reports/cts_latency.rpt
+report_clock_skew -hold -scene ff >> $reports/cts_latency.rpt
+report_checks -path_delay max -scene ss -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/cts_paths.rpt
+report_checks -path_delay min -scene ff -group_path_count 20 -format full_clock_expanded > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
