@@ -44,6 +44,8 @@ Partition test on the check's netlist (ENGINES 4)      104 / 18     122 / 0
 Partition mutant check, bench with no mutant on        fails        passes
 Partition mutants caught, all (bar 85%)                not drawn    20 of 30
 Partition mutants caught, control logic (bar 70%)      not drawn    11 of 20
+Top mutants caught, all (bar 85%)                      not drawn    24 of 30
+Top mutants caught, control logic (bar 70%)            not drawn    11 of 20
 =====================================================  ===========  ==========
 
 The partition's survivors sit mostly in segment ends, lost windows, rx
