@@ -68,25 +68,25 @@ build/$(1)/synth.v: build/$(1)/synth.inputs
 	@grep -E 'FLOW-040|^cells|^area|^worst slack|^vt ' build/$(1)/synth/synth.log
 
 build/$(1)/floorplan.inputs: build/$(1)/synth.v $(7) FORCE
-	$$(call inputs,$$@,$$(filter-out FORCE,$$^) $(5) flow/load.tcl flow/$(1).cfg.tcl flow/floorplan.tcl flow/$(1)_size.tcl flow/$(1)_macros.tcl flow/$(1)_pins.tcl)
+	$$(call inputs,$$@,$$(filter-out FORCE,$$^) $(5) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/floorplan.tcl flow/$(1)_size.tcl flow/$(1)_macros.tcl flow/$(1)_pins.tcl)
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
 	$$(call run,$(1),flow/floorplan.tcl,floorplan,^(floorplan|macros|pins):)
 
 build/$(1)/pdn.inputs: build/$(1)/floorplan.odb FORCE
-	$$(call inputs,$$@,$$< flow/load.tcl flow/$(1).cfg.tcl flow/pdn.tcl flow/$(1)_grid.tcl)
+	$$(call inputs,$$@,$$< flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/pdn.tcl flow/$(1)_grid.tcl)
 
 build/$(1)/pdn.odb: build/$(1)/pdn.inputs
 	$$(call run,$(1),flow/pdn.tcl,pdn,^pdn:)
 
 build/$(1)/scan.inputs: build/$(1)/pdn.odb FORCE
-	$$(call inputs,$$@,$$< flow/load.tcl flow/$(1).cfg.tcl flow/scan_swap.tcl)
+	$$(call inputs,$$@,$$< flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/scan_swap.tcl)
 
 build/$(1)/scan.odb: build/$(1)/scan.inputs
 	$$(call run,$(1),flow/scan_swap.tcl,scan,^scan swap:)
 
 build/$(1)/place.inputs: build/$(1)/scan.odb FORCE
-	$$(call inputs,$$@,$$< $(5) flow/load.tcl flow/$(1).cfg.tcl flow/place.tcl flow/scan_stitch.tcl,$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(5) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/place.tcl flow/scan_stitch.tcl,$$(DONT_USE))
 
 build/$(1)/place.odb: build/$(1)/place.inputs
 	$$(call run,$(1),flow/place.tcl,place,^scan stitch:|^worst slack|^tns)
@@ -94,13 +94,13 @@ build/$(1)/place.odb: build/$(1)/place.inputs
 build/$(1)/place.def: build/$(1)/place.odb
 
 build/$(1)/report.inputs: build/$(1)/place.odb FORCE
-	$$(call inputs,$$@,$$< $(5) flow/load.tcl flow/$(1).cfg.tcl flow/report_paths.tcl)
+	$$(call inputs,$$@,$$< $(5) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/report_paths.tcl)
 
 build/$(1)/reports/place_summary.rpt: build/$(1)/report.inputs
 	$$(call run,$(1),flow/report_paths.tcl,report_paths, ps|cells)
 
 build/$(1)/check.inputs: build/$(1)/place.def FORCE
-	$$(call inputs,$$@,$$< flow/$(1).cfg.tcl scripts/check_floorplan.tcl)
+	$$(call inputs,$$@,$$< flow/read_lefs.tcl flow/$(1).cfg.tcl scripts/check_floorplan.tcl)
 
 build/$(1)/check.log: build/$(1)/check.inputs
 	LEVEL=$(1) DEF=build/$(1)/place.def $$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$@.new 2>&1; \
@@ -108,7 +108,7 @@ build/$(1)/check.log: build/$(1)/check.inputs
 	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
 
 build/$(1)/picture.inputs: build/$(1)/place.def FORCE
-	$$(call inputs,$$@,$$< flow/$(1).cfg.tcl flow/picture.tcl)
+	$$(call inputs,$$@,$$< flow/read_lefs.tcl flow/$(1).cfg.tcl flow/picture.tcl)
 
 build/flow/pictures/$(1).png: build/$(1)/picture.inputs
 	@mkdir -p $$(@D)
@@ -129,7 +129,7 @@ $(eval $(call level_rules,$(TOP),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_MACROS),$(TO
 define cts_rules
 
 build/$(1)/cts.inputs: build/$(1)/place.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/$(1).cfg.tcl flow/cts.tcl,$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(2) flow/read_lefs.tcl flow/$(1).cfg.tcl flow/cts.tcl,$$(DONT_USE))
 
 build/$(1)/cts.odb: build/$(1)/cts.inputs
 	$$(call run,$(1),flow/cts.tcl,cts,^cts (group|tap)|^register mean|^worst|^TNS|^hold buffers)
@@ -137,7 +137,7 @@ build/$(1)/cts.odb: build/$(1)/cts.inputs
 build/$(1)/cts.def: build/$(1)/cts.odb
 
 build/$(1)/clock.inputs: build/$(1)/cts.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/load.tcl flow/$(1).cfg.tcl scripts/clock_report.tcl)
+	$$(call inputs,$$@,$$< $(2) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl scripts/clock_report.tcl)
 
 build/$(1)/reports/clock_%.rpt: build/$(1)/clock.inputs
 	@mkdir -p $$(@D)
@@ -154,7 +154,7 @@ $(eval $(call cts_rules,$(CHAN),$(CHAN_SDC)))
 # =============================================================================
 
 build/$(CHAN)/abstract.inputs: build/$(CHAN)/place.odb FORCE
-	$(call inputs,$@,$< $(CHAN_SDC) flow/load.tcl flow/$(CHAN).cfg.tcl flow/abstract.tcl)
+	$(call inputs,$@,$< $(CHAN_SDC) flow/load.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/abstract.tcl)
 
 build/$(CHAN)/abstract/view.sdc: build/$(CHAN)/abstract.inputs
 	@mkdir -p $(@D)

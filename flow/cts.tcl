@@ -13,16 +13,7 @@ set_thread_count $::env(THREADS)
 # Technology and both corners
 # =============================================================================
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $macro_masters {
-    read_lef $platform/lef/$master.lef
-}
-foreach master $block_masters {
-    read_lef build/$master/abstract/$master.lef
-}
+source flow/read_lefs.tcl
 
 # Hold is repaired at SS and FF together, so both corners stay loaded.
 define_corners ss ff

@@ -7,16 +7,7 @@ set level    $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 source flow/$level.cfg.tcl
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $macro_masters {
-    read_lef $platform/lef/$master.lef
-}
-foreach master $block_masters {
-    read_lef build/$master/abstract/$master.lef
-}
+source flow/read_lefs.tcl
 read_def $::env(DEF)
 
 gui::set_display_controls "*" visible false
