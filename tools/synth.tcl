@@ -70,7 +70,8 @@ foreach file $sdc_files {
 # Build
 # =============================================================================
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 file mkdir $out
 report_results

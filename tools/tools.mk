@@ -21,3 +21,6 @@ SIM_RUN       = $(SIM_TOOL) sim
 SIM_FOUR_STATE = $(SIM_TOOL) sim --threads 4 --seed 1
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# equivalence of the last netlist against the RTL
+include tools/equiv.mk

@@ -1,0 +1,83 @@
+# =============================================================================
+# equiv.mk  eqcheck of the last netlist against the RTL
+# =============================================================================
+
+EQUIV_NETLIST_sova_chan ?= build/sova_chan/final.v
+EQUIV_NETLIST_sova_top  ?= build/sova_top/final.v
+EQUIV_HINTS_sova_chan   ?= build/sova_chan/synth/stages
+EQUIV_HINTS_sova_top    ?= build/sova_top/synth/stages
+EQUIV_WALL              ?= 3600
+
+# The test swaps the first logic gate behind this output (AND for OR, AO for
+# OA and so on). A change in the register read data shows within a clock,
+# where one behind the partition's outputs took thousands of clocks to find.
+EQUIV_MUTANT_LEVEL      ?= sova_top
+EQUIV_MUTANT_PORT       ?= cfg_rdata[0]
+
+# eqcheck refuses a path through a link, so the jobs run in the real folder.
+EQUIV_ROOT     = $(shell readlink -f build)/equiv
+
+EQUIV_LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
+EQUIV_CELLS    = $(foreach vt,RVT LVT SLVT, \
+                   $(foreach group,INVBUF SIMPLE AO OA, \
+                     $(firstword $(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+                   $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+EQUIV_CLOCKS_sova_chan  = core_clk rx_clk
+EQUIV_RTL_sova_chan     = $(CHAN_RTL)
+EQUIV_REF_sova_chan     = $(addprefix -G ,$(CHAN_PARAMETERS))
+EQUIV_MACROS_sova_chan  = $(CHAN_MACROS)
+
+EQUIV_CLOCKS_sova_top   = core_clk reg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
+EQUIV_RTL_sova_top      = $(TOP_RTL)
+EQUIV_REF_sova_top      = $(addprefix --blackbox ,$(CHAN))
+EQUIV_MACROS_sova_top   = $(TOP_MACROS)
+
+EQUIV_LIBS_sova_chan    = $(EQUIV_CELLS) $(addprefix $(EQUIV_LIB_DIR)/,$(addsuffix .lib,$(CHAN_MACROS)))
+EQUIV_LIBS_sova_top     = $(EQUIV_CELLS) $(addprefix $(EQUIV_LIB_DIR)/,$(addsuffix .lib,$(TOP_MACROS)))
+
+# =============================================================================
+# Reference and job
+# =============================================================================
+# $(1) level, $(2) folder, $(3) job options
+
+define equiv_job
+	@test -f $(EQUIV_NETLIST_$(1)) || { echo "equiv: no netlist $(EQUIV_NETLIST_$(1))"; exit 1; }
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(SYNTH_TOOL) ref --top $(1) $(EQUIV_REF_$(1)) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) \
+	    --remove-port scan_out --threads $(THREADS) \
+	    -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(EQUIV_RTL_$(1)) > $(2)/ref.log 2>&1 \
+	    || { tail -20 $(2)/ref.log; exit 1; }
+	python3 tools/equiv_job.py --top $(1) --netlist $(EQUIV_NETLIST_$(1)) --work $(2) \
+	    $(addprefix --hints ,$(EQUIV_HINTS_$(1))) $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) \
+	    --drop-port scan_out --constant scan_en=0 --constant test_mode=0 \
+	    --wall $(EQUIV_WALL) --threads $(THREADS) $(3)
+endef
+
+# Only exit 0 is a proof. Exit 2 (no answer) fails like a difference.
+define equiv_run
+	cd $(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log || tail -20 run.log; exit $$status
+endef
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+equiv-chan:
+	$(call equiv_job,sova_chan,$(EQUIV_ROOT)/sova_chan)
+	$(call equiv_run,$(EQUIV_ROOT)/sova_chan)
+
+equiv-top:
+	$(call equiv_job,sova_top,$(EQUIV_ROOT)/sova_top)
+	$(call equiv_run,$(EQUIV_ROOT)/sova_top)
+
+# The mutant must end in exit 1, a difference found. Any other exit fails
+# the test, because a refusal or no answer shows nothing about the check.
+test-equiv:
+	$(call equiv_job,$(EQUIV_MUTANT_LEVEL),$(EQUIV_ROOT)/mutant,--mutate '$(EQUIV_MUTANT_PORT)')
+	( $(call equiv_run,$(EQUIV_ROOT)/mutant) ); \
+	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv: pass, the changed gate was found"; \
+	else echo "test-equiv: FAIL, exit $$status on the mutant"; exit 1; fi
+
+.PHONY: equiv-chan equiv-top test-equiv
