@@ -123,13 +123,14 @@ $(eval $(call level_rules,$(TOP),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_MACROS),$(TO
 # =============================================================================
 # Clock tree
 # =============================================================================
-# $(1) level, $(2) SDC. The clock report runs once a corner, and fails the
-# target when a tree or a scheduled group misses its limit.
+# $(1) level, $(2) SDC and the views of hardened blocks. The clock report
+# runs once a corner, and fails the target when a tree or a scheduled group
+# misses its limit.
 
 define cts_rules
 
 build/$(1)/cts.inputs: build/$(1)/place.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/read_lefs.tcl flow/$(1).cfg.tcl flow/cts.tcl,$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(2) flow/read_lefs.tcl flow/$(1).cfg.tcl flow/clock_groups.tcl flow/cts.tcl,$$(DONT_USE))
 
 build/$(1)/cts.odb: build/$(1)/cts.inputs
 	$$(call run,$(1),flow/cts.tcl,cts,^cts (group|tap)|^register mean|^worst|^TNS|^hold buffers)
@@ -137,7 +138,7 @@ build/$(1)/cts.odb: build/$(1)/cts.inputs
 build/$(1)/cts.def: build/$(1)/cts.odb
 
 build/$(1)/clock.inputs: build/$(1)/cts.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl scripts/clock_report.tcl)
+	$$(call inputs,$$@,$$< $(2) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/clock_groups.tcl scripts/clock_report.tcl)
 
 build/$(1)/reports/clock_%.rpt: build/$(1)/clock.inputs
 	@mkdir -p $$(@D)
@@ -145,23 +146,83 @@ build/$(1)/reports/clock_%.rpt: build/$(1)/clock.inputs
 	status=$$$$?; grep -vE '^(read |\[|wrote |generated-by)' build/$(1)/clock_$$*.log > $$@.new; cat $$@.new; \
 	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
 
+build/$(1)/routed_clock.inputs: build/$(1)/final.spef FORCE
+	$$(call inputs,$$@,$$< build/$(1)/eco.odb $(2) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/clock_groups.tcl scripts/clock_report.tcl)
+
+build/$(1)/reports/clock_routed_%.rpt: build/$(1)/routed_clock.inputs
+	@mkdir -p $$(@D)
+	LEVEL=$(1) CORNER=$$* DB=build/$(1)/eco.odb SPEF=build/$(1)/final.spef $$(PNR_RUN) scripts/clock_report.tcl > build/$(1)/clock_routed_$$*.log 2>&1; \
+	status=$$$$?; grep -vE '^(read |\[|wrote |generated-by)' build/$(1)/clock_routed_$$*.log > $$@.new; cat $$@.new; \
+	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
+
 endef
 
 $(eval $(call cts_rules,$(CHAN),$(CHAN_SDC)))
+$(eval $(call cts_rules,$(TOP),$(TOP_SDC) $(CHAN_VIEWS)))
+
+# =============================================================================
+# Routing, extraction and GDS
+# =============================================================================
+# $(1) level, $(2) SDC, $(3) GDS of hardened blocks, $(4) LEFs of macros and
+# blocks
+
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define route_rules
+
+build/$(1)/route.inputs: build/$(1)/cts.odb FORCE
+	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/route.tcl $$(wildcard tools/hooks/*.tcl),$$(DONT_USE))
+
+build/$(1)/route.odb: build/$(1)/route.inputs
+	$$(call run,$(1),flow/route.tcl,route,^route|^\[INFO DRT-0199\]|^\[INFO GRT-0096\])
+
+build/$(1)/eco.inputs: build/$(1)/route.odb FORCE
+	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/eco.tcl,$$(DONT_USE))
+
+build/$(1)/eco.odb: build/$(1)/eco.inputs
+	$$(call run,$(1),flow/eco.tcl,eco,^eco|^\[INFO DRT-0199\])
+
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/eco.odb
+
+build/$(1)/final.inputs: build/$(1)/eco.odb FORCE
+	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/final.tcl)
+
+build/$(1)/final.spef: build/$(1)/final.inputs
+	$$(call run,$(1),flow/final.tcl,final,^final:)
+
+build/$(1)/gds.inputs: build/$(1)/final.def $(3) FORCE
+	$$(call inputs,$$@,$$(filter-out FORCE,$$^) $(4) flow/stream.py)
+
+build/$(1)/final.gds: build/$(1)/gds.inputs
+	python3 flow/stream.py build/$(1)/final.def $$@.tmp --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $$(addprefix --lef ,$(STREAM_LEFS) $(4)) $$(addprefix --gds ,$(STREAM_GDS) $(3)) --empty 'fake*' \
+	    > build/$(1)/stream.log 2>&1 || { tail -20 build/$(1)/stream.log; exit 1; }
+	mv $$@.tmp $$@
+	@cat build/$(1)/stream.log
+
+endef
+
+CHAN_MACRO_LEFS = $(foreach m,$(CHAN_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+TOP_MACRO_LEFS  = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) build/$(CHAN)/abstract/$(CHAN).lef
+
+$(eval $(call route_rules,$(CHAN),$(CHAN_SDC),,$(CHAN_MACRO_LEFS)))
+$(eval $(call route_rules,$(TOP),$(TOP_SDC),build/$(CHAN)/final.gds,$(TOP_MACRO_LEFS)))
 
 # =============================================================================
 # Partition views for the top
 # =============================================================================
 
-build/$(CHAN)/abstract.inputs: build/$(CHAN)/place.odb FORCE
-	$(call inputs,$@,$< $(CHAN_SDC) flow/load.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/abstract.tcl)
+build/$(CHAN)/abstract.inputs: build/$(CHAN)/final.spef FORCE
+	$(call inputs,$@,$< build/$(CHAN)/eco.odb $(CHAN_SDC) flow/load.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/abstract.tcl)
 
 build/$(CHAN)/abstract/view.sdc: build/$(CHAN)/abstract.inputs
 	@mkdir -p $(@D)
 	cat $(CHAN_SDC) | grep -v '^set_driving_cell' > $@
 
 build/$(CHAN)/abstract/$(CHAN)_%.lib: build/$(CHAN)/abstract/view.sdc
-	LEVEL=$(CHAN) CORNER=$* $(PNR_RUN) flow/abstract.tcl > build/$(CHAN)/abstract_$*.log 2>&1 \
+	LEVEL=$(CHAN) CORNER=$* ABSTRACT_STAGE=final $(PNR_RUN) flow/abstract.tcl > build/$(CHAN)/abstract_$*.log 2>&1 \
 	|| { tail -20 build/$(CHAN)/abstract_$*.log; exit 1; }
 	@grep -E '^abstract:' build/$(CHAN)/abstract_$*.log || true
 
@@ -172,8 +233,8 @@ build/$(CHAN)/abstract/$(CHAN).lef: build/$(CHAN)/abstract/$(CHAN)_ss.lib
 # =============================================================================
 
 .PHONY: FORCE all synth-chan floorplan-chan pdn-chan scan-chan place-chan abstract-chan \
-        synth-top floorplan-top pdn-top scan-top place-top cts-chan pictures check-floorplan \
-        early-chan early-top check-slack doc-pictures test test-model test-xing test-engine test-chan test-ecc test-top cases versions clean-chan clean-top
+        synth-top floorplan-top pdn-top scan-top place-top cts-chan cts-top route-chan route-top clocks-routed pictures check-floorplan \
+        early-chan early-top check-slack check-routed doc-pictures test test-model test-xing test-engine test-chan test-ecc test-top cases versions clean-chan clean-top
 
 all: place-chan abstract-chan place-top pictures check-floorplan
 
@@ -191,6 +252,10 @@ scan-top:       build/$(TOP)/scan.odb
 place-top:      build/$(TOP)/place.odb build/$(TOP)/reports/place_summary.rpt
 
 cts-chan:       build/$(CHAN)/cts.def build/$(CHAN)/reports/clock_ss.rpt build/$(CHAN)/reports/clock_ff.rpt
+cts-top:        build/$(TOP)/cts.def build/$(TOP)/reports/clock_ss.rpt build/$(TOP)/reports/clock_ff.rpt
+route-chan:     build/$(CHAN)/eco.odb build/$(CHAN)/final.spef build/$(CHAN)/final.gds
+route-top:      build/$(TOP)/eco.odb build/$(TOP)/final.spef build/$(TOP)/final.gds
+clocks-routed:  $(foreach level,$(CHAN) $(TOP),$(foreach corner,ss ff,build/$(level)/reports/clock_routed_$(corner).rpt))
 
 pictures: build/flow/pictures/$(CHAN).png build/flow/pictures/$(TOP).png
 
@@ -208,7 +273,10 @@ doc-pictures: pictures
 	convert build/flow/pictures/$(CHAN).png -resize 600x doc/images/$(CHAN).png
 
 check-slack: build/$(CHAN)/place.odb build/$(TOP)/place.odb
-	python3 scripts/check_slack.py $(CHAN) $(TOP)
+	python3 scripts/check_slack.py placed $(CHAN) $(TOP)
+
+check-routed: build/$(CHAN)/final.spef build/$(TOP)/final.spef
+	python3 scripts/check_slack.py routed $(CHAN) $(TOP)
 
 # =============================================================================
 # Own tests
@@ -259,3 +327,4 @@ test-xcheck:
 	tests/xcheck/run.sh
 
 .PHONY: test-scan test-xcheck
+include scripts/reports.mk

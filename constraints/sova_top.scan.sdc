@@ -3,7 +3,8 @@
 # =============================================================================
 # Bits 10p to 10p+8 are partition p's core_clk chains and bit 10p+9 its
 # rx_clk chain. Bits 40 to 46 are the top's core_clk chains and bit 47 its
-# reg_clk chain. Scan ports get 30% of their clock's period outside.
+# reg_clk chain. Scan ports get 30% of their clock's period outside,
+# counted from the mean register arrival as the other ports are.
 
 if {![info exists core_period]} { set core_period 952 }
 if {![info exists rx_period]}   { set rx_period   4000 }
@@ -19,25 +20,29 @@ for {set chain 40} {$chain < 47} {incr chain} {
     lappend core_scan_bits $chain
 }
 
+set scan_core_clocked [at_mean_arrival core_clk]
+set scan_reg_clocked  [at_mean_arrival reg_clk]
+
 set core_scan_inputs  [get_ports [concat {scan_en test_mode} [lmap bit $core_scan_bits {format {scan_in[%d]} $bit}]]]
 set core_scan_outputs [get_ports [lmap bit $core_scan_bits {format {scan_out[%d]} $bit}]]
-set_input_delay  -clock core_clk -max [expr {round(0.3 * $core_period)}] $core_scan_inputs
-set_input_delay  -clock core_clk -min 0 $core_scan_inputs
-set_output_delay -clock core_clk -max [expr {round(0.3 * $core_period)}] $core_scan_outputs
-set_output_delay -clock core_clk -min 0 $core_scan_outputs
+set_input_delay  {*}$scan_core_clocked -max [expr {round(0.3 * $core_period)}] $core_scan_inputs
+set_input_delay  {*}$scan_core_clocked -min 0 $core_scan_inputs
+set_output_delay {*}$scan_core_clocked -max [expr {round(0.3 * $core_period)}] $core_scan_outputs
+set_output_delay {*}$scan_core_clocked -min 0 $core_scan_outputs
 
 foreach partition {0 1 2 3} {
     set bit [expr {10 * $partition + 9}]
-    set_input_delay  -clock rx_clk$partition -max [expr {round(0.3 * $rx_period)}] [get_ports "scan_in\[$bit\]"]
-    set_input_delay  -clock rx_clk$partition -min 0 [get_ports "scan_in\[$bit\]"]
-    set_output_delay -clock rx_clk$partition -max [expr {round(0.3 * $rx_period)}] [get_ports "scan_out\[$bit\]"]
-    set_output_delay -clock rx_clk$partition -min 0 [get_ports "scan_out\[$bit\]"]
+    set scan_rx_clocked [at_mean_arrival rx_clk$partition]
+    set_input_delay  {*}$scan_rx_clocked -max [expr {round(0.3 * $rx_period)}] [get_ports "scan_in\[$bit\]"]
+    set_input_delay  {*}$scan_rx_clocked -min 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$scan_rx_clocked -max [expr {round(0.3 * $rx_period)}] [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$scan_rx_clocked -min 0 [get_ports "scan_out\[$bit\]"]
 }
 
-set_input_delay  -clock reg_clk -max [expr {round(0.3 * $reg_period)}] [get_ports {scan_in[47]}]
-set_input_delay  -clock reg_clk -min 0 [get_ports {scan_in[47]}]
-set_output_delay -clock reg_clk -max [expr {round(0.3 * $reg_period)}] [get_ports {scan_out[47]}]
-set_output_delay -clock reg_clk -min 0 [get_ports {scan_out[47]}]
+set_input_delay  {*}$scan_reg_clocked -max [expr {round(0.3 * $reg_period)}] [get_ports {scan_in[47]}]
+set_input_delay  {*}$scan_reg_clocked -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$scan_reg_clocked -max [expr {round(0.3 * $reg_period)}] [get_ports {scan_out[47]}]
+set_output_delay {*}$scan_reg_clocked -min 0 [get_ports {scan_out[47]}]
 
 # Scan data moves only at the 10 ns shift clock. With scan_en held at 0 no
 # flop captures a scan input, and the tester reads scan outputs only while

@@ -6,11 +6,23 @@
 # otherwise count into every arc of the view.
 
 source flow/load.tcl
-read_db $build/place.odb
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
+read_db $build/[dict get {place place.odb cts cts.odb final eco.odb} $stage]
 set block [ord::get_db_block]
+# Past the tree the budgets count from the built clock.
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 read_sdc $build/abstract/view.sdc
+if {$stage ne "place"} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $build/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 file mkdir $build/abstract
 write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
@@ -28,11 +40,12 @@ if {$corner ne "ss"} {
 set tech  [ord::get_db_tech]
 set die   [$block getDieArea]
 set bus   [$tech findLayer $bus_layer]
+set spacing [$bus getSpacing]
 set bus_tracks {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $bus} {
-        lappend bus_tracks [list [$box yMin] [$box yMax]]
+        lappend bus_tracks [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
         odb::dbObstruction_destroy $obstruction
     }
 }
@@ -50,5 +63,8 @@ foreach track [lsort -integer -index 0 $bus_tracks] {
 if {$y < [$die yMax]} {
     odb::dbObstruction_create $block $bus [$die xMin] $y [$die xMax] [$die yMax]
 }
-write_abstract_lef $build/abstract/$design.lef
+# Each window is one wire and its spacing on both sides wide, because the
+# partition's own wires keep their spacing from the bus track. Grown shapes
+# would close the windows, so the writer merges nothing.
+write_abstract_lef -bloat_factor 0 $build/abstract/$design.lef
 puts "abstract: [llength $bus_tracks] $bus_layer tracks left open for the top"

@@ -4,7 +4,7 @@
 
 set level    $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
-set build    build/$level
+set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 
 source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
@@ -29,7 +29,7 @@ foreach corner {ss ff} {
         read_liberty -corner $corner $platform/lib/NLDM/$master.lib
     }
     foreach master $block_masters {
-        read_liberty -corner $corner build/$master/abstract/${master}_$corner.lib
+        read_liberty -corner $corner $views/$master/abstract/${master}_$corner.lib
     }
 }
 
@@ -50,35 +50,8 @@ set_wire_rc -clock -layer $cts_wire_layer
 # Scheduled groups
 # =============================================================================
 
-# {group instance {pin net ...}} for each macro, found from its master and the
-# nets on its clock pins
-set scheduled {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $macro_masters} continue
-    set nets {}
-    foreach pin $cts_macro_clock_pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set nets $pin [[$iterm getNet] getName]
-        }
-    }
-    set split [expr {[llength [lsort -unique [dict values $nets]]] > 1}]
-    foreach {group masters pins condition} $cts_groups {
-        if {$master ni $masters} continue
-        if {$condition eq "split" && !$split} continue
-        if {$condition eq "shared" && $split} continue
-        set members {}
-        foreach pin $pins {
-            if {[dict exists $nets $pin]} {
-                dict set members $pin [dict get $nets $pin]
-            }
-        }
-        if {[dict size $members]} {
-            lappend scheduled [list $group [$inst getName] $members]
-        }
-    }
-}
+source flow/clock_groups.tcl
+set scheduled [scheduled_members $block]
 foreach group [dict keys $cts_offsets] {
     set count [llength [lsearch -all -index 0 $scheduled $group]]
     puts [format "cts group: %-11s %2d macros" $group $count]
@@ -88,14 +61,31 @@ foreach group [dict keys $cts_offsets] {
 # Register trees
 # =============================================================================
 
-# The macro clock pins come off the nets while the tree is built, because the
-# builder puts them on a macro tree of their own that it balances against
-# nothing. They are hung back on the tree below, ahead of the last stages.
+# The macro and partition clock pins come off the nets while the tree is
+# built, because the builder puts them on a macro tree of their own that it
+# balances against nothing. They are hung back on the tree below, ahead of
+# the last stages.
 foreach member $scheduled {
-    lassign $member group instance members
+    lassign $member group instance master members
     set inst [$block findInst $instance]
     foreach pin [dict keys $members] {
         [$inst findITerm $pin] disconnect
+    }
+}
+
+# A partition clock with no register at this level would get a leaf buffer
+# of its own, so its pin is off the net too and goes back unbuffered.
+if {![info exists cts_direct_pins]} {
+    set cts_direct_pins {}
+}
+set direct_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} continue
+    foreach pin $cts_direct_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend direct_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
     }
 }
 
@@ -108,11 +98,19 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -no_inverters
 set_propagated_clock [all_clocks]
+foreach member $direct_pins {
+    lassign $member iterm net
+    $iterm connect $net
+}
 
-# A short register tree gets a buffer at its root, so that its scheduled
-# macros can be tapped ahead of it and still run early by the plan.
-foreach {clock cell} $cts_root_delay {
-    insert_buffer -buffer_cell $cell -net $clock -buffer_name clock_delay_$clock -net_name clock_delay_net_$clock
+# Buffers at the root delay a register tree whose scheduled members must
+# run earlier than its own nets allow, such as the partition's short rx
+# tree and the top's partition pins. Each new buffer goes next to the port,
+# so every net of the chain is a tap within reach of the root.
+foreach {clock cells} $cts_root_delay {
+    foreach cell $cells {
+        insert_buffer -buffer_cell $cell -net $clock -buffer_name clock_delay_$clock -net_name clock_delay_net_$clock
+    }
 }
 estimate_parasitics -placement
 
@@ -133,7 +131,8 @@ proc register_mean {clock scene} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] ref_name] in $::macro_masters} continue
+        set master [get_property [$pin instance] ref_name]
+        if {$master in $::macro_masters || $master in $::block_masters} continue
         set time [clock_arrival $pin $scene]
         if {$time eq ""} continue
         set total [expr {$total + $time}]
@@ -157,6 +156,7 @@ proc tree_nets {root_net} {
             set master [[$iterm getInst] getMaster]
             if {![string match BUF* [$master getName]]} continue
             if {[string match clock_tap_* [[$iterm getInst] getName]]} continue
+            if {[string match clock_feed_* [[$iterm getInst] getName]]} continue
             foreach out [[$iterm getInst] getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend queue [$out getNet]
@@ -192,7 +192,7 @@ proc measure_means {} {
 }
 
 set register_means {}
-foreach clock [lsort -unique [concat {*}[lmap member $scheduled { dict values [lindex $member 2] }]]] {
+foreach clock [lsort -unique [concat {*}[lmap member $scheduled { dict values [lindex $member 3] }]]] {
     dict set register_means $clock {}
 }
 measure_means
@@ -203,21 +203,87 @@ measure_means
 # the planned offset at both corners, trying the likeliest nets in turn.
 # The taps' wires load the trunk and delay the registers by up to 20 ps, so
 # a second pass measures the registers again and tunes every tap once more.
+#
+# A partition pin must run earlier than any tree net near it, so its buffer
+# stands at the clock root instead, among the root delay buffers, and drives
+# the pin through a line of repeaters.
+
+# {x y} in database units of a clock net's port, held inside the core
+proc root_location {net} {
+    set core [$::block getCoreArea]
+    set box  [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+}
+
+# Repeaters from a feed buffer at x y to the pins' net at px py, evenly
+# along the horizontal leg and then the vertical one
+proc feed_line {index buffer tap_net x y px py} {
+    global block cts_feed_step cts_feed_buffer cts_tap_input cts_tap_output
+    set master [[ord::get_db] findMaster $cts_feed_buffer]
+    set across [expr {abs($px - $x)}]
+    set length [expr {$across + abs($py - $y)}]
+    set count  [expr {max(0, int(ceil($length / 1000.0 / $cts_feed_step)) - 1)}]
+    set driver [$buffer findITerm $cts_tap_output]
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$length * $step / ($count + 1)}]
+        if {$along <= $across} {
+            set location [list [expr {$x + ($px > $x ? $along : -$along)}] $y]
+        } else {
+            set location [list $px [expr {$y + ($py > $y ? 1 : -1) * ($along - $across)}]]
+        }
+        set net [odb::dbNet_create $block clock_feed_net_${index}_$step]
+        $net setSigType CLOCK
+        $driver connect $net
+        set repeater [odb::dbInst_create $block $master clock_feed_${index}_$step]
+        $repeater setLocation {*}[lmap value $location { expr {int($value)} }]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm $cts_tap_input] connect $net
+        set driver [$repeater findITerm $cts_tap_output]
+    }
+    $driver connect $tap_net
+    return [expr {$length / 1000.0}]
+}
+
+set feed_groups [expr {[info exists cts_feed_groups] ? $cts_feed_groups : {}}]
+set goals {}
+foreach member $scheduled {
+    lassign $member group instance master members
+    set pin [lindex [dict keys $members] 0]
+    lappend goals [dict create ss [planned_offset $group $master $pin ss] ff [planned_offset $group $master $pin ff]]
+}
+
+# The guess of the buffer delay is kept apart for feeds, whose lines add
+# far more than a tap beside its pin.
 set tap_master [[ord::get_db] findMaster $cts_tap_buffer]
-set tap_delay  $cts_tap_delay
+set tap_delays [dict create 0 $cts_tap_delay 1 $cts_tap_delay]
+set feed_lengths {}
 foreach pass {1 2} {
     if {$pass == 2} {
+        # A repeater put down in a channel between macros can be legalized
+        # 25 um off its line, so the feeds are legalized before the second
+        # pass tunes them.
+        if {[dict size $feed_lengths]} {
+            detailed_placement
+            estimate_parasitics -placement
+        }
         measure_means
     }
     set tap_report {}
     set tap_index  0
-    foreach member $scheduled {
-        lassign $member group instance members
-        set plan  [dict get $cts_offsets $group]
+    foreach member $scheduled goal $goals {
+        lassign $member group instance master members
+        set feed  [expr {$group in $feed_groups}]
         set clock [lindex [dict values $members] 0]
         set inst  [$block findInst $instance]
         set probe [get_pins $instance/[lindex [dict keys $members] 0]]
         lassign [[$inst findITerm [lindex [dict keys $members] 0]] getAvgXY] ok x y
+        set pin_x $x
+        set pin_y $y
+        if {$feed} {
+            lassign [root_location [$block findNet $clock]] x y
+        }
 
         if {$pass == 1} {
             set tap_net [odb::dbNet_create $block clock_tap_net_$tap_index]
@@ -228,13 +294,21 @@ foreach pass {1 2} {
             set buffer [odb::dbInst_create $block $tap_master clock_tap_$tap_index]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            [$buffer findITerm $cts_tap_output] connect $tap_net
+            if {$feed} {
+                dict set feed_lengths $tap_index [feed_line $tap_index $buffer $tap_net $x $y $pin_x $pin_y]
+            } else {
+                [$buffer findITerm $cts_tap_output] connect $tap_net
+            }
             set tried {}
         } else {
             set buffer [$block findInst clock_tap_$tap_index]
             set current [[$buffer findITerm $cts_tap_input] getNet]
             [$buffer findITerm $cts_tap_input] disconnect
             set tried [list $current]
+        }
+        set line 0.0
+        if {$feed} {
+            set line [expr {$cts_tap_wire * [dict get $feed_lengths $tap_index]}]
         }
         set tap_input [$buffer findITerm $cts_tap_input]
         incr tap_index
@@ -245,12 +319,11 @@ foreach pass {1 2} {
             if {$distance > $cts_tap_reach} continue
             set arrival [clock_arrival [get_pins $nearest] ss]
             if {$arrival eq ""} continue
-            lappend candidates [list [expr {$arrival + $cts_tap_wire * $distance - [dict get $register_means $clock ss]}] $net]
+            lappend candidates [list [expr {$arrival + $cts_tap_wire * $distance + $line - [dict get $register_means $clock ss]}] $net]
         }
 
         # The guess of the tap buffer's delay is corrected by every timed
         # try. The second pass times the standing tap first.
-        set goal [expr {$plan * [dict get $cts_corner_scale ss]}]
         set best ""
         set best_miss 1e9
         for {set try 0} {$try < $cts_tap_tries && $best_miss > $cts_tap_tolerance} {incr try} {
@@ -263,7 +336,7 @@ foreach pass {1 2} {
                 foreach candidate $candidates {
                     lassign $candidate guess option
                     if {$option in $tried} continue
-                    set error [expr {abs($guess + $tap_delay - $goal)}]
+                    set error [expr {abs($guess + [dict get $tap_delays $feed] - [dict get $goal ss])}]
                     if {$error < $closest} {
                         set closest $error
                         set net $option
@@ -280,11 +353,11 @@ foreach pass {1 2} {
             foreach scene {ss ff} {
                 set offset [expr {[clock_arrival $probe $scene] - [dict get $register_means $clock $scene]}]
                 lappend offsets $offset
-                set miss [expr {max($miss, abs($offset - $plan * [dict get $cts_corner_scale $scene]))}]
+                set miss [expr {max($miss, abs($offset - [dict get $goal $scene]))}]
             }
             $tap_input disconnect
             if {$predicted ne ""} {
-                set tap_delay [expr {($tap_delay + [lindex $offsets 0] - $predicted) / 2.0}]
+                dict set tap_delays $feed [expr {([dict get $tap_delays $feed] + [lindex $offsets 0] - $predicted) / 2.0}]
             }
             if {$miss < $best_miss} {
                 set best_miss $miss
@@ -308,7 +381,7 @@ foreach pass {1 2} {
             foreach scene {ss ff} {
                 set offset [expr {[clock_arrival $probe $scene] - [dict get $register_means $clock $scene]}]
                 lappend trial $offset
-                set miss [expr {max($miss, abs($offset - $plan * [dict get $cts_corner_scale $scene]))}]
+                set miss [expr {max($miss, abs($offset - [dict get $goal $scene]))}]
             }
             if {$miss < $best_miss} {
                 set best_miss $miss
@@ -325,12 +398,17 @@ puts [join $tap_report \n]
 
 # Repair would size and move the root and tap buffers as data buffers, which
 # undoes the offsets, so they are kept as they are.
-foreach {clock cell} $cts_root_delay {
+foreach {clock cells} $cts_root_delay {
     set_dont_touch [get_cells clock_delay_$clock*]
 }
 for {set index 0} {$index < $tap_index} {incr index} {
     set_dont_touch [get_cells clock_tap_$index]
     set_dont_touch [get_nets clock_tap_net_$index]
+    set repeaters [get_cells -quiet clock_feed_${index}_*]
+    if {[llength $repeaters]} {
+        set_dont_touch $repeaters
+        set_dont_touch [get_nets clock_feed_net_${index}_*]
+    }
 }
 
 # =============================================================================

@@ -6,7 +6,7 @@ set level    $::env(LEVEL)
 set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set kit_corner [string toupper $corner]
 set platform $::env(PLATFORM_DIR)
-set build    build/$level
+set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 
 source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
@@ -27,5 +27,5 @@ foreach master $macro_masters {
     read_liberty $platform/lib/NLDM/$master.lib
 }
 foreach master $block_masters {
-    read_liberty build/$master/abstract/${master}_$corner.lib
+    read_liberty $views/$master/abstract/${master}_$corner.lib
 }

@@ -14,7 +14,7 @@ set block_masters     {}
 set target_util       0.58
 set aspect            0.964
 set core_margin       1.08
-set pair_channel      14.0
+set pair_channel      14.096
 set channel_density   70
 set macro_halo        1.0
 set signal_layers     M2-M6
@@ -83,7 +83,7 @@ set named_paths {
 set cts_wire_layer        M5
 set cts_root_buffer       BUFx16f_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_max_skew          40
+set cts_max_skew          20
 set cts_max_slew          60
 set cts_cluster_size      24
 set cts_cluster_diameter  40
@@ -127,3 +127,14 @@ set cts_tap_buffer        BUFx6f_ASAP7_75t_L
 set cts_tap_buffers       {BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set cts_tap_input         A
 set cts_tap_output        Y
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set route_adjustments {M2-M6 0.25}
+set route_hold_margin 5
+set route_iterations  64
+set eco_setup_margin  5
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                       FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

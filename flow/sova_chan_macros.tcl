@@ -14,11 +14,18 @@ set core_h [expr {[$core dy] / 1000.0}]
 # The channel between a pair gets a partial blockage, which keeps room for
 # the hold buffers that the macro inputs will need after the clock tree. It
 # stops short of the row ends, where the fixed end caps stand.
+# The pins are 24 nm squares on M4 at the macro edge. Where an M3 track
+# crosses a pin 11 nm from the edge, its access via breaks end-of-line
+# spacing to the macro's M4 supply bars, so every pair starts 72 nm past a
+# multiple of 144 nm, where the tracks miss that spot on both macros. The
+# pair channel keeps the pair width a multiple of 144 nm, so rounding down
+# moves stacked pairs alike.
 proc place_pair {west east x y} {
+    set x [expr {(72 + 144 * floor((round($x * 1000) - 72) / 144.0)) / 1000.0}]
     set west_width [expr {[[$west getMaster] getWidth] / 1000.0}]
     set east_x [expr {$x + $west_width + $::pair_channel}]
-    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
-    place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
+    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
     foreach inst [list $west $east] {
         $inst setPlacementStatus FIRM
     }

@@ -34,12 +34,15 @@ if {[llength $rams] != 2 * [llength $partitions]} {
 # Partitions, north edge
 # =============================================================================
 
-# West to east in instance order, 2 um below the die edge for the sample pins.
-set chan_y [expr {$die_top - $edge_gap - $chan_height}]
+# West to east in instance order, below the strip that holds the sample
+# pins' buffers. The row stands on the M6 track pitch, so that the
+# partitions' bus tracks line up with the top's.
+set m6_pitch [[[ord::get_db_tech] findLayer M6] getPitch]
+set chan_y [expr {floor(($die_top - $edge_gap - $chan_height) * 1000 / $m6_pitch) * $m6_pitch / 1000.0}]
 set chan_x0 {}
 for {set index 0} {$index < [llength $partitions]} {incr index} {
     set x [expr {$core_x + $side_margin + $index * ($chan_width + $block_channel)}]
-    place_macro -macro_name [[lindex $partitions $index] getName] -location [list $x $chan_y] -orientation R0 -exact
+    place_macro -macro_name [[lindex $partitions $index] getName] -location [list $x $chan_y] -orientation R0
     [lindex $partitions $index] setPlacementStatus FIRM
     lappend chan_x0 $x
 }
@@ -58,8 +61,8 @@ for {set index 0} {$index < [llength $partitions]} {incr index} {
     set west [lindex $rams [expr {2 * $index}]]
     set east [lindex $rams [expr {2 * $index + 1}]]
     set x [expr {$centre - $pair_channel / 2 - $ram_width}]
-    place_macro -macro_name [$west getName] -location [list $x $ram_y] -orientation MY -exact
-    place_macro -macro_name [$east getName] -location [list [expr {$centre + $pair_channel / 2}] $ram_y] -orientation R0 -exact
+    place_macro -macro_name [$west getName] -location [list $x $ram_y] -orientation MY
+    place_macro -macro_name [$east getName] -location [list [expr {$centre + $pair_channel / 2}] $ram_y] -orientation R0
     $west setPlacementStatus FIRM
     $east setPlacementStatus FIRM
 

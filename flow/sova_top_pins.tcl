@@ -18,21 +18,51 @@ proc ports_like {patterns} {
     return $names
 }
 
-# Sample pins of partition p sit straight above its own sample pins, whose
-# span is read from the partition's abstract.
-set north_x0 1e9
-set north_x1 -1e9
-foreach mterm [$chan_master getMTerms] {
-    if {![string match smp_* [$mterm getName]]} continue
-    set box [$mterm getBBox]
-    set north_x0 [expr {min($north_x0, [$box xMin] / 1000.0)}]
-    set north_x1 [expr {max($north_x1, [$box xMax] / 1000.0)}]
+# Each sample, rx clock and rx reset pin stands straight above the partition
+# pin that its net reaches, on the same layer and track, so that the net
+# drops through the strip above the row without a turn. Pins off a straight
+# line ran sideways over the partitions, where only the bus tracks of M6
+# are free.
+# The port on a pin's net, or one gate further (smp_ready is gated by reset)
+proc port_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    if {[llength [$net getBTerms]] == 1} {
+        return [lindex [$net getBTerms] 0]
+    }
+    set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    if {[llength [$net getBTerms]] || [llength $others] != 1} {
+        return ""
+    }
+    foreach output [[[lindex $others 0] getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 1} {
+            return [lindex [[$output getNet] getBTerms] 0]
+        }
+    }
+    return ""
 }
-for {set index 0} {$index < [llength $partitions]} {incr index} {
-    set x [lindex $chan_x0 $index]
-    set_io_pin_constraint -pin_names [ports_like [list smp${index}_* rx_clk$index rx_rst_n$index]] \
-        -region [format "top:%.2f-%.2f" [expr {$x + $north_x0 - 2}] [expr {$x + $north_x1 + 2}]]
+
+set placed 0
+foreach partition $partitions {
+    set origin_x [lindex [$partition getLocation] 0]
+    foreach iterm [$partition getITerms] {
+        set mterm [$iterm getMTerm]
+        if {![string match smp_* [$mterm getName]] && [$mterm getName] ni {rx_clk rx_rst_n}} continue
+        set bterm [port_of $iterm]
+        if {$bterm eq ""} {
+            error "pins: [$partition getName]/[$mterm getName] does not reach exactly one port"
+        }
+        set box [$mterm getBBox]
+        set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        set x [expr {($origin_x + ([$box xMin] + [$box xMax]) / 2) / 1000.0}]
+        place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $die_h] \
+            -pin_size [list [expr {[$box dx] / 1000.0}] [expr {[$box dy] / 1000.0}]] -force_to_die_boundary
+        incr placed
+    }
 }
+puts "pins: $placed north pins above their partition pins"
 
 set centre [expr {$die_w / 2}]
 set_io_pin_constraint -pin_names [ports_like {bm_* core_clk core_rst_n}] \

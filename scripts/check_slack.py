@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_slack.py  Placed slack against the pending list
+# check_slack.py  Placed and routed slack against the pending list
 # =============================================================================
-# A negative setup or hold slack of a placed level fails unless signoff/pending
-# lists it under placed_setup_LEVEL or placed_hold_LEVEL. A report that is
-# missing or has a line that cannot be read fails too.
+# A negative setup or hold slack of a level fails unless signoff/pending lists
+# it under STAGE_setup_LEVEL or STAGE_hold_LEVEL, and so does any violation
+# left by the router (routed_drc_LEVEL). A report that is missing or has a line
+# that cannot be read fails too.
 
 import re
 import sys
@@ -12,8 +13,12 @@ from pathlib import Path
 
 PENDING = Path("signoff/pending")
 FIGURES = {
-    "worst slack max": "placed_setup",
-    "worst slack min": "placed_hold",
+    "worst slack max": "setup",
+    "worst slack min": "hold",
+}
+REPORTS = {
+    "placed": "place_wns.rpt",
+    "routed": "final_wns.rpt",
 }
 
 
@@ -27,8 +32,8 @@ def pending_keys():
     return keys
 
 
-def read_report(level):
-    path = Path("build") / level / "reports" / "place_wns.rpt"
+def read_report(level, stage):
+    path = Path("build") / level / "reports" / REPORTS[stage]
     if not path.exists():
         raise ValueError(f"{path} is missing")
     figures = {}
@@ -45,32 +50,45 @@ def read_report(level):
     return figures
 
 
-def main(levels):
+def router_violations(level):
+    path = Path("build") / level / "reports" / "route_drc.rpt"
+    if not path.exists():
+        raise ValueError(f"{path} is missing")
+    return sum(1 for line in path.read_text().splitlines() if line.startswith("violation type"))
+
+
+def judge(key, value, good, keys, unit):
+    if good:
+        state = "PASS"
+    elif key in keys:
+        state = "OPEN"
+    else:
+        state = "FAIL"
+    print(f"{state:5} {key:28} {value:9.1f} {unit}")
+    return state == "FAIL"
+
+
+def main(stage, levels):
     keys = pending_keys()
     failures = 0
     for level in levels:
         try:
-            figures = read_report(level)
+            figures = read_report(level, stage)
+            violations = router_violations(level) if stage == "routed" else None
         except ValueError as error:
             print(f"FAIL  {level}: {error}")
             failures += 1
             continue
-        for name, prefix in FIGURES.items():
-            key = f"{prefix}_{level}"
+        for name, kind in FIGURES.items():
             slack = figures[name]
-            if slack >= 0:
-                state = "PASS"
-            elif key in keys:
-                state = "OPEN"
-            else:
-                state = "FAIL"
-                failures += 1
-            print(f"{state:5} {key:28} {slack:9.1f} ps")
+            failures += judge(f"{stage}_{kind}_{level}", slack, slack >= 0, keys, "ps")
+        if violations is not None:
+            failures += judge(f"routed_drc_{level}", violations, violations == 0, keys, "markers")
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 2:
-        print("usage: check_slack.py LEVEL [LEVEL ...]")
+    if len(sys.argv) < 3 or sys.argv[1] not in REPORTS:
+        print("usage: check_slack.py placed|routed LEVEL [LEVEL ...]")
         sys.exit(2)
-    sys.exit(main(sys.argv[1:]))
+    sys.exit(main(sys.argv[1], sys.argv[2:]))

@@ -13,6 +13,11 @@ if ! python3 -c "import numpy" 2>/dev/null; then
     python3 -m pip install --quiet numpy || missing=1
 fi
 
+# KLayout's module for the GDS merge
+if ! python3 -c "import klayout.db" 2>/dev/null; then
+    python3 -m pip install --quiet klayout || missing=1
+fi
+
 # ImageMagick for the README's pictures
 if ! convert -version 2>/dev/null | grep -q ImageMagick; then
     apt-get update -qq && apt-get install -y -qq imagemagick > /dev/null || missing=1

@@ -11,9 +11,14 @@ foreach file $sdc_files {
     read_sdc $file
 }
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $cts_wire_layer
-estimate_parasitics -placement
+# The routed database comes with its extracted parasitics.
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer $cts_wire_layer
+    estimate_parasitics -placement
+}
 
 # {clock early late} of a rising clock edge at a pin
 proc clock_arrival {pin} {
@@ -35,9 +40,40 @@ proc verdict {pass} {
 # Register trees
 # =============================================================================
 
+# A clock with no register at this level must run from its port straight
+# to partition pins, with nothing between.
+proc direct_line {name} {
+    set net [[ord::get_db_block] findNet [get_full_name [lindex [get_ports -quiet [get_property [get_clocks $name] sources]] 0]]]
+    set pins {}
+    set other 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] in $::block_masters && [[$iterm getMTerm] getName] in $::cts_direct_pins} {
+                lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            } else {
+                incr other
+            }
+        }
+    }
+    set pass [expr {[llength $pins] && !$other}]
+    set latest -1e9
+    foreach pin $pins {
+        lassign [clock_arrival [get_pins $pin]] source early late
+        set latest [expr {max($latest, $late)}]
+    }
+    if {![llength $pins]} {
+        return [format "%-9s %6d  no register clock pin has an arrival  %s" $name 0 [verdict 0]]
+    }
+    format "%-9s %6d %10s %10s %10.1f %8s %8s  %s" $name 0 - - $latest - - "[verdict $pass] (partition pins on the port net)"
+}
+
 set scale   [dict get $cts_corner_scale $corner]
 set means   {}
+set spans   {}
 set lines   {}
+if {![info exists cts_direct_pins]} {
+    set cts_direct_pins {}
+}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set latest   -1e9
@@ -47,7 +83,8 @@ foreach clock [all_clocks] {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] ref_name] in $::macro_masters} continue
+        set master [get_property [$pin instance] ref_name]
+        if {$master in $macro_masters || $master in $block_masters} continue
         set arrival [clock_arrival $pin]
         if {$arrival eq ""} continue
         lassign $arrival source early late
@@ -60,11 +97,11 @@ foreach clock [all_clocks] {
         incr count
     }
     if {!$count} {
-        puts "clock $name: no register clock pin has an arrival"
-        incr failures
+        lappend lines [direct_line $name]
         continue
     }
     dict set means $name [expr {$total / $count}]
+    dict set spans $name [list $middle_low $middle_high $latest]
     set skew [expr {$middle_high - $middle_low}]
     lappend lines [format "%-9s %6d %10.1f %10.1f %10.1f %8.1f %8.1f  %s" $name $count \
         $earliest [dict get $means $name] $latest $skew [expr {$latest - $earliest}] \
@@ -84,26 +121,16 @@ puts "less the earliest early, derates included."
 # Scheduled groups
 # =============================================================================
 
+source flow/clock_groups.tcl
 set members {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $macro_masters} continue
-    set nets {}
-    foreach pin $cts_macro_clock_pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set nets $pin [$iterm getNet]
-        }
-    }
-    set split [expr {[llength [lsort -unique [dict values $nets]]] > 1}]
-    foreach {group masters pins condition} $cts_groups {
-        if {$master ni $masters} continue
-        if {$condition eq "split" && !$split} continue
-        if {$condition eq "shared" && $split} continue
-        foreach pin $pins {
-            if {[dict exists $nets $pin]} {
-                dict lappend members $group [$inst getName]/$pin
-            }
+set partition_pins {}
+foreach member [scheduled_members $block] {
+    lassign $member group instance master nets
+    foreach pin [dict keys $nets] {
+        if {[dict get $cts_offsets $group] eq "view"} {
+            lappend partition_pins [list $group $master $instance/$pin $pin]
+        } else {
+            dict lappend members $group $instance/$pin
         }
     }
 }
@@ -111,6 +138,7 @@ foreach inst [$block getInsts] {
 puts ""
 puts [format "%-11s %5s %6s %8s %8s %8s %8s  %s" Group Pins Plan Expected Earliest Latest Worst Result]
 dict for {group plan} $cts_offsets {
+    if {$plan eq "view"} continue
     if {![dict exists $members $group]} {
         puts [format "%-11s %5d %6.0f  no macro clock pin found  %s" $group 0 $plan [verdict 0]]
         continue
@@ -135,6 +163,48 @@ puts ""
 puts "Offsets are each macro clock pin's arrival less the mean of its clock's registers."
 puts "A plan is the midpoint of SS and FF, so [string toupper $corner] expects the plan times $scale, within"
 puts "$cts_offset_tolerance ps, and no offset may exceed $cts_offset_limit ps."
+
+# =============================================================================
+# Partition pins and both levels
+# =============================================================================
+
+if {[llength $partition_pins]} {
+    set levels {}
+    puts ""
+    puts [format "%-11s %-20s %8s %8s %8s %8s %8s  %s" Group Pin Arrival Offset Plan Miss Inside Result]
+    foreach entry $partition_pins {
+        lassign $entry group master name pin
+        lassign [clock_arrival [get_pins $name]] clock early late
+        lassign [view_insertion $master $pin $corner] inside_early inside_late
+        set middle [expr {($early + $late) / 2.0}]
+        set offset [expr {$middle - [dict get $means $clock]}]
+        set plan   [planned_offset $group $master $pin $corner]
+        set miss   [expr {$offset - $plan}]
+        if {![dict exists $levels $clock]} {
+            dict set levels $clock [dict get $spans $clock]
+        }
+        lassign [dict get $levels $clock] low high latest
+        set inside [expr {$middle + $inside_late}]
+        dict set levels $clock [list [expr {min($low, $inside)}] [expr {max($high, $inside)}] [expr {max($latest, $late + $inside_late)}]]
+        puts [format "%-11s %-20s %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $group $name $middle $offset $plan $miss \
+            $inside_late [verdict [expr {abs($miss) <= $cts_offset_tolerance}]]]
+    }
+    puts ""
+    puts "A partition pin is planned at minus the latest clock tree path of its view at"
+    puts "$cts_view_slew ps of slew (Inside), within $cts_offset_tolerance ps."
+    puts ""
+    puts [format "%-9s %10s %8s  %s" Clock Insertion Skew Result]
+    dict for {clock span} $levels {
+        lassign $span low high latest
+        set skew [expr {$high - $low}]
+        puts [format "%-9s %10.1f %8.1f  %s" $clock $latest $skew \
+            [verdict [expr {$latest <= $cts_insertion_limit && $skew <= $cts_level_skew_limit}]]]
+    }
+    puts ""
+    puts "Both levels together: each partition's registers count at the pin's arrival plus"
+    puts "the latest path of its view, and its insertion at the late arrival plus that path"
+    puts "(limits $cts_insertion_limit and $cts_level_skew_limit). The partition's own skew comes on top."
+}
 
 puts ""
 if {$failures} {

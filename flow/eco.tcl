@@ -1,0 +1,95 @@
+# =============================================================================
+# eco.tcl  Repair of the last timing misses on the routed database
+# =============================================================================
+
+source flow/load_corners.tcl
+read_db $build/route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+foreach file $sdc_files {
+    read_sdc $file
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE)
+set reports $build/reports
+file mkdir $reports
+
+foreach pattern {clock_tap_* clock_delay_* clock_feed_*} {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells]} {
+        set_dont_touch $cells
+    }
+}
+
+proc slacks {} {
+    list [sta::worst_slack -max -scene ss] [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]
+}
+
+# =============================================================================
+# Extracted timing of the routed database
+# =============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_extracted.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/eco_extracted.spef
+}
+lassign [slacks] setup hold
+puts [format "eco: routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
+
+# =============================================================================
+# Repair round
+# =============================================================================
+
+# Only a routed database that misses is touched. Repair works on the
+# extracted parasitics, sizes cells first and buffers only where sizing
+# cannot close, and the router then mends the nets whose pins changed.
+if {$setup < 0 || $hold < 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    if {$setup < 0} {
+        repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+    }
+    repair_timing -hold -hold_margin $route_hold_margin
+    detailed_placement
+    global_route -end_incremental
+
+    # Nets on changed or moved cells lose their wires, so that the router
+    # draws them again from the new guides.
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "eco: $changed cells changed or added"
+
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
+        -output_drc $reports/route_drc.rpt \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $build/eco.odb
+write_def $build/final.def
+write_verilog $build/final.v
+puts "eco: written"

@@ -1,0 +1,94 @@
+# =============================================================================
+# route.tcl  Global route, repair, fill and detailed route
+# =============================================================================
+
+source flow/load_corners.tcl
+read_db $build/cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+foreach file $sdc_files {
+    read_sdc $file
+}
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {[file exists tools/hooks/estimate.tcl]} {
+    source tools/hooks/estimate.tcl
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+set reports $build/reports
+file mkdir $reports
+
+# Taps and root buffers set the scheduled offsets, so repair leaves them.
+foreach pattern {clock_tap_* clock_delay_*} {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells]} {
+        set_dont_touch $cells
+    }
+}
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 50 \
+    -congestion_report_file $reports/route_congestion.rpt -verbose
+write_db $build/route_global.odb
+
+# =============================================================================
+# Repair on routed parasitics
+# =============================================================================
+
+estimate_parasitics -global_routing
+puts [format "route global, before repair: setup SS %.1f ps, hold FF %.1f ps" \
+    [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+
+# Wires rerouted around crowded spots after a round can undo its repair,
+# so a second round repairs on the new routes.
+foreach round {1 2} {
+    global_route -start_incremental
+    if {$round == 1} {
+        repair_design
+    }
+    repair_timing -setup -skip_pin_swap
+    repair_timing -hold -hold_margin $route_hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    puts [format "route repair %d: setup SS %.1f ps, hold FF %.1f ps" $round \
+        [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+}
+puts [format "route global: setup SS %.1f ps, hold FF %.1f ps, TNS %.1f ps" \
+    [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] [sta::total_negative_slack -max -scene ss]]
+report_checks -path_delay max -scene ss -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $reports/route_global_paths.rpt
+check_antennas -report_file $reports/route_antenna_global.rpt
+write_db $build/route_repair.odb
+
+# =============================================================================
+# Fill
+# =============================================================================
+
+# Filler goes in ahead of the router, which then sees every row closed. Each
+# threshold's implant needs its own filler.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $reports/route_drc.rpt \
+    -droute_end_iter $route_iterations \
+    -verbose 1
+check_antennas -report_file $reports/route_antenna.rpt
+
+write_db $build/route.odb
+puts "route: [llength [$block getNets]] nets, DRC report $reports/route_drc.rpt"
