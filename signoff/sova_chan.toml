@@ -52,6 +52,38 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out to 0"
 
 # =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sched.run_to_rx", "u_xing.u_core.free_toggle", "u_xing.u_rst.rx_req", "u_xing.u_rst.rx_req_echo",
+          "u_xing.u_rx.drop_gray", "u_xing.u_rx.full_toggle", "u_xing.u_rx.run_echo", "u_xing.u_rx.rx_beat"]
+reason = "toggles, Gray counts and handshake levels, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst", "u_xing.u_rst.core_req", "u_xing.u_rst.rx_ack"]
+reason = "core reset and the reset handshake clear the rx or core reset synchronizers asynchronously and are released through them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+to     = ["u_xing.u_rst.u_rx_rst_sync.meta", "u_xing.u_rst.u_rx_rst_sync.stable"]
+reason = "the rx reset port is released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n"]
+to     = ["u_xing.u_rst.ready"]
+reason = "rx_rst_n clears smp_ready at once; at its release the synchronized rx reset still holds rx_hold high, so the flop loads its reset value and cannot change on that edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_xing.u_rx.tag_block", "u_xing.u_rx.tag_slot", "u_xing.u_rx.tag_first"]
+reason = "unit tags are written before the unit's full toggle and held until its free toggle returns; the core side loads them only when the synchronized full toggle shows the unit"
+
+# =============================================================================
 # Port budgets, derived from the top's
 # =============================================================================
 
@@ -99,3 +131,17 @@ load_ff = 10.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# =============================================================================
+# Coverage exclusions
+# =============================================================================
+
+[[coverage.exclude]]
+module = "sova_sched"
+text   = ["default: begin"]
+reason = "the state register only ever takes its six named codes, because reset and every transition load one of them"
+
+[[coverage.exclude]]
+module = "sova_xing_rx"
+text   = ["end else if (resync) begin"]
+reason = "a counted resync restarts the count at a unit's first word, so the begin_unit arm above always takes it, and an uncounted one comes with stop"

@@ -80,3 +80,17 @@ load_ff = 10.0
 top      = "sova_tb"
 files    = ["tb/sova_tb.sv"]
 plusargs = ["+case=long +stall_long +blocks=200 +rx_step_khz=100"]
+
+# =============================================================================
+# Coverage exclusions
+# =============================================================================
+
+[[coverage.exclude]]
+module = "sova_sched"
+text   = ["default: begin"]
+reason = "the state register only ever takes its six named codes, because reset and every transition load one of them"
+
+[[coverage.exclude]]
+module = "sova_xing_rx"
+text   = ["end else if (resync) begin"]
+reason = "a counted resync restarts the count at a unit's first word, so the begin_unit arm above always takes it, and an uncounted one comes with stop"

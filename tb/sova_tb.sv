@@ -153,6 +153,8 @@ module sova_tb;
   bit           opt_misaligned;
   bit           opt_regwrites;
   bit           opt_newvalues;
+  bit           opt_realign;
+  bit           opt_runstop;
   int           opt_silent = -1;
   int           opt_stopped;
   int           opt_disabled;
@@ -230,14 +232,23 @@ module sova_tb;
   // Sample streams
   // ==========================================================================
 
-  // Block j of a stream carries block number case_first + j and the case's
-  // block j mod N, so short cases can feed long runs.
+  // Entry k of the plan carries block number case_first + plan_offset[k]
+  // and the case's block plan_offset[k] mod N, so short cases can feed long
+  // runs. An entry shorter than a block puts the next sync off its spacing.
+  localparam int PLAN_MAX = STREAM_MAX + 8;
+
   int           stream_blocks = 0;
+  int           plan_count = 0;
+  int           plan_offset [PLAN_MAX];
+  int           plan_words  [PLAN_MAX];
   int           stream_preamble [4];
   bit   [3:0]   stream_go   = 4'b0;
   bit   [3:0]   stream_done = 4'b0;
-  int           stream_next [4];
-  int           stream_cur  [4];
+  int           pre_next  [4];
+  int           next_entry [4];
+  int           next_word  [4];
+  int           cur_entry  [4];
+  int           cur_word   [4];
   realtime      block_first_edge [4][STREAM_MAX];
   realtime      block_last_edge  [4][STREAM_MAX];
   bit           block_last_seen  [4][STREAM_MAX];
@@ -250,23 +261,24 @@ module sova_tb;
     initial begin
       smp_data[p]  = 64'h0;
       smp_block[p] = 32'h0;
-      stream_next[p] = 0;
-      stream_cur[p]  = -1;
+      pre_next[p]   = 0;
+      next_entry[p] = 0;
+      next_word[p]  = 0;
+      cur_entry[p]  = -1;
+      cur_word[p]   = 0;
       words_offered[p] = 0;
       words_taken[p]   = 0;
       ready_grace_until[p] = 0;
     end
 
     always @(posedge rx_clk[p]) begin : drive
-      int index;
       int block;
       int word;
 
       // transfer at this edge
-      if (smp_valid[p] && stream_cur[p] >= stream_preamble[p]) begin
-        index = stream_cur[p] - stream_preamble[p];
-        block = index / BLOCK_WORDS;
-        word  = index % BLOCK_WORDS;
+      if (smp_valid[p] && cur_entry[p] >= 0) begin
+        block = plan_offset[cur_entry[p]];
+        word  = cur_word[p];
         words_offered[p]++;
         if (word == 0)
           block_first_edge[p][block] = $realtime;
@@ -292,24 +304,31 @@ module sova_tb;
 
       // next word
       if (stream_go[p] && !stream_done[p]) begin
-        index = stream_next[p];
-        stream_cur[p]  = index;
-        stream_next[p] = index + 1;
-        if (index < stream_preamble[p]) begin
-          smp_valid[p] <= (index >= stream_preamble[p] - PREAMBLE);
+        if (pre_next[p] < stream_preamble[p]) begin
+          smp_valid[p] <= (pre_next[p] >= stream_preamble[p] - PREAMBLE);
           smp_sync[p]  <= 1'b0;
           smp_data[p]  <= {$urandom, $urandom};
           smp_block[p] <= $urandom;
-        end else if (index - stream_preamble[p] < stream_blocks * BLOCK_WORDS) begin
-          block = (index - stream_preamble[p]) / BLOCK_WORDS;
-          word  = (index - stream_preamble[p]) % BLOCK_WORDS;
+          pre_next[p]++;
+        end else if (next_entry[p] < plan_count) begin
+          cur_entry[p] = next_entry[p];
+          cur_word[p]  = next_word[p];
+          block = plan_offset[cur_entry[p]];
+          word  = cur_word[p];
           smp_valid[p] <= 1'b1;
           smp_sync[p]  <= (word == 0);
           smp_data[p]  <= case_word(p, (block % case_blocks) * BLOCK_WORDS + word);
           smp_block[p] <= (word == 0) ? case_first + block : $urandom;
+          if (word + 1 == plan_words[cur_entry[p]]) begin
+            next_entry[p]++;
+            next_word[p] = 0;
+          end else begin
+            next_word[p]++;
+          end
         end else begin
           smp_valid[p] <= 1'b0;
           smp_sync[p]  <= 1'b0;
+          cur_entry[p] = -1;
           stream_done[p] = 1'b1;
         end
       end
@@ -317,11 +336,58 @@ module sova_tb;
   end
 
   function automatic int stream_block_now(int part);
-    int index;
-    index = stream_cur[part] - stream_preamble[part];
-    if (index < 0)
+    if (cur_entry[part] < 0)
       return -1;
-    return index / BLOCK_WORDS;
+    return plan_offset[cur_entry[part]];
+  endfunction
+
+  function automatic int stream_word_now(int part);
+    return cur_word[part];
+  endfunction
+
+  // ==========================================================================
+  // Stream plans
+  // ==========================================================================
+
+  // The realignment plan cuts block 2 short in its third window, sends the
+  // first window of block 3 again, starts block 5 twice and skips block 7.
+  // Block 2 loses windows 2 and 3, and block 7 leaves as a lost block. The
+  // repeated units are returned unread, so that block 5 is detected as two
+  // segments that meet between windows 1 and 2. Every block but 2 and 7 is
+  // received whole and must be corrected.
+  localparam int UNIT_WORDS = 128;
+  localparam int CUT_WORDS = 300;
+  localparam int CUT_BLOCK = 2;
+  localparam int SKIP_BLOCK = 7;
+
+  function automatic void add_entry(int offset, int count);
+    plan_offset[plan_count] = offset;
+    plan_words[plan_count]  = count;
+    plan_count++;
+  endfunction
+
+  function automatic void build_plan();
+    plan_count = 0;
+    for (int j = 0; j < stream_blocks; j++) begin
+      if (opt_realign && j == 5) begin
+        add_entry(3, UNIT_WORDS);
+        add_entry(5, 2 * UNIT_WORDS);
+      end
+      if (opt_realign && j == SKIP_BLOCK)
+        continue;
+      add_entry(j, (opt_realign && j == CUT_BLOCK) ? CUT_WORDS : BLOCK_WORDS);
+    end
+    if (opt_realign) begin
+      exact_ok = 1'b0;
+      for (int j = 0; j < stream_blocks; j++)
+        must_clean[j] = 1'b1;
+      must_clean[CUT_BLOCK]     = 1'b0;
+      must_error[CUT_BLOCK]     = 1'b1;
+      zero_from_row[CUT_BLOCK]  = 32;
+      must_clean[SKIP_BLOCK]    = 1'b0;
+      must_error[SKIP_BLOCK]    = 1'b1;
+      must_zero[SKIP_BLOCK]     = 1'b1;
+    end
   endfunction
 
   // ==========================================================================
@@ -365,6 +431,7 @@ module sova_tb;
   int           word_count = 0;
   bit           block_error = 1'b0;
   int           blocks_seen = 0;
+  int           blocks_prior = 0;
   int           blocks_error = 0;
   int           blocks_zero = 0;
   int           blocks_before_first = 0;
@@ -372,6 +439,8 @@ module sova_tb;
   bit           out_seen    [STREAM_MAX];
   bit           must_error  [STREAM_MAX];
   bit           must_clean  [STREAM_MAX];
+  bit           must_zero   [STREAM_MAX];
+  int           zero_from_row [STREAM_MAX];
 
   bit           held = 1'b0;
   logic [127:0] held_data;
@@ -393,6 +462,95 @@ module sova_tb;
       if (words[w] !== orig_data[base + w])
         return 1'b0;
     return 1'b1;
+  endfunction
+
+  function automatic bit block_is_zero();
+    for (int w = 0; w < OUT_WORDS; w++)
+      if (words[w] != 128'h0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // lost windows of a block that cannot be corrected leave as zero bytes
+  function automatic bit rows_zero_from(int row);
+    int n;
+    logic [7:0] value;
+    for (int track = 0; track < 30; track++)
+      for (int r = row; r < 56; r++) begin
+        n = 56 * track + r;
+        value = words[n / 16][8 * (n % 16) +: 8];
+        if (value != 8'h0)
+          return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // A partition that received any unit of a block reports every other
+  // sample time of it as lost, and lost windows that the code cannot
+  // correct leave as zero bytes. Only a partition that was excused may
+  // leave a window of such a block with other contents. An excuse seen in
+  // STATUS covers the blocks held between the previous STATUS read and 14
+  // blocks past the current one.
+  bit           stale_window  [4][STREAM_MAX];
+  bit           excused_block [4][STREAM_MAX];
+  bit   [3:0]   excused_seen = 4'h0;
+  int           status_next_out = 0;
+
+  function automatic int next_out_index();
+    if (!first_known || !segment_open)
+      return -1;
+    return stream_index(first_block + blocks_seen);
+  endfunction
+
+  function automatic void note_excused(logic [3:0] bits);
+    int now;
+    int low;
+    int high;
+    now = next_out_index();
+    low = status_next_out;
+    high = now + 14;
+    if (now < 0 || low < 0) begin
+      low = 0;
+      high = STREAM_MAX - 1;
+    end
+    for (int p = 0; p < 4; p++)
+      if (bits[p])
+        for (int j = (low < 0 ? 0 : low); j <= high && j < STREAM_MAX; j++)
+          excused_block[p][j] = 1'b1;
+    excused_seen |= bits;
+    status_next_out = now;
+  endfunction
+
+  function automatic void check_windows(int index);
+    int base;
+    int n;
+    int tracks;
+    int matched;
+    int zeros;
+    bit written [4];
+    bit zeroed  [4];
+    base = (index % case_blocks) * OUT_WORDS;
+    for (int part = 0; part < 4; part++) begin
+      tracks = (part == 3) ? 6 : 8;
+      for (int window = 0; window < 4; window++) begin
+        matched = 0;
+        zeros = 0;
+        for (int track = 8 * part; track < 8 * part + tracks; track++)
+          for (int r = 16 * window; r < 16 * window + 16 && r < 56; r++) begin
+            n = 56 * track + r;
+            if (words[n / 16][8 * (n % 16) +: 8] == orig_data[base + n / 16][8 * (n % 16) +: 8])
+              matched++;
+            if (words[n / 16][8 * (n % 16) +: 8] == 8'h0)
+              zeros++;
+          end
+        written[window] = (2 * matched >= tracks * ((window == 3) ? 8 : 16));
+        zeroed[window]  = (zeros == tracks * ((window == 3) ? 8 : 16));
+      end
+      if (written[0] || written[1] || written[2] || written[3])
+        for (int window = 0; window < 4; window++)
+          if (!written[window] && !zeroed[window])
+            stale_window[part][index] = 1'b1;
+    end
   endfunction
 
   function automatic void check_block(int order);
@@ -442,6 +600,13 @@ module sova_tb;
       check(block_error, $sformatf("stream block %0d must leave with bm_error", index));
     if (must_clean[index])
       check(!block_error, $sformatf("stream block %0d must leave without bm_error", index));
+    if (block_error)
+      check_windows(index);
+    if (zero_from_row[index] < 56)
+      check(rows_zero_from(zero_from_row[index]),
+            $sformatf("stream block %0d has data in its lost rows from %0d", index, zero_from_row[index]));
+    if (must_zero[index])
+      check(block_error && block_is_zero(), $sformatf("stream block %0d must leave as a lost block", index));
 
     // lag after the block's last sample
     if (lag_check) begin
@@ -578,6 +743,8 @@ module sova_tb;
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
                             output logic [31:0] result);
     int wait_cycles;
+    while (reg_busy)
+      @(posedge reg_clk);
     reg_busy = 1'b1;
     @(posedge reg_clk);
     #1.0;
@@ -592,6 +759,8 @@ module sova_tb;
     end while (!cfg_ack && wait_cycles < 200);
     check(cfg_ack, $sformatf("no cfg_ack for address 0x%02h", address));
     result = cfg_rdata;
+    if (!write && address == ADDR_STATUS)
+      note_excused(cfg_rdata[3:0]);
     #1.0;
     cfg_req = 1'b0;
     wait_cycles = 0;
@@ -653,20 +822,19 @@ module sova_tb;
   // The first counted sync of a partition is the first one offered after RUN
   // is seen in its rx domain, which the bench can only bracket.
   function automatic logic [31:0] next_sync_block(int part);
-    int index;
-    int block;
-    index = stream_cur[part] - stream_preamble[part];
-    if (index < 0)
-      return case_first;
-    block = index / BLOCK_WORDS;
-    if (index % BLOCK_WORDS == 0)
-      return case_first + block;
-    return case_first + block + 1;
+    int entry;
+    entry = cur_entry[part];
+    if (entry < 0)
+      return case_first + plan_offset[stream_done[part] ? plan_count - 1 : 0];
+    if (cur_word[part] == 0)
+      return case_first + plan_offset[entry];
+    if (entry + 1 < plan_count)
+      return case_first + plan_offset[entry + 1];
+    return case_first + plan_offset[entry] + 1;
   endfunction
 
-  task automatic start_run();
+  function automatic logic [31:0] sync_low();
     logic [31:0] low;
-    logic [31:0] high;
     logic [31:0] candidate;
     bit          any;
     any = 1'b0;
@@ -679,15 +847,12 @@ module sova_tb;
         low = candidate;
       any = 1'b1;
     end
-    first_low = low;
-    blocks_seen = 0;
-    blocks_error = 0;
-    blocks_zero = 0;
-    blocks_before_first = 0;
-    word_count = 0;
-    segment_open = 1'b1;
-    reg_set(ADDR_CTRL, 32'h1);
-    #1000;
+    return low;
+  endfunction
+
+  function automatic logic [31:0] sync_high(logic [31:0] low);
+    logic [31:0] high;
+    logic [31:0] candidate;
     high = low;
     for (int p = 0; p < 4; p++) begin
       if (rx_halt[p] || opt_silent == p)
@@ -696,13 +861,34 @@ module sova_tb;
       if (int'(candidate - high) > 0)
         high = candidate;
     end
-    first_high = high;
+    return high;
+  endfunction
+
+  function automatic void close_bracket();
+    first_high = sync_high(first_low);
     if (first_low == first_high) begin
       first_block = first_low;
       first_known = 1'b1;
     end else begin
       first_known = 1'b0;
     end
+  endfunction
+
+  task automatic start_run();
+    first_low = sync_low();
+    blocks_seen = 0;
+    blocks_prior = 0;
+    blocks_error = 0;
+    blocks_zero = 0;
+    blocks_before_first = 0;
+    word_count = 0;
+    segment_open = 1'b1;
+    reg_set(ADDR_CTRL, 32'h1);
+
+    // with the streams not yet started the first sync is known
+    if (stream_go != 4'h0)
+      #1000;
+    close_bracket();
   endtask
 
   task automatic wait_streams_done();
@@ -730,7 +916,7 @@ module sova_tb;
       #250;
       waited++;
     end
-    #1000;
+    #500;
     check(blocks_seen == expected,
           $sformatf("%0d blocks left, expected %0d", blocks_seen, expected));
     check(word_count == 0, $sformatf("run ended inside a block at word %0d", word_count));
@@ -742,7 +928,7 @@ module sova_tb;
     check(value[9] == 1'b0, "STATUS.ACTIVE still 1 after the run");
     check(value[31:10] == 0 && value[7:4] == 0, $sformatf("STATUS unused bits set: 0x%08h", value));
     status_last = value;
-    reg_expect(ADDR_BLOCKS_OUT, blocks_seen);
+    reg_expect(ADDR_BLOCKS_OUT, blocks_prior + blocks_seen);
     reg_expect(ADDR_BLOCKS_ERROR, blocks_error);
     reg_read(ADDR_BLOCKS_LOST, value);
     check(value <= blocks_zero,
@@ -817,6 +1003,8 @@ module sova_tb;
     opt_misaligned = $test$plusargs("misaligned");
     opt_regwrites  = $test$plusargs("regwrites");
     opt_newvalues  = $test$plusargs("newvalues");
+    opt_realign    = $test$plusargs("realign");
+    opt_runstop    = $test$plusargs("runstop");
     void'($urandom(opt_seed));
 
     // case files
@@ -856,6 +1044,12 @@ module sova_tb;
     for (int j = 0; j < STREAM_MAX; j++) begin
       must_error[j] = 1'b0;
       must_clean[j] = 1'b0;
+      must_zero[j]  = 1'b0;
+      zero_from_row[j] = 64;
+      for (int p = 0; p < 4; p++) begin
+        stale_window[p][j]  = 1'b0;
+        excused_block[p][j] = 1'b0;
+      end
       out_seen[j]   = 1'b0;
       for (int p = 0; p < 4; p++) begin
         block_last_seen[p][j] = 1'b0;
@@ -867,6 +1061,7 @@ module sova_tb;
     if (case_name == "r6_eight_erasures")
       for (int j = 0; j < case_blocks; j++)
         must_clean[j] = 1'b1;
+    build_plan();
 
     // clocks
     step_mhz = opt_rx_step_khz / 1000.0;
@@ -882,8 +1077,12 @@ module sova_tb;
              rx_period_ns[0], rx_period_ns[1], rx_period_ns[2], rx_period_ns[3]);
     clocks_go = 1'b1;
 
-    // reset
-    #50;
+    // reset, first with the synchronizers bypassed
+    test_mode = 1'b1;
+    #20;
+    check(bm_valid == 1'b0 && cfg_ack == 1'b0 && smp_ready == 4'h0, "outputs not at rest in reset with test_mode");
+    test_mode = 1'b0;
+    #30;
     reg_rst_n = 1'b1;
     core_rst_n = 1'b1;
     rx_rst_n = 4'hF;
@@ -915,6 +1114,18 @@ module sova_tb;
     reg_expect(ADDR_CTRL, 32'h0);
     reg_write(ADDR_STATUS, 32'hFFFFFFFF);
     reg_expect(ADDR_STATUS, 32'h0);
+
+    // every writable bit at 0 and at 1
+    reg_write(ADDR_TRACK_EN, 32'h00000000);
+    reg_expect(ADDR_TRACK_EN, 32'h00000000);
+    reg_write(ADDR_TARGET, 32'h00000000);
+    reg_expect(ADDR_TARGET, 32'h00000000);
+    reg_write(ADDR_METRIC_SHIFT, 32'h00000001);
+    reg_expect(ADDR_METRIC_SHIFT, 32'h1);
+    reg_write(ADDR_REL_SHIFT, 32'h00000002);
+    reg_expect(ADDR_REL_SHIFT, 32'h2);
+    reg_write(ADDR_ERASE_THRESH, 32'h00000006);
+    reg_expect(ADDR_ERASE_THRESH, 32'h6);
     load_case_config();
 
     // A few disabled tracks are erased columns that the code still corrects.
@@ -988,6 +1199,9 @@ module sova_tb;
     if (opt_resets)
       reset_sequence();
 
+    if (opt_runstop)
+      runstop_sequence();
+
     if (opt_stalls)
       stall_sequence();
 
@@ -1010,15 +1224,21 @@ module sova_tb;
     if (opt_stopped >= 0 && stop_block + 4 < stream_blocks)
       check(status_last[opt_stopped], "STATUS.EXCUSED not set for the stopped partition");
     if (opt_disabled < 0 && opt_silent < 0 && opt_stopped < 0 && !opt_resets && !opt_misaligned && !opt_stalls
-        && !opt_stall_long && !opt_drop)
+        && !opt_stall_long && !opt_drop && !opt_realign)
       check(status_last[3:0] == 4'h0, $sformatf("STATUS.EXCUSED 0x%0h in an undisturbed run", status_last[3:0]));
     reg_write(ADDR_STATUS, 32'hF);
     reg_read(ADDR_STATUS, value);
     if (opt_silent < 0 && opt_stopped < 0)
       check(value[3:0] == 4'h0, $sformatf("STATUS.EXCUSED 0x%0h after clearing", value[3:0]));
 
+    if (opt_realign) begin
+      check(lost_last == 1, $sformatf("BLOCKS_LOST %0d, expected the one skipped block", lost_last));
+      for (int p = 0; p < 4; p++)
+        check(words_taken[p] == words_offered[p],
+              $sformatf("partition %0d took %0d of %0d words", p, words_taken[p], words_offered[p]));
+    end
     if (!opt_stalls && !opt_stall_long && !opt_drop && !opt_resets && opt_silent < 0 && opt_stopped < 0
-        && !opt_misaligned) begin
+        && !opt_misaligned && !opt_realign && !opt_runstop) begin
       check(lost_last == 0, $sformatf("BLOCKS_LOST %0d in an undisturbed run", lost_last));
       check(dropped_last == 0, $sformatf("SLOTS_DROPPED %0d in an undisturbed run", dropped_last));
       for (int p = 0; p < 4; p++)
@@ -1034,6 +1254,11 @@ module sova_tb;
       check(blocks_zero > 0, "no lost block left after a stall longer than the buffer");
       check(lost_last > 0, "BLOCKS_LOST is 0 after a stall longer than the buffer");
     end
+
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < stream_blocks; j++)
+        check(!stale_window[p][j] || excused_block[p][j],
+              $sformatf("stream block %0d left a window of partition %0d neither written nor lost", j, p));
 
     if (opt_workload)
       report_workload();
@@ -1070,6 +1295,93 @@ module sova_tb;
   endtask
 
   // ==========================================================================
+  // Run stop in mid-block
+  // ==========================================================================
+
+  // RUN falls in the third window of a block while bm_ready is held low, so
+  // the closing lasts until the held blocks can leave. RUN is set again
+  // during the closing, and the partitions must not start the new run
+  // before the closing ends.
+  localparam int STOP_BLOCK = 9;
+
+  task automatic runstop_sequence();
+    logic [31:0] value;
+    logic [31:0] low;
+    int          expected;
+    int          polls;
+    int          dropped_before;
+
+    // hold the output from the block's second window
+    while (!(stream_block_now(0) == STOP_BLOCK && stream_word_now(0) >= 128))
+      #20;
+    @(posedge core_clk);
+    stall_hold = 1'b1;
+    reg_read(ADDR_SLOTS_DROPPED, value);
+    dropped_before = value;
+    while (!(stream_block_now(0) == STOP_BLOCK && stream_word_now(0) >= 264))
+      #20;
+    reg_set(ADDR_CTRL, 32'h0);
+    $display("RUN cleared at %0.3f ns in stream block %0d word %0d", $realtime, STOP_BLOCK,
+             stream_word_now(0));
+    must_clean[STOP_BLOCK]    = 1'b0;
+    must_error[STOP_BLOCK]    = 1'b1;
+    zero_from_row[STOP_BLOCK] = 32;
+    if (STOP_BLOCK - 1 < exact_limit)
+      exact_limit = STOP_BLOCK - 1;
+
+    // closing while the output is held, and RUN set again meanwhile
+    #1000;
+    reg_read(ADDR_STATUS, value);
+    check(value[8] == 1'b1, "STATUS.CLOSING is 0 while held blocks wait for the output");
+    check(value[9] == 1'b1, "STATUS.ACTIVE is 0 while the run closes");
+    reg_set(ADDR_CTRL, 32'h1);
+    #1000;
+    reg_read(ADDR_STATUS, value);
+    check(value[8] == 1'b1, "STATUS.CLOSING fell while held blocks wait for the output");
+    reg_expect(ADDR_CTRL, 32'h1);
+    @(posedge core_clk);
+    stall_hold = 1'b0;
+
+    // the new run starts at the first sync after the closing ends
+    polls = 0;
+    do begin
+      low = sync_low();
+      reg_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[8] && polls < 200);
+    check(!value[8], "STATUS.CLOSING did not fall after the run stop");
+    check(value[9], "STATUS.ACTIVE is 0 after a closing with RUN set");
+    $display("closing ended by %0.3f ns, next sync at block offset %0d", $realtime,
+             stream_index(low));
+
+    // every block of the stopped run leaves, the last with its rest lost
+    expected = STOP_BLOCK - stream_index(first_block) + 1;
+    polls = 0;
+    while (blocks_seen < expected && polls < 100) begin
+      #100;
+      polls++;
+    end
+    check(blocks_seen == expected,
+          $sformatf("%0d blocks of the stopped run left, expected %0d", blocks_seen, expected));
+    check(word_count == 0, $sformatf("stopped run ended inside a block at word %0d", word_count));
+    reg_read(ADDR_SLOTS_DROPPED, value);
+    check(value == dropped_before + 4,
+          $sformatf("SLOTS_DROPPED rose by %0d at the run stop, expected 4 partial units",
+                    value - dropped_before));
+
+    // second run of the segment list
+    blocks_prior += blocks_seen;
+    blocks_seen = 0;
+    blocks_before_first = 0;
+    first_low = low;
+    #1000;
+    close_bracket();
+    for (int j = stream_index(first_low); j <= stream_index(first_high) && j < STREAM_MAX; j++)
+      if (j >= 0)
+        must_clean[j] = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Reset scenario
   // ==========================================================================
 
@@ -1086,9 +1398,9 @@ module sova_tb;
 
     // rx reset, 40 ns
     #2600;
-    pulse_rx_reset(2, 40.0);
+    pulse_rx_reset(0, 40.0);
     reg_read(ADDR_STATUS, value);
-    check(value[2], "STATUS.EXCUSED[2] not set by an rx reset");
+    check(value[0], "STATUS.EXCUSED[0] not set by an rx reset");
 
     // reg reset during a write in flight; ERASE_THRESH keeps its value either way
     #1500;
@@ -1137,6 +1449,27 @@ module sova_tb;
   endtask
 
   // ==========================================================================
+  // Excuse watch
+  // ==========================================================================
+
+  // In the stall runs every partition is excused somewhere, so STATUS is
+  // read and cleared every 2 us to tell which blocks each excuse covers.
+  bit           poll_on = 1'b0;
+
+  initial begin : excuse_watch
+    logic [31:0] value;
+    wait (poll_on);
+    forever begin
+      #2000;
+      if (!segment_open)
+        continue;
+      reg_read(ADDR_STATUS, value);
+      if (value[3:0] != 4'h0)
+        reg_write(ADDR_STATUS, {28'h0, value[3:0]});
+    end
+  end
+
+  // ==========================================================================
   // Stall scenario
   // ==========================================================================
 
@@ -1151,18 +1484,20 @@ module sova_tb;
   // The short stalls leave the data alone, so exact checking ends only at
   // the long one.
   task automatic stall_sequence();
-    #3000;
+    poll_on = 1'b1;
+    #2000;
     stall_hold_for(core_period_ns);
-    #1500;
+    #1000;
     stall_hold_for(100 * core_period_ns);
-    #4000;
+    #2000;
     exact_limit = stream_block_now(0) - 1;
-    stall_hold_for(50000.0);
+    stall_hold_for(36000.0);
     #4000;
     drop_sequence();
   endtask
 
   task automatic stall_long_sequence();
+    poll_on = 1'b1;
     #6000;
     exact_limit = stream_block_now(0) - 1;
     stall_hold_for(300000.0);
@@ -1189,8 +1524,8 @@ module sova_tb;
   // ==========================================================================
 
   task automatic finish_run();
-    $display("checks %0d, failures %0d, blocks %0d, with bm_error %0d, zero %0d, dropped units %0d",
-             checks, failures, blocks_seen, blocks_error, blocks_zero, dropped_last);
+    $display("checks %0d, failures %0d, blocks %0d, with bm_error %0d, zero %0d, dropped units %0d, excused 0x%0h",
+             checks, failures, blocks_seen, blocks_error, blocks_zero, dropped_last, excused_seen);
     if (failures == 0 && checks > 0 && blocks_seen > 0)
       $display("BENCH PASS");
     else
