@@ -8,6 +8,9 @@
 if {![info exists core_period]} { set core_period 952 }
 if {![info exists rx_period]}   { set rx_period   4000 }
 
+# Synthesis reads each file alone, so the helper is sourced here too.
+source /opt/signoff/sdc.tcl
+
 set scan_outside_core [expr {round(0.3 * $core_period)}]
 set scan_outside_rx   [expr {round(0.3 * $rx_period)}]
 set scan_core_clocked [at_mean_arrival core_clk]

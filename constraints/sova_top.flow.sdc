@@ -15,6 +15,7 @@ set scan_enable_cycles [expr {int(ceil(10000.0 / 952))}]
 set_multicycle_path -setup -end $scan_enable_cycles -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path -hold -end [expr {$scan_enable_cycles - 1}] -from [get_ports scan_en] -to [get_clocks core_clk]
 
-# The partitions' rx side takes scan_en as a crossing from core_clk, whose
-# one-period bound would otherwise hold it. It gets one shift cycle too.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+# The partitions' rx side and the register port take scan_en as a crossing
+# from core_clk, whose one-period bound would otherwise hold it. They get
+# one shift cycle too.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk}]

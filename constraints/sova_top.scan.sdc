@@ -20,6 +20,9 @@ for {set chain 40} {$chain < 47} {incr chain} {
     lappend core_scan_bits $chain
 }
 
+# Synthesis reads each file alone, so the helper is sourced here too.
+source /opt/signoff/sdc.tcl
+
 set scan_core_clocked [at_mean_arrival core_clk]
 set scan_reg_clocked  [at_mean_arrival reg_clk]
 

@@ -568,11 +568,14 @@ The partition is therefore about 8% wider and taller than the first
 outline of 140 x 135 um, because synthesis gives 2% to 4% more cells
 than the estimate and the scan twins add 12% to the cell area. The
 placed utilization after repair is 59.3% (64.3% with the macros). The crossing pair stands at the north edge
-centre. Each pair places the survivor or west macro mirrored (MY), so that
-both pin edges face a 14 um channel and the pair is 30.72 um wide. The
-four engine pairs stand at the south edge, two stacked from the west edge
-and two from the east edge, which leaves a 26.6 um gap at the south edge
-centre for the output arbiter and the south pins. Each engine's ACS and
+centre. Each pair places its west macro mirrored (MY), so that both pin
+edges face a 14.1 um channel and the pair is 30.816 um wide (section 12
+gives the reason for the odd width). The four engine pairs stand at the
+south edge, two stacked from the west edge and two from the east edge,
+which leaves a 26.6 um gap at the south edge centre for the output arbiter
+and the south pins. The survivor macro of every engine stands on the outer
+side of its pair, away from the gap, because a traceback loop placed
+beside the crowded gap spread over both sides of its macro. Each engine's ACS and
 RLU array is placed above its pair. Macros have a 1 um halo, and rows are
 cut there. The channel of every pair carries a partial placement blockage
 of 70%, so that about 140 um2 a channel stays free for the hold buffers
@@ -601,7 +604,7 @@ exactly those tracks open.
 -------
 
 The four partitions stand in a row along the north edge, west to east in
-instance order, 2 um below the die edge, with 10 um channels between them
+instance order, 6 um below the die edge, with 10 um channels between them
 and a 5 um margin at each side. The width follows from the partition, and
 is 2 x 5 + 4 x 151.63 + 3 x 10 + 2 x 1.08 = 648.7 um, against the first
 outline of 600 um. The height stays at 260 um. Below each partition its two fakeram_256x128 stand upright 6 um
@@ -609,7 +612,12 @@ under the partition, the west one mirrored, with a 14 um channel between
 them that holds the receive unit under the partition's south pins, with
 the same 70% partial blockage. The strip of 21 um below the RAMs and the
 space between the RAM pairs hold the erasure decoder, the output unit and
-the register unit. The pin regions are listed in the following table.
+the register unit. Each sample, rx clock and rx reset pin stands straight
+above the partition pin that its net reaches, on the same layer and track.
+The 6 um strip above the row holds their port buffers, because the
+partitions leave only the bus tracks of M6 to horizontal wires over them,
+and a first route with the pins spread over a region and a 2 um strip
+overflowed there. The pin regions are listed in the following table.
 
 ==============================================  ============================
 Pins                                            Region
@@ -646,7 +654,19 @@ ilv_ram       top        ``clk`` of every fakeram_256x128                 -60 ps
 
 A planned offset is the midpoint of its SS and FF values, so -60 ps is
 expected to land near -75 ps at SS and -45 ps at FF. The register trees
-aim at 380 ps of insertion in a partition and 650 ps from the top's root.
+aim at 380 ps of insertion in a partition and 650 ps from the top's root,
+and the skew of all registers of both levels together, outside the
+scheduled groups, is held to 120 ps.
+
+At the top each partition's ``core_clk`` pin is a scheduled member too.
+Its plan at each corner is minus the partition's insertion, read from the
+partition's timing view as its latest clock-tree path at a 40 ps input
+slew, so that the partition's registers land with the top's. The pin is
+fed from a tap near the root through a line of BUFx6f repeaters about
+70 um apart, and a chain of eight BUFx4 at the top's root delays the top's
+own registers by enough for the earliest partition tap. The partitions'
+``rx_clk`` pins stay on their port nets, because the top has no rx-clock
+register.
 
 10 Power grid
 =============
@@ -698,7 +718,53 @@ Every chain holds at most 2,000 flops. The floorplan check
 (``make check-floorplan``) traces each chain from its ``scan_in`` port
 to its ``scan_out`` port through any buffers that repair added.
 
-12 Budgets and margins
+12 Routing and hand-off
+=======================
+
+Both levels are routed after their clock trees. Global routing keeps a
+quarter of every layer's tracks in reserve (M2 to M6 in the partition, M2
+to M7 at the top). Two repair rounds then size and buffer on global-route
+parasitics, and each is routed again incrementally, because nets rerouted
+around crowded spots can undo a round's repair. Filler cells of every
+threshold close the rows before detailed routing. An ECO stage extracts the
+routed database and, only where setup or hold misses, repairs on the
+extracted parasitics, takes the wires off the nets of changed or moved
+cells and routes them again. The kit gives one set of extraction rules, so
+SS and FF share one SPEF.
+
+The register files' pins are 24 nm squares on M4 at the macro edge,
+between M4 supply bars that end 48 nm short of it. Where an M3 track
+crosses a pin 11 nm from the edge, its access via breaks the end-of-line
+spacing to the bars, and a first route left 883 such violations at two
+macros. Every macro pair therefore starts 72 nm past a multiple of
+144 nm, and the pair channel is 14.096 um, so that the pair width stays a
+multiple of 144 nm and all pairs see the tracks alike.
+
+The partition's hand-off views are written from its routed database as
+listed in the following table. Each Liberty view is written in a session
+with only its corner loaded, from the partition's SDC without
+``set_driving_cell``, because the driving cell would count into every arc.
+
+=========================  ==============================================
+View                       File under ``build/sova_chan/``
+=========================  ==============================================
+LEF abstract               ``abstract/sova_chan.lef``
+Liberty, SS, FF and TT     ``abstract/sova_chan_ss.lib`` and the others
+GDS                        ``final.gds``
+Netlist                    ``final.v``
+Parasitics                 ``final.spef``
+Constraints                ``abstract/view.sdc``
+=========================  ==============================================
+
+The abstract blocks M1 to M5 over the whole partition and M6 but for the
+bus tracks. Each bus window is one wire and its spacing on both sides
+wide, because the partition's own wires keep their spacing from the bus
+track, and the partition row stands on the 64 nm M6 pitch at the top, so
+that the windows lie on the top's tracks. The GDS is merged from the DEF
+and the kit's cell layouts, with the register files and RAMs as empty
+cells, since the kit gives them no layout.
+
+13 Budgets and margins
 ======================
 
 The budgets of the design are listed in the following table with the

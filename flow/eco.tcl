@@ -26,36 +26,42 @@ proc slacks {} {
 }
 
 # =============================================================================
-# Extracted timing of the routed database
+# Repair rounds
 # =============================================================================
 
+# Each round extracts the routed database and, where setup or hold misses,
+# repairs on the extracted parasitics. Repair sizes cells first and buffers
+# only where sizing cannot close, and the router then mends the nets whose
+# cells changed or moved.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_extracted.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/eco_extracted.spef
-}
-lassign [slacks] setup hold
-puts [format "eco: routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
+lassign [split $signal_layers -] bottom_layer top_layer
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/eco_extracted.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/eco_extracted.spef
+    }
+    lassign [slacks] setup hold
+    puts [format "eco: round %d, routed setup SS %.1f ps, hold %.1f ps" $round $setup $hold]
+    if {$setup >= 0 && $hold >= 0} {
+        break
+    }
 
-# =============================================================================
-# Repair round
-# =============================================================================
-
-# Only a routed database that misses is touched. Repair works on the
-# extracted parasitics, sizes cells first and buffers only where sizing
-# cannot close, and the router then mends the nets whose pins changed.
-if {$setup < 0 || $hold < 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     remove_fillers
     global_route -start_incremental
+    # Hold is mended only where it misses: with the routing stage's margin,
+    # one round added 1,156 hold buffers on paths that met and lost 230 ps of
+    # setup to the cells they displaced.
     if {$setup < 0} {
         repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
     }
-    repair_timing -hold -hold_margin $route_hold_margin
+    if {$hold < 0 || $setup < 0} {
+        repair_timing -hold -hold_margin 0
+    }
     detailed_placement
     global_route -end_incremental
 
@@ -73,9 +79,8 @@ if {$setup < 0 || $hold < 0} {
             }
         }
     }
-    puts "eco: $changed cells changed or added"
+    puts "eco: round $round, $changed cells changed or added"
 
-    lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \

@@ -46,21 +46,16 @@ estimate_parasitics -global_routing
 puts [format "route global, before repair: setup SS %.1f ps, hold FF %.1f ps" \
     [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
 
-# Wires rerouted around crowded spots after a round can undo its repair,
-# so a second round repairs on the new routes.
-foreach round {1 2} {
-    global_route -start_incremental
-    if {$round == 1} {
-        repair_design
-    }
-    repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin $route_hold_margin
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    puts [format "route repair %d: setup SS %.1f ps, hold FF %.1f ps" $round \
-        [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
-}
+# One round only: a second round on global routes rerouted critical nets
+# around crowded spots and lost up to 200 ps in one run. The ECO stage
+# repairs what is left on extracted wires.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
 puts [format "route global: setup SS %.1f ps, hold FF %.1f ps, TNS %.1f ps" \
     [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] [sta::total_negative_slack -max -scene ss]]
 report_checks -path_delay max -scene ss -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $reports/route_global_paths.rpt

@@ -136,5 +136,6 @@ set route_adjustments {M2-M6 0.25}
 set route_hold_margin 5
 set route_iterations  64
 set eco_setup_margin  5
+set eco_rounds        2
 set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                        FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

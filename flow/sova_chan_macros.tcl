@@ -90,16 +90,20 @@ place_pair {*}$crossing $crossing_x [expr {$core_y + $core_h - $rf_height}]
 # Engine pairs, south edge
 # =============================================================================
 
-# Survivor west, soft output east. The western half of the engines stacks
-# from the west edge and the eastern half from the east edge, which leaves
-# the south edge centre open for the output arbiter and the pins.
+# The western half of the engines stacks from the west edge and the
+# eastern half from the east edge, which leaves the south edge centre open
+# for the output arbiter and the pins. The survivor macro stands on the
+# outer side of each pair, so that the traceback loop beside it never spills
+# into the crowded gap: with it next to the gap, the loop of engine 2 was
+# placed on both sides of its macro and missed by up to 146 ps.
 for {set engine 0} {$engine < $engines} {incr engine} {
     if {$engine < $engines / 2} {
         set x [expr {$core_x + $engine * $pair_width}]
+        place_pair [lindex $survivors $engine] [lindex $softs $engine] $x $core_y
     } else {
         set x [expr {$core_x + $core_w - ($engines - $engine) * $pair_width}]
+        place_pair [lindex $softs $engine] [lindex $survivors $engine] $x $core_y
     }
-    place_pair [lindex $survivors $engine] [lindex $softs $engine] $x $core_y
 }
 set south_gap_x0 [expr {$core_x + ($engines / 2) * $pair_width}]
 set south_gap_x1 [expr {$core_x + $core_w - ($engines - $engines / 2) * $pair_width}]
