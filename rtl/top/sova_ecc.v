@@ -470,7 +470,8 @@ module sova_ecc (
       collect_have  <= collect_take || (collect_have && !collect_move);
       collect_flush <= collect_take ? value_last : (collect_flush && !collect_move);
     end
-    if (collect_move)
+    // a window's first value replaces the word, later ones add to it
+    if (collect_move || (collect_take && !collect_have))
       collect_errors <= collect_take ? value_placed : 128'd0;
     else if (collect_take)
       collect_errors <= collect_errors ^ value_placed;
