@@ -107,9 +107,13 @@ module sova_engine #(
       end
       last_track <= TRACKS - 1;
     end else if (take) begin
-      alloc_sou[round] <= new_sou;
-      alloc_smu[round] <= new_smu;
-      last_track       <= round;
+      // Indices past the last track never occur. The guards keep such a
+      // write dropped for every reader of the RTL, as synthesis drops it.
+      if (round < TRACKS) begin
+        alloc_sou[round] <= new_sou;
+        alloc_smu[round] <= new_smu;
+      end
+      last_track <= round;
     end
   end
 
@@ -382,7 +386,7 @@ module sova_engine #(
   end
 
   always @(posedge clk) begin
-    if (last_est) begin
+    if (last_est && back_track < TRACKS) begin
       record_sou[back_track]      <= back_sou;
       record_prev_sou[back_track] <= back_prev_sou;
       record_smu[back_track]      <= back_smu;

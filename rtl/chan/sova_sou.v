@@ -110,7 +110,11 @@ module sova_sou #(
   // the pending symbol of each track waits here between its passes
   always @(posedge clk) begin
     if (part_swap) begin
-      partial[partial_track] <= {shift_bits[15], shift_rel[47:45]};
+      // Indices past the last track or slot never occur. The guards keep
+      // such a write dropped for every reader of the RTL.
+      if (partial_track < TRACKS) begin
+        partial[partial_track] <= {shift_bits[15], shift_rel[47:45]};
+      end
       partial_track          <= est_track;
       if (est_track != partial_track) begin
         shift_bits[15]   <= partial[est_track][3];
@@ -205,7 +209,7 @@ module sova_sou #(
   reg [1:0]  slot_window [0:SLOTS-1];
 
   always @(posedge clk) begin
-    if (tag_write) begin
+    if (tag_write && tag_track * NBANK + tag_bank < SLOTS) begin
       slot_block[tag_track * NBANK + tag_bank]  <= tag_block;
       slot_window[tag_track * NBANK + tag_bank] <= tag_window;
     end

@@ -439,8 +439,11 @@ module sova_blkctl (
             error_block[head_slot] <= 1'b0;
             delivered[head_slot] <= 4'd0;
             excused[head_slot] <= 4'd0;
-            for (p = 0; p < 4; p = p + 1)
-              windows[head_slot * 4 + p] <= 6'd0;
+            // head_slot never passes the last slot; the guard keeps such a
+            // write dropped for every reader of the RTL
+            if (head_slot < SLOTS)
+              for (p = 0; p < 4; p = p + 1)
+                windows[head_slot * 4 + p] <= 6'd0;
             for (s = 0; s < SLOTS; s = s + 1) begin
               if (offset[s] == 4'd0)
                 offset[s] <= SLOTS - 1;
