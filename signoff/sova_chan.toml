@@ -63,8 +63,14 @@ reason = "toggles, Gray counts and handshake levels, each into its own two-stage
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst", "u_xing.u_rst.core_req", "u_xing.u_rst.rx_ack"]
-reason = "core reset and the reset handshake clear the rx or core reset synchronizers asynchronously and are released through them"
+from   = ["core_rst"]
+to     = ["u_xing.u_rst.u_core_rst_sync.meta", "u_xing.u_rst.u_core_rst_sync.stable"]
+reason = "the core reset clears the rx side's synchronizer of it asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_xing.u_rst.core_req", "u_xing.u_rst.rx_ack"]
+reason = "the reset handshake clears the other side's reset synchronizer asynchronously and is released through it"
 
 [[crossing]]
 scheme = "reset"
@@ -145,3 +151,25 @@ reason = "the state register only ever takes its six named codes, because reset 
 module = "sova_xing_rx"
 text   = ["end else if (resync) begin"]
 reason = "a counted resync restarts the count at a unit's first word, so the begin_unit arm above always takes it, and an uncounted one comes with stop"
+
+# =============================================================================
+# Partition bench
+# =============================================================================
+# The top's product code corrects or hides changed bits and reliabilities,
+# so this bench checks the det port bit for bit against the case files.
+
+[[extra_bench]]
+top      = "chan_tb"
+files    = ["tb/chan_tb.sv"]
+plusargs = ["+case=clean",
+            "+case=noisy +part=1 +ready_pct=40 +seed=3",
+            "+case=settings +part=2 +ready_pct=10 +seed=5",
+            "+case=misaligned +part=3",
+            "+case=long +part=2 +ready_pct=60 +seed=9",
+            "+case=clean +part=1 +rx_reset=1836",
+            "+case=clean +part=0 +rx_reset=1800 +ready_pct=30",
+            "+case=clean +part=3 +rx_hold=1836",
+            "+case=clean +part=2 +stop=1414 +ready_pct=20",
+            "+case=capability +part=3 +core_reset=1100",
+            "+case=r6_eight_erasures +ready_pct=50 +seed=4",
+            "+case=track_disabled +part=1"]
