@@ -107,12 +107,12 @@ build/$(1)/check.log: build/$(1)/check.inputs
 	status=$$$$?; grep -E '^(pass|FAIL|      |sova)' $$@.new; \
 	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
 
-build/$(1)/picture.inputs: build/$(1)/place.def FORCE
+build/$(1)/picture.inputs: build/$(1)/final.def FORCE
 	$$(call inputs,$$@,$$< flow/read_lefs.tcl flow/$(1).cfg.tcl flow/picture.tcl)
 
 build/flow/pictures/$(1).png: build/$(1)/picture.inputs
 	@mkdir -p $$(@D)
-	LEVEL=$(1) DEF=build/$(1)/place.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > build/$(1)/picture.log 2>&1 \
+	LEVEL=$(1) DEF=build/$(1)/final.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > build/$(1)/picture.log 2>&1 \
 	|| { tail -20 build/$(1)/picture.log; exit 1; }
 
 endef
@@ -153,7 +153,7 @@ build/$(1)/reports/clock_routed_%.rpt: build/$(1)/routed_clock.inputs
 	@mkdir -p $$(@D)
 	LEVEL=$(1) CORNER=$$* DB=build/$(1)/eco.odb SPEF=build/$(1)/final.spef $$(PNR_RUN) scripts/clock_report.tcl > build/$(1)/clock_routed_$$*.log 2>&1; \
 	status=$$$$?; grep -vE '^(read |\[|wrote |generated-by)' build/$(1)/clock_routed_$$*.log > $$@.new; cat $$@.new; \
-	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
+	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else $$(call open_item,clock_routed_$(1)_$$*); fi
 
 endef
 
@@ -236,7 +236,7 @@ build/$(CHAN)/abstract/$(CHAN).lef: build/$(CHAN)/abstract/$(CHAN)_ss.lib
         synth-top floorplan-top pdn-top scan-top place-top cts-chan cts-top route-chan route-top clocks-routed pictures check-floorplan \
         early-chan early-top check-slack check-routed doc-pictures test test-model test-xing test-engine test-chan test-ecc test-top cases versions clean-chan clean-top
 
-all: place-chan abstract-chan place-top pictures check-floorplan
+all: route-chan abstract-chan route-top clocks-routed pictures check-floorplan
 
 synth-chan:     build/$(CHAN)/synth.v
 floorplan-chan: build/$(CHAN)/floorplan.odb

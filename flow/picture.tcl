@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl  Layout picture of a placed level
+# picture.tcl  Layout picture of a routed level
 # =============================================================================
 # Run by openroad with QT_QPA_PLATFORM=offscreen, from a DEF.
 
@@ -17,8 +17,9 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Nets/Signal" visible true
+gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Pin Markers" visible true
 gui::set_display_controls "Blockages/*" visible false
 save_image -resolution 0.1 $::env(PICTURE)

@@ -55,7 +55,7 @@ set scan_enable       scan_en
 # Placement
 # =============================================================================
 
-set place_density     0.60
+set place_density     0.80
 set max_fanout        24
 
 # =============================================================================
@@ -63,7 +63,7 @@ set max_fanout        24
 # =============================================================================
 
 set util_range        {0.02 0.70}
-set block_edge_gap    6.0
+set block_edge_gap    6.1
 set max_channel       12.0
 set top_routing_layer M7
 set max_chain         2000
@@ -91,7 +91,7 @@ set cts_wire_layer        M5
 set cts_root_buffer       BUFx16f_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew          40
-set cts_max_slew          60
+set cts_max_slew          40
 set cts_cluster_size      24
 set cts_cluster_diameter  40
 set cts_hold_margin       5

@@ -11,13 +11,14 @@ Runs
 
 Every run that placed a level at full size is listed in the following
 table. Setup and hold are at SS 0.63 V 100 C with 5% OCV and the
-specification's uncertainties, scan flops and clock gates in, and ideal
-clocks, because no clock tree is built yet. Partition runs are sova_chan at
-ENGINES = 4, and top runs use the partition's placed abstract and timing
-views. Slacks are in ps, areas in um2 of standard cells (macros and taps
-excluded). Overflow is that of the global route after placement, and no run
-has reached detailed routing, so no DRC count exists yet. The RTL was still
-being written during runs c1 to t7, so their cell counts differ.
+specification's uncertainties, scan flops and clock gates in. Placement
+runs time ideal clocks, clock-tree runs the built tree on estimated wires,
+and routed runs the extracted routed database (hold at FF). Partition runs
+are sova_chan at ENGINES = 4. Top runs up to t8 use the partition's placed
+views, later ones its routed views. Slacks are in ps, areas in um2 of
+standard cells (macros, taps and fill excluded). Overflow is that of the
+global route, and DRC the router's own count of violations. The RTL was
+still being written during runs c1 to t7, so their cell counts differ.
 
 =====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
 Run    Level  Stage       WNS     TNS       Hold     Overflow  DRC   Area     Note
@@ -42,6 +43,13 @@ t7     top    placement   +22.0   0         +36.5    0         -     6,841
 c12    chan   placement   +57.2   0         +10.7    0         -     11,192   clean checkout, d3b2e7f
 t8     top    placement   +70.6   0         +40.9    0         -     6,880    clean checkout, d3b2e7f
 c13    chan   clock tree  +33.9   0         +5.8 FF  -         -     11,339   see c13, estimated wires
+c14    chan   routed      -       -         -        0         883   -        see c14, macro pin phase
+c15    chan   routed      +13.7   0         +6.9 FF  0         0     11,560   see c14, clock misses
+c16    chan   routed      +20.2   0         +6.8 FF  0         0     -        see c14, skew bound 20
+c17    chan   ECO         +6.6    0         +6.9 FF  0         0     -        see c14, first ECO
+c18    chan   routed      +58.2   0         +6.6 FF  0         0     -        see c14
+c19    chan   ECO         -37.7   -37.7     +8.8 FF  0         0     -        see c14, loop across macro
+c20    chan   routed      +56.9   0         +5.6 FF  0         0     11,544   survivor macros outward
 =====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
 
 2 Latest placement

@@ -16,6 +16,10 @@ STA            ?= sta
 REPORTS_TEST   := build/tests/reports
 REPORT_CASES   := tests/cases/reports
 
+# A report that misses passes the target only when signoff/pending lists
+# its key, so that a known miss is printed and the landing check goes on.
+open_item = { grep -q '^$(1) ' signoff/pending && echo "OPEN  $(1) is listed in signoff/pending"; }
+
 # $(call report,LEVEL,script,report name,environment)
 # The report is kept only when every rule passes.
 define report
@@ -23,7 +27,7 @@ define report
 	LEVEL=$(1) DB=$(call report_db,$(1)) $(4) $(PNR_RUN) scripts/$(2) > build/$(1)/reports/$(3).log 2>&1; \
 	status=$$?; grep -vE '^(read |wrote |generated-by|\[INFO|\[WARNING|Warning)' build/$(1)/reports/$(3).log > build/$(1)/reports/$(3).new; \
 	grep -E '^(pass|FAIL) |  (pass|FAIL)$$| report' build/$(1)/reports/$(3).new; \
-	if [ $$status -eq 0 ]; then mv build/$(1)/reports/$(3).new build/$(1)/reports/$(3).rpt; else exit 1; fi
+	if [ $$status -eq 0 ]; then mv build/$(1)/reports/$(3).new build/$(1)/reports/$(3).rpt; else $(call open_item,report_$(3)_$(1)); fi
 endef
 
 # =============================================================================
@@ -111,7 +115,7 @@ $(FLAT_DIR)/flat_$(2)_$(1).rpt: $(FLAT_DIR)/sova_top_$(1).spef FORCE
 	$$(FLAT_RUN) scripts/report_flat.tcl > $(FLAT_DIR)/flat_$(2)_$(1).log 2>&1; \
 	status=$$$$?; grep -vE '^Warning' $(FLAT_DIR)/flat_$(2)_$(1).log > $$@.new; \
 	grep -E '^(setup|hold) |  (pass|FAIL)$$$$|^flat|^FAIL' $$@.new; \
-	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
+	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else $$(call open_item,flat_$(2)_$(1)); fi
 
 endef
 
