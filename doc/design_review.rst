@@ -141,15 +141,19 @@ minor otherwise.
        about -45 ps at FF, 35 ps from plan.
      - A planned offset is the midpoint of its SS and FF values (-60 ps,
        about -75 and -45). Macro hold is derived at FF.
-     - Scheduled-group table at SS and FF from the routed databases, and
-       the FF hold report at macro inputs. Not yet run: needs the clock
-       tree.
+     - Scheduled-group table at SS and FF from the routed databases
+       (``make clocks-routed``): the partition's groups are within 13 ps
+       of plan at both corners (run c20); the top's ilv_ram misses by
+       48 ps (run t13, listed in ``signoff/pending``). FF hold report at
+       the macro inputs (``make report-macro-hold``): +21.0 ps in the
+       partition (c20), +46.1 ps at the top (t13).
    * - R13
      - minor
      - The crossing macros' write ports had no offset, so about 576 pins
        miss hold by about 25 ps at FF.
      - Group xing_write on the crossing macros' write clocks.
-     - FF hold report on the crossing write pins. Not yet run.
+     - FF hold report on the crossing write pins: +17.6 ps over 272 pins
+       (run c20, ``make report-macro-hold``).
    * - R14
      - minor
      - The plan's 58% counts cells over core less macros, while the
@@ -171,8 +175,9 @@ minor otherwise.
        tree, so a sample changing at the pin edge misses hold at about 260
        port flops while the check passes.
      - Sample budgets count from the ``rx_clk`` pin.
-     - FF hold report on the ``smp_`` inputs with the pin reference. Not
-       yet run: needs the clock tree.
+     - FF hold report on the ``smp_`` inputs with the pin reference:
+       +17.6 ps in the partition (c20) and +33.0 ps at the top's ports
+       (t13).
    * - R17
      - not adopted
      - The locked cell ceilings (126,000 and 70,000) let the size check pass
@@ -188,7 +193,11 @@ minor otherwise.
      - None. The command's clock figures count one level's registers, so
        insertion from the top root and skew across levels need the flat
        view, which the project's own clock report gives.
-     - Own clock report on the routed databases. Not yet written.
+     - Own clock report on the routed databases (``make clocks-routed``)
+       and flat timing across the levels (``make report-flat``): the
+       partition meets its targets (run c20); the top's tree misses skew
+       and insertion across levels (run t13, listed in
+       ``signoff/pending``).
    * - R19
      - serious
      - Each partition numbered blocks from its own first sync. After an rx

@@ -769,8 +769,8 @@ cells, since the kit gives them no layout.
 
 The budgets of the design are listed in the following table with the
 margin that the plan derives and the figure measured so far. Measured
-figures are from placement with ideal clocks (runs c12 and t8 of the run
-table), so that the clock tree and routing will still take from each.
+figures are from the routed and extracted databases of runs c20 and t13
+of the run table, at SS with 5% OCV unless stated.
 
 ==========================  ============================  =====================
 Item                        Budget or derivation          Measured
@@ -778,13 +778,16 @@ Item                        Budget or derivation          Measured
 Partition rate              8P / (ceil(8/E) (P + 2))      2.0 Gsample/s taken
                             x 1.05 GHz = 4.14 Gsample/s   with no lost beat
                             at E = 4, against 2.0         (bench workload run)
-ACS loop at SS              952 ps less 30 ps and 5% OCV  +70.3 ps slack
-Traceback loop at SS        240 ps derated access and     +70.9 ps slack
-                            look-ahead selection
-RLU update at SS            one cycle                     +106.3 ps slack
-Cells                       63,000 a partition,           64,960 and 40,364
-                            35,000 top logic              at synthesis
+Partition setup             952 ps less 30 ps and 5% OCV  +56.9 ps slack
+Top setup                   952 ps less 30 ps and 5% OCV  -156.5 ps slack
+Hold at FF                  8 ps of uncertainty           +5.6 and +0.3 ps
+Partition clock tree        380 ps insertion, 60 ps skew  325.4 and 40.8 ps
+Top clock tree              650 ps from the root, 120 ps  701.3 and 195.3 ps
+                            across levels
+Hold buffers                under 7% of cell area         2.07% and 3.82%
+Cells                       63,000 a partition,           64,960 and about
+                            35,000 top logic              40,000 at synthesis
 Partition utilization       58%                           59.5% placed
-Channels                    at most 12 um                 10 um
-IR drop                     1.0% partition, 1.5% top      not yet analysed
+Channels                    at most 12 um                 10.08 um
+IR drop                     1.0% partition, 1.5% top      sign-off runs
 ==========================  ============================  =====================

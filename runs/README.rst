@@ -50,6 +50,11 @@ c17    chan   ECO         +6.6    0         +6.9 FF  0         0     -        se
 c18    chan   routed      +58.2   0         +6.6 FF  0         0     -        see c14
 c19    chan   ECO         -37.7   -37.7     +8.8 FF  0         0     -        see c14, loop across macro
 c20    chan   routed      +56.9   0         +5.6 FF  0         0     11,544   survivor macros outward
+t9     top    global rt.  -89 GR  -         -        17,158    -     -        see t09, stopped
+t10    top    routed      -260.1  -20,403   +11.7 FF 0         0     -        see t09, scan_en bound
+t11    top    routed      -188.5  -11,319   -0.6 FF  0         0     -        see t09
+t12    top    routed      +6.9    0         +0.3 FF  0         0     -        see t09, density 0.80
+t13    top    routed      -156.5  -5,996    +0.3 FF  0         0     -        see t09, after 31f21df
 =====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
 
 2 Latest placement

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. t09_top_route.rst  Top runs t9 to t12, first routes
+.. t09_top_route.rst  Top runs t9 to t13, first routes
 .. ===========================================================================
 
 ===========================
-Runs t9 to t12: top routing
+Runs t9 to t13: top routing
 ===========================
 
 Run t9 built the top's clock tree on views of the routed partition and
@@ -49,5 +49,33 @@ nothing, because sizing cannot shorten a wire. The clock adds to it: the
 top's leaves ran at 90 ps of slew at SS, so every launch took 115 to 140 ps
 from clock to output.
 
-Run t12 places the top at a density of 0.80 instead of 0.60, so that each
-unit packs tighter, and bounds the tree's slew at 40 ps instead of 60.
+Run t12 placed the top at a density of 0.80 instead of 0.60, so that each
+unit packs tighter, and bounded the tree's slew at 40 ps instead of 60.
+It met setup and hold after routing and one ECO round (+6.9 ps at SS,
++0.3 ps at FF). Run t13 is the same flow on the top netlist after the
+block control's write guard (commit 31f21df), which changed synthesis
+slightly: the receive unit of partition 1 spread again, and setup ends at
+-156.5 ps. The table gives the three routed attempts.
+
+=========================  ==============  ==============  ==============
+Item                       t11             t12             t13
+=========================  ==============  ==============  ==============
+Density, tree slew         0.60, 60 ps     0.80, 40 ps     0.80, 40 ps
+Setup SS, WNS              -188.5          +6.9            -156.5
+Setup SS, TNS              -11,318.8       0               -5,996.0
+Hold FF                    -0.6            +0.3            +0.3
+Router violations          0               0               0
+=========================  ==============  ==============  ==============
+
+The misses of t11 and t13 share their cause: the receive units'
+registers and logic spread over tens of microns between the partition's
+south pins, the RAM pair and the decoder, and paths cross five to eight
+long nets. Setup at the top is therefore listed in ``signoff/pending``
+with t13's figure. The fix that follows from this record is a placement
+region for each receive unit under its partition, which was not tried in
+this pass.
+
+The top's clock tree misses its targets after routing in t12 and t13
+(skew 162.7 ps at SS in t12, against 60), because the tree and its taps
+were tuned on estimated wires. Its routed figures are in the clock
+reports and in ``signoff/pending``.
