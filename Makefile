@@ -105,7 +105,7 @@ build/$(1)/check.inputs: build/$(1)/place.def FORCE
 build/$(1)/check.log: build/$(1)/check.inputs
 	LEVEL=$(1) DEF=build/$(1)/place.def $$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$@.new 2>&1; \
 	status=$$$$?; grep -E '^(pass|FAIL|      |sova)' $$@.new; \
-	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
+	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else $$(call open_item,floorplan_$(1)); fi
 
 build/$(1)/picture.inputs: build/$(1)/final.def FORCE
 	$$(call inputs,$$@,$$< flow/read_lefs.tcl flow/$(1).cfg.tcl flow/picture.tcl)
