@@ -56,6 +56,62 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out to 0"
 
 # =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.req_level", "u_regfile.ack"]
+reason = "request and acknowledge levels of the register port handshake, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reg_rst_sync.meta", "u_reg_rst_sync.stable", "u_rst_tree.u_sync.meta", "u_rst_tree.u_sync.stable"]
+reason = "the core reset port is released through the core and register reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_rst_sync.meta", "u_reg_rst_sync.stable"]
+reason = "the register reset port is released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_rst_tree.stage1"]
+reason = "the synchronized core reset asserts at once with the port and releases on a core_clk edge; the first tree stage samples it, and two more stages lie before any register that the reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.hold_we"]
+reason = "address, data and write enable are held while req_level is high, and the register file uses them only once the synchronized request shows it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.rdata"]
+to     = ["u_reg_port.rdata_q"]
+reason = "read data is held from the core side's acknowledge until the request falls, and the register port loads it only once the synchronized acknowledge shows it"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n*"]
+to     = ["u_chan*.rx_rst_n"]
+reason = "the rx reset ports pass straight to the partitions, which release them through their own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_rst_tree.rst_chan"]
+to     = ["u_chan*.core_rst"]
+reason = "the core reset enters each partition on core_clk; only the partition's rx side takes it across, through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_rst_tree.u_sync.stable"]
+to     = ["smp*_ready"]
+reason = "the top holds smp_ready low while the core is in reset; the front end samples it on its rx clock, and a late change only delays the sample stream by a cycle"
+
+# =============================================================================
 # Port budgets beyond the specification's
 # =============================================================================
 # Scan ports move data only in shift mode; in functional mode they get the
