@@ -41,3 +41,33 @@ each taken at 3 mW: the M5 straps over a macro are 0.12 um wide at a
 5.4 um pitch and carry its current from the M6 pins to its M4 bars. The
 miss is listed in ``signoff/pending``, so the next run ends OPEN. No
 change to the grid was tried in this pass.
+
+The top's whole run started on the routed database of run t13 with the
+partition's views and GDS of run c20. It had not ended when this record
+was written: the DRC windows and the timing of both modes were still
+running. The checks that had ended are listed below.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        19 of 19 items passed
+   PASS  coverage     5 of 5 items passed
+   PASS  gatesim      22 of 22 items passed
+   FAIL  crossings    1 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   OPEN  mutants      0 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent)
+
+The crossing entries of the top were written during this run, and a run
+of that check alone afterwards passed (11 of 11 items). Setup at the top
+misses by 156.5 ps by the project's own extraction (run t13), and the
+partition's run above ended FAIL, which fails the top's levels check;
+both are listed in ``signoff/pending``. The slack, clock, electrical, IR
+and DRC results of the top are not yet known from a whole run.
