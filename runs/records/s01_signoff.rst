@@ -44,8 +44,7 @@ change to the grid was tried in this pass.
 
 The top's whole run started on the routed database of run t13 with the
 partition's views and GDS of run c20. It had not ended when this record
-was written: the DRC windows and the timing of both modes were still
-running. The checks that had ended are listed below.
+was written: the timing of both modes was still running. The checks that had ended are listed below.
 
 .. code-block:: text
 
@@ -61,6 +60,7 @@ running. The checks that had ended are listed below.
    PASS  lvs          7 of 7 items passed
    PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
+   PASS  drc          3 of 3 items passed
    OPEN  mutants      0 of 2 items passed
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
            fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent)
@@ -69,5 +69,5 @@ The crossing entries of the top were written during this run, and a run
 of that check alone afterwards passed (11 of 11 items). Setup at the top
 misses by 156.5 ps by the project's own extraction (run t13), and the
 partition's run above ended FAIL, which fails the top's levels check;
-both are listed in ``signoff/pending``. The slack, clock, electrical, IR
-and DRC results of the top are not yet known from a whole run.
+both are listed in ``signoff/pending``. The slack, clock, electrical and
+IR results of the top are not yet known from a whole run.
