@@ -173,13 +173,13 @@ STREAM_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 define route_rules
 
 build/$(1)/route.inputs: build/$(1)/cts.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/route.tcl $$(wildcard tools/hooks/*.tcl),$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/route.tcl $$(wildcard tools/hooks/estimate.tcl),$$(DONT_USE))
 
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$$(call run,$(1),flow/route.tcl,route,^route|^\[INFO DRT-0199\]|^\[INFO GRT-0096\])
 
 build/$(1)/eco.inputs: build/$(1)/route.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/eco.tcl,$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/eco.tcl $$(wildcard tools/hooks/eco_repair.tcl),$$(DONT_USE))
 
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$$(call run,$(1),flow/eco.tcl,eco,^eco|^\[INFO DRT-0199\])

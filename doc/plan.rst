@@ -607,12 +607,15 @@ The four partitions stand in a row along the north edge, west to east in
 instance order, 6 um below the die edge, with 10 um channels between them
 and a 5 um margin at each side. The width follows from the partition, and
 is 2 x 5 + 4 x 151.63 + 3 x 10 + 2 x 1.08 = 648.7 um, against the first
-outline of 600 um. The height stays at 260 um. Below each partition its two fakeram_256x128 stand upright 6 um
-under the partition, the west one mirrored, with a 14 um channel between
-them that holds the receive unit under the partition's south pins, with
-the same 70% partial blockage. The strip of 21 um below the RAMs and the
-space between the RAM pairs hold the erasure decoder, the output unit and
-the register unit. Each sample, rx clock and rx reset pin stands straight
+outline of 600 um. The height stays at 260 um. Below each partition its
+two fakeram_256x128 stand upright 12 um under the partition, the west one
+mirrored, with a 14 um channel between them, under the same 70% partial
+blockage. The receive unit lies in the strip between the RAM tops and the
+partition's south pins and in the pair channel. The strip must be 12 um
+high, because its wires and clock leaves detoured round each other at
+6 um, and the routed top then missed setup by 156 ps. The strip of 10.6 um
+below the RAMs and the space between the RAM pairs hold the erasure
+decoder, the output unit and the register unit. Each sample, rx clock and rx reset pin stands straight
 above the partition pin that its net reaches, on the same layer and track.
 The 6 um strip above the row holds their port buffers, because the
 partitions leave only the bus tracks of M6 to horizontal wires over them,

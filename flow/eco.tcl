@@ -35,61 +35,77 @@ proc slacks {} {
 # cells changed or moved.
 define_process_corner -ext_model_index 0 X
 lassign [split $signal_layers -] bottom_layer top_layer
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+
+proc extract_and_read {} {
+    global platform build
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/eco_extracted.spef
     foreach corner {ss ff} {
         read_spef -corner $corner $build/eco_extracted.spef
     }
+}
+
+if {[file exists tools/hooks/eco_repair.tcl]} {
+    # The router's own repair command runs the rounds where it is there.
+    extract_and_read
     lassign [slacks] setup hold
-    puts [format "eco: round %d, routed setup SS %.1f ps, hold %.1f ps" $round $setup $hold]
-    if {$setup >= 0 && $hold >= 0} {
-        break
+    puts [format "eco: before repair, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+        source tools/hooks/eco_repair.tcl
     }
+} else {
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        extract_and_read
+        lassign [slacks] setup hold
+        puts [format "eco: round %d, routed setup SS %.1f ps, hold %.1f ps" $round $setup $hold]
+        if {$setup >= 0 && $hold >= 0} {
+            break
+        }
 
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    remove_fillers
-    global_route -start_incremental
-    # Hold is mended only where it misses: with the routing stage's margin,
-    # one round added 1,156 hold buffers on paths that met and lost 230 ps of
-    # setup to the cells they displaced.
-    if {$setup < 0} {
-        repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-    }
-    if {$hold < 0 || $setup < 0} {
-        repair_timing -hold -hold_margin 0
-    }
-    detailed_placement
-    global_route -end_incremental
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        remove_fillers
+        global_route -start_incremental
+        # Hold is mended only where it misses: with the routing stage's margin,
+        # one round added 1,156 hold buffers on paths that met and lost 230 ps of
+        # setup to the cells they displaced.
+        if {$setup < 0} {
+            repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+        }
+        if {$hold < 0 || $setup < 0} {
+            repair_timing -hold -hold_margin 0
+        }
+        detailed_placement
+        global_route -end_incremental
 
-    # Nets on changed or moved cells lose their wires, so that the router
-    # draws them again from the new guides.
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+        # Nets on changed or moved cells lose their wires, so that the router
+        # draws them again from the new guides.
+        set changed 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+            incr changed
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
         }
-    }
-    puts "eco: round $round, $changed cells changed or added"
+        puts "eco: round $round, $changed cells changed or added"
 
-    detailed_route \
-        -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer \
-        -output_drc $reports/route_drc.rpt \
-        -droute_end_iter $route_iterations \
-        -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
+        detailed_route \
+            -bottom_routing_layer $bottom_layer \
+            -top_routing_layer $top_layer \
+            -output_drc $reports/route_drc.rpt \
+            -droute_end_iter $route_iterations \
+            -verbose 1
+        filler_placement $fill_cells
+        global_connect
+        check_placement -verbose
+    }
 }
 
 # The database and DEF are written before extraction, which drops the

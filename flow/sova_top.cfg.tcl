@@ -16,7 +16,12 @@ set core_margin       1.08
 set edge_gap          6.0
 set block_channel     10.0
 set side_margin       5.0
-set ram_gap           6.0
+
+# The strip between the RAM tops and the partitions holds the receive units
+# and their clock leaves. At 6 um their wires detoured round each other, and
+# the routed top missed setup by 156 ps (run t13), so the strip takes 6 um of
+# the south strip.
+set ram_gap           12.0
 set pair_channel      14.0
 set channel_density   70
 set macro_halo        1.0
@@ -158,6 +163,8 @@ set route_adjustments {M2-M7 0.25}
 set route_hold_margin 5
 set route_iterations  64
 set eco_setup_margin  5
-set eco_rounds        2
+# The router's repair undoes a round that loses. In run t15 three of six
+# rounds were undone, and hold closed only in the fifth.
+set eco_rounds        6
 set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                        FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
