@@ -110,7 +110,9 @@
     "files": [
       "tb/sova_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -70,7 +70,9 @@
       "rtl/top/sova_top.v",
       "tb/sova_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -161,6 +161,7 @@ reason = "a counted resync restarts the count at a unit's first word, so the beg
 [[extra_bench]]
 top      = "chan_tb"
 files    = ["tb/chan_tb.sv"]
+inc      = ["tb"]
 plusargs = ["+case=clean",
             "+case=noisy +part=1 +ready_pct=40 +seed=3",
             "+case=settings +part=2 +ready_pct=10 +seed=5",

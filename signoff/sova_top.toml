@@ -135,6 +135,7 @@ load_ff = 10.0
 [[extra_bench]]
 top      = "sova_tb"
 files    = ["tb/sova_tb.sv"]
+inc      = ["tb"]
 plusargs = ["+case=long +stall_long +blocks=200 +rx_step_khz=100"]
 
 # =============================================================================

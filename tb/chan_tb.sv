@@ -95,7 +95,6 @@ module chan_tb;
 
   // det_p<n>.hex holds {det_rel, det_bits} for one uninterrupted run of all
   // blocks, ordered by block, window, track and beat.
-  string        case_name;
   int           part;
   logic [31:0]  meta    [0:6];
   logic [63:0]  smp_mem [0:CASE_MAX*BLOCK_WORDS-1];
@@ -107,47 +106,16 @@ module chan_tb;
   // Options
   // ==========================================================================
 
-  int           opt_ready_pct;
-  int           opt_seed;
   int           opt_rx_reset;
   int           opt_stop;
   int           opt_core_reset;
-  real          core_period_ns;
   real          rx_period_ns = 4.0;
 
-  // ==========================================================================
-  // Check accounting
-  // ==========================================================================
-
-  int           checks   = 0;
-  int           failures = 0;
-
-  function automatic void fail(string message);
-    failures++;
-    if (failures <= 20)
-      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
-    $error("%s", message);
-  endfunction
-
-  function automatic void check(bit condition, string message);
-    checks++;
-    if (!condition)
-      fail(message);
-  endfunction
+  `include "tb_common.svh"
 
   // ==========================================================================
-  // Clocks
+  // Rx clock
   // ==========================================================================
-
-  bit           clocks_go = 1'b0;
-
-  initial begin : core_clock
-    wait (clocks_go);
-    forever begin
-      #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
-    end
-  end
 
   initial begin : rx_clock
     wait (clocks_go);
@@ -455,6 +423,15 @@ module chan_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // beats are judged from 4 cycles after the release
+  task automatic release_core_reset();
+    core_rst <= 1'b0;
+    ready_grace_until = $realtime + READY_GRACE * rx_period_ns;
+    cycles(4);
+    judging  <= 1'b1;
+    cycles(40);
+  endtask
+
   // core reset with the run cleared, then the run set again
   task automatic core_reset_pulse();
     @(posedge core_clk);
@@ -462,11 +439,7 @@ module chan_tb;
     core_rst <= 1'b1;
     ctl_run  <= 1'b0;
     cycles(RESET_CYCLES);
-    core_rst <= 1'b0;
-    ready_grace_until = $realtime + READY_GRACE * rx_period_ns;
-    cycles(4);
-    judging  <= 1'b1;
-    cycles(40);
+    release_core_reset();
     ctl_run  <= 1'b1;
   endtask
 
@@ -503,6 +476,21 @@ module chan_tb;
     check(idle >= IDLE_CYCLES, $sformatf("sts_idle did not hold %s", where));
   endtask
 
+  // The case is sent again whole once the crossing is ready, with block
+  // numbers that go on from the first pass.
+  task automatic send_case_again(string rest_where, string drain_where);
+    int from;
+    wait_ready();
+    check_at_rest(rest_where);
+    from = plan_count;
+    expect_blocks(case_blocks, case_first + case_blocks, case_blocks * BLOCK_WORDS, 0);
+    plan_preamble();
+    plan_words(case_blocks * BLOCK_WORDS, case_first + case_blocks);
+    feed(from, plan_count);
+    ctl_run <= 1'b0;
+    drain(drain_where);
+  endtask
+
   function automatic int window_floor(int words);
     return (words / WINDOW_WORDS) * WINDOW_WORDS;
   endfunction
@@ -517,20 +505,12 @@ module chan_tb;
 
   initial begin : main
     int all_words;
-    int replay_from;
     int seg_end;
 
     // options
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = "clean";
+    read_common_options();
     if (!$value$plusargs("part=%d", part))
       part = 0;
-    if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 0.952;
-    if (!$value$plusargs("seed=%d", opt_seed))
-      opt_seed = 1;
-    if (!$value$plusargs("ready_pct=%d", opt_ready_pct))
-      opt_ready_pct = 0;
     if (!$value$plusargs("rx_reset=%d", opt_rx_reset))
       opt_rx_reset = -1;
     if ($value$plusargs("rx_hold=%d", opt_rx_reset))
@@ -539,7 +519,6 @@ module chan_tb;
       opt_stop = -1;
     if (!$value$plusargs("core_reset=%d", opt_core_reset))
       opt_core_reset = -1;
-    void'($urandom(opt_seed));
 
     // case files
     meta[0] = 0;
@@ -547,9 +526,7 @@ module chan_tb;
     case_blocks = int'(meta[0]);
     case_first  = meta[1];
     if (case_blocks < 1 || case_blocks > CASE_MAX || part < 0 || part > 3) begin
-      fail($sformatf("case %s partition %0d: bad or missing meta.hex (%0d blocks)", case_name, part, case_blocks));
-      $display("BENCH FAIL");
-      $finish;
+      abort_run($sformatf("case %s partition %0d: bad or missing meta.hex (%0d blocks)", case_name, part, case_blocks));
     end
     all_words = case_blocks * BLOCK_WORDS;
     $readmemh({"tests/cases/", case_name, $sformatf("/smp_p%0d.hex", part)}, smp_mem, 0, all_words - 1);
@@ -571,11 +548,7 @@ module chan_tb;
     cycles(RESET_CYCLES);
     rx_rst_n <= 1'b1;
     cycles(RESET_CYCLES);
-    core_rst <= 1'b0;
-    ready_grace_until = $realtime + READY_GRACE * rx_period_ns;
-    cycles(4);
-    judging <= 1'b1;
-    cycles(40);
+    release_core_reset();
     check_at_rest("after reset");
     ctl_run <= 1'b1;
     wait_ready();
@@ -595,17 +568,9 @@ module chan_tb;
       drain("with the rx reset held");
       drops_allowed = 1'b0;
       check(!rx_rst_n && rx_resets_seen == 1, "rx reset not held or not seen");
-      replay_from = plan_count;
       rx_reset_left = 1;
       wait (rx_rst_n);
-      wait_ready();
-      check_at_rest("after the rx reset");
-      expect_blocks(case_blocks, case_first + case_blocks, all_words, 0);
-      plan_preamble();
-      plan_words(all_words, case_first + case_blocks);
-      feed(replay_from, plan_count);
-      ctl_run <= 1'b0;
-      drain("after the run");
+      send_case_again("after the rx reset", "after the run");
     end else if (opt_rx_reset >= 0) begin
       // The unit being written at the rx reset is dropped and the rest of
       // its block leaves lost. The tape goes on, and from the next block on
@@ -641,16 +606,8 @@ module chan_tb;
       drain("after the run stop");
       drops_allowed = 1'b0;
       check(drops_seen == 1, $sformatf("%0d drops for one partial unit at the run stop", drops_seen));
-      replay_from = plan_count;
       core_reset_pulse();
-      wait_ready();
-      check_at_rest("after the core reset");
-      expect_blocks(case_blocks, case_first + case_blocks, all_words, 0);
-      plan_preamble();
-      plan_words(all_words, case_first + case_blocks);
-      feed(replay_from, plan_count);
-      ctl_run <= 1'b0;
-      drain("after the second run");
+      send_case_again("after the core reset", "after the second run");
     end else if (opt_core_reset >= 0) begin
       // A core reset in mid-run ends everything in flight: what left before
       // it must match the case, and the case sent again afterwards whole.
@@ -658,19 +615,11 @@ module chan_tb;
       plan_preamble();
       plan_words(opt_core_reset, case_first);
       feed(0, plan_count);
-      replay_from = plan_count;
       core_reset_pulse();
       $display("core reset after %0d words, %0d beats taken", opt_core_reset, beats_seen);
       check(beats_seen > 0, "no beat left before the core reset");
       queue_clear();
-      wait_ready();
-      check_at_rest("after the core reset");
-      expect_blocks(case_blocks, case_first + case_blocks, all_words, 0);
-      plan_preamble();
-      plan_words(all_words, case_first + case_blocks);
-      feed(replay_from, plan_count);
-      ctl_run <= 1'b0;
-      drain("after the second run");
+      send_case_again("after the core reset", "after the second run");
     end else begin
       // one uninterrupted run of the whole case
       expect_blocks(case_blocks, case_first, all_words, 0);
@@ -692,11 +641,7 @@ module chan_tb;
   task automatic finish_run();
     $display("checks %0d, failures %0d, beats %0d, lost %0d, mismatches %0d, extra %0d, drops %0d, words %0d of %0d",
              checks, failures, beats_seen, lost_seen, mismatches, extra, drops_seen, words_taken, words_offered);
-    if (failures == 0 && checks > 0 && beats_seen > 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+    close_run(beats_seen > 0);
   endtask
 
   // ==========================================================================
@@ -705,9 +650,7 @@ module chan_tb;
 
   initial begin : watchdog
     #400000;
-    fail("watchdog expired");
-    $display("BENCH FAIL");
-    $finish;
+    abort_run("watchdog expired");
   end
 
 endmodule

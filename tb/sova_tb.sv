@@ -40,11 +40,6 @@ module sova_tb;
   logic [3:0]   smp_valid  = 4'b0;
   logic [3:0]   smp_sync   = 4'b0;
   logic [31:0]  smp_block [4];
-  wire  [3:0]   smp_ready;
-  wire  [127:0] bm_data;
-  wire          bm_valid;
-  wire          bm_last;
-  wire          bm_error;
   logic         bm_ready   = 1'b0;
   logic         reg_clk    = 1'b0;
   logic         reg_rst_n  = 1'b0;
@@ -52,68 +47,16 @@ module sova_tb;
   logic         cfg_we     = 1'b0;
   logic [7:0]   cfg_addr   = 8'h00;
   logic [31:0]  cfg_wdata  = 32'h0;
-  wire          cfg_ack;
-  wire  [31:0]  cfg_rdata;
   logic         scan_en    = 1'b0;
   logic         test_mode  = 1'b0;
   logic [47:0]  scan_in    = 48'h0;
-  wire  [47:0]  scan_out;
 
-  sova_top dut (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .rx_clk0      (rx_clk[0]),
-    .rx_clk1      (rx_clk[1]),
-    .rx_clk2      (rx_clk[2]),
-    .rx_clk3      (rx_clk[3]),
-    .rx_rst_n0    (rx_rst_n[0]),
-    .rx_rst_n1    (rx_rst_n[1]),
-    .rx_rst_n2    (rx_rst_n[2]),
-    .rx_rst_n3    (rx_rst_n[3]),
-    .smp0_data    (smp_data[0]),
-    .smp0_valid   (smp_valid[0]),
-    .smp0_sync    (smp_sync[0]),
-    .smp0_block   (smp_block[0]),
-    .smp0_ready   (smp_ready[0]),
-    .smp1_data    (smp_data[1]),
-    .smp1_valid   (smp_valid[1]),
-    .smp1_sync    (smp_sync[1]),
-    .smp1_block   (smp_block[1]),
-    .smp1_ready   (smp_ready[1]),
-    .smp2_data    (smp_data[2]),
-    .smp2_valid   (smp_valid[2]),
-    .smp2_sync    (smp_sync[2]),
-    .smp2_block   (smp_block[2]),
-    .smp2_ready   (smp_ready[2]),
-    .smp3_data    (smp_data[3]),
-    .smp3_valid   (smp_valid[3]),
-    .smp3_sync    (smp_sync[3]),
-    .smp3_block   (smp_block[3]),
-    .smp3_ready   (smp_ready[3]),
-    .bm_data      (bm_data),
-    .bm_valid     (bm_valid),
-    .bm_last      (bm_last),
-    .bm_error     (bm_error),
-    .bm_ready     (bm_ready),
-    .reg_clk      (reg_clk),
-    .reg_rst_n    (reg_rst_n),
-    .cfg_req      (cfg_req),
-    .cfg_we       (cfg_we),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
-    .cfg_ack      (cfg_ack),
-    .cfg_rdata    (cfg_rdata),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
+  `include "sova_top_dut.svh"
 
   // ==========================================================================
   // Case data
   // ==========================================================================
 
-  string        case_name;
   logic [31:0]  meta      [0:6];
   logic [63:0]  smp_mem0  [0:CASE_MAX*BLOCK_WORDS-1];
   logic [63:0]  smp_mem1  [0:CASE_MAX*BLOCK_WORDS-1];
@@ -159,48 +102,18 @@ module sova_tb;
   int           opt_stopped;
   int           opt_disabled;
   logic [31:0]  opt_tracks_off;
-  int           opt_ready_pct = 0;
   int           opt_rx_step_khz;
   int           opt_blocks;
-  int           opt_seed;
-  real          core_period_ns;
+
+  `include "tb_common.svh"
 
   // ==========================================================================
-  // Check accounting
-  // ==========================================================================
-
-  int           checks = 0;
-  int           failures = 0;
-
-  function automatic void fail(string message);
-    failures++;
-    if (failures <= 20)
-      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
-    $error("%s", message);
-  endfunction
-
-  function automatic void check(bit condition, string message);
-    checks++;
-    if (!condition)
-      fail(message);
-  endfunction
-
-  // ==========================================================================
-  // Clocks
+  // Register and rx clocks
   // ==========================================================================
 
   real          rx_period_ns [4];
   real          rx_phase_ns  [4];
   bit   [3:0]   rx_halt      = 4'b0;
-  bit           clocks_go    = 1'b0;
-
-  initial begin : core_clock
-    wait (clocks_go);
-    forever begin
-      #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
-    end
-  end
 
   initial begin : reg_clock
     wait (clocks_go);
@@ -974,14 +887,7 @@ module sova_tb;
     int          stop_block;
 
     // options
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = "clean";
-    if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 0.952;
-    if (!$value$plusargs("seed=%d", opt_seed))
-      opt_seed = 1;
-    if (!$value$plusargs("ready_pct=%d", opt_ready_pct))
-      opt_ready_pct = 0;
+    read_common_options();
     if (!$value$plusargs("rx_step_khz=%d", opt_rx_step_khz))
       opt_rx_step_khz = 0;
     if (!$value$plusargs("blocks=%d", opt_blocks))
@@ -1005,7 +911,6 @@ module sova_tb;
     opt_newvalues  = $test$plusargs("newvalues");
     opt_realign    = $test$plusargs("realign");
     opt_runstop    = $test$plusargs("runstop");
-    void'($urandom(opt_seed));
 
     // case files
     meta[0] = 0;
@@ -1018,9 +923,7 @@ module sova_tb;
     case_erase_thresh = meta[5];
     case_track_en     = meta[6];
     if (case_blocks < 1 || case_blocks > CASE_MAX) begin
-      fail($sformatf("case %s: bad or missing meta.hex (%0d blocks)", case_name, case_blocks));
-      $display("BENCH FAIL");
-      $finish;
+      abort_run($sformatf("case %s: bad or missing meta.hex (%0d blocks)", case_name, case_blocks));
     end
     $readmemh({"tests/cases/", case_name, "/smp_p0.hex"}, smp_mem0, 0, case_blocks * BLOCK_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/smp_p1.hex"}, smp_mem1, 0, case_blocks * BLOCK_WORDS - 1);
@@ -1526,11 +1429,7 @@ module sova_tb;
   task automatic finish_run();
     $display("checks %0d, failures %0d, blocks %0d, with bm_error %0d, zero %0d, dropped units %0d, excused 0x%0h",
              checks, failures, blocks_seen, blocks_error, blocks_zero, dropped_last, excused_seen);
-    if (failures == 0 && checks > 0 && blocks_seen > 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+    close_run(blocks_seen > 0);
   endtask
 
   // ==========================================================================
@@ -1539,9 +1438,7 @@ module sova_tb;
 
   initial begin : watchdog
     #2000000;
-    fail("watchdog expired");
-    $display("BENCH FAIL");
-    $finish;
+    abort_run("watchdog expired");
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// engine_harness.svh  Engine bench clock, stimulus nets and instance
+// engine_harness.svh  Engine bench clock, nets, instance and shared steps
 // ============================================================================
 
   parameter ENGINES = 4;
@@ -68,3 +68,71 @@
     .win_bits         (win_bits),
     .win_rel          (win_rel)
   );
+
+  // ==========================================================================
+  // Case and scheduler state
+  // ==========================================================================
+
+  reg [31:0] meta [0:6];
+  reg [63:0] samples [0:MAXW-1];
+  string     case_dir;
+  integer    part;
+  integer    stall;
+  integer    tight;
+  integer    first_block;
+  integer    units;
+
+  integer cycle = 0;
+  integer since = 1000;
+  integer base = 0;
+  integer unit = 0;
+  integer round = 0;
+
+  integer compared = 0;
+  integer mismatched = 0;
+  integer protocol = 0;
+  integer next_beat [0:7];
+  integer missing;
+  integer track;
+
+  task automatic read_settings();
+    first_block      = meta[1];
+    cfg_target       = meta[2][29:0];
+    cfg_metric_shift = meta[3][1:0];
+    cfg_rel_shift    = meta[4][1:0];
+  endtask
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+
+  // strobes last one cycle
+  task automatic clear_strobes();
+    cycle      = cycle + 1;
+    pass_start = 1'b0;
+    seg_end    = 1'b0;
+    smp_valid  = 1'b0;
+  endtask
+
+  // one sample a cycle from the cycle after a pass starts
+  task automatic drive_samples();
+    if (since >= 1 && since < P + 1) begin
+      smp_valid = 1'b1;
+      smp_word  = samples[base + since - 1];
+    end
+    since = since + 1;
+  endtask
+
+  task automatic release_reset();
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+  endtask
+
+  task automatic finish_run(bit passed);
+    if (passed) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+    end
+    $finish;
+  endtask

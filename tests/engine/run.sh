@@ -48,6 +48,16 @@ run() {
   fi
 }
 
+# build BENCH DIR, at the size that engines and index name
+build() {
+  local bench=$1
+  local dir=$2
+  mkdir -p "$dir"
+  verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    --top-module "$bench" -GENGINES="$engines" -GINDEX="$index" \
+    -I"$root/tests/engine" -Mdir "$dir" "$root/tests/engine/$bench.sv" $design > "$dir/build.log" 2>&1
+}
+
 # ----------------------------------------------------------------------------
 # Sizes and cases
 # ----------------------------------------------------------------------------
@@ -56,10 +66,7 @@ for size in $sizes; do
   engines=${size%:*}
   index=${size#*:}
   dir=$out/obj_e${engines}_i${index}
-  mkdir -p "$dir"
-  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-       --top-module tb_engine -GENGINES="$engines" -GINDEX="$index" \
-       -I"$root/tests/engine" -Mdir "$dir" "$root/tests/engine/tb_engine.sv" $design > "$dir/build.log" 2>&1; then
+  if ! build tb_engine "$dir"; then
     echo "build failed for ENGINES $engines INDEX $index, see $dir/build.log"
     failed=$((failed + 1))
     continue
@@ -80,7 +87,6 @@ for size in $sizes; do
   done
 done
 
-
 # ----------------------------------------------------------------------------
 # Segment ends, drops and stops
 # ----------------------------------------------------------------------------
@@ -90,10 +96,7 @@ for size in $sizes; do
   index=${size#*:}
   part=$(( (engines + index) % 4 ))
   dir=$out/seg_e${engines}_i${index}
-  mkdir -p "$dir"
-  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-       --top-module tb_segment -GENGINES="$engines" -GINDEX="$index" \
-       -I"$root/tests/engine" -Mdir "$dir" "$root/tests/engine/tb_segment.sv" $design > "$dir/build.log" 2>&1; then
+  if ! build tb_segment "$dir"; then
     echo "build failed for the segment bench, ENGINES $engines INDEX $index, see $dir/build.log"
     failed=$((failed + 1))
     continue

@@ -10,16 +10,8 @@ module tb_engine;
   // Case files
   // ==========================================================================
 
-  reg [31:0] meta [0:6];
-  reg [63:0] samples [0:MAXW-1];
   reg [63:0] expected [0:MAXW-1];
-  string     case_dir;
-  integer    part;
-  integer    stall;
-  integer    tight;
   integer    blocks;
-  integer    first_block;
-  integer    units;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -42,10 +34,7 @@ module tb_engine;
       $readmemh({case_dir, $sformatf("/det64_p%0d.hex", part)}, expected);
     end
     blocks           = meta[0];
-    first_block      = meta[1];
-    cfg_target       = meta[2][29:0];
-    cfg_metric_shift = meta[3][1:0];
-    cfg_rel_shift    = meta[4][1:0];
+    read_settings();
     units            = blocks * 512 / P;
   end
 
@@ -53,28 +42,16 @@ module tb_engine;
   // Scheduler, one segment over the whole case
   // ==========================================================================
 
-  integer since = 1000;
-  integer base = 0;
-  integer unit = 0;
-  integer round = 0;
   integer issued_all = 0;
   integer seg_sent = 0;
-  integer cycle = 0;
   integer gap;
   reg     takes;
 
   always @(negedge clk) begin
-    cycle      = cycle + 1;
-    pass_start = 1'b0;
-    seg_end    = 1'b0;
-    smp_valid  = 1'b0;
-    gap        = tight ? P + 1 : P + 2;
+    clear_strobes();
+    gap = tight ? P + 1 : P + 2;
     if (!rst) begin
-      if (since >= 1 && since < P + 1) begin
-        smp_valid = 1'b1;
-        smp_word  = samples[base + since - 1];
-      end
-      since = since + 1;
+      drive_samples();
       if (!issued_all && since >= gap) begin
         takes = (round * ENGINES + INDEX) < 8;
         if (!takes || eng_ready) begin
@@ -107,10 +84,6 @@ module tb_engine;
   // Beat checker
   // ==========================================================================
 
-  integer compared = 0;
-  integer mismatched = 0;
-  integer protocol = 0;
-  integer next_beat [0:7];
   integer next_window [0:7];
   integer line;
   integer k;
@@ -165,12 +138,8 @@ module tb_engine;
   // Run
   // ==========================================================================
 
-  integer missing;
-  integer track;
-
   initial begin
-    repeat (4) @(negedge clk);
-    rst = 1'b0;
+    release_reset();
     fork
       wait (issued_all && seg_sent);
       begin
@@ -199,12 +168,7 @@ module tb_engine;
     end
     $display("engine %0d of %0d, partition %0d, %0d cycles: %0d beats compared, %0d mismatched, %0d tracks short, %0d protocol errors",
              INDEX, ENGINES, part, cycle, compared, mismatched, missing, protocol);
-    if (compared > 0 && mismatched == 0 && missing == 0 && protocol == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL");
-    end
-    $finish;
+    finish_run(compared > 0 && mismatched == 0 && missing == 0 && protocol == 0);
   end
 
 endmodule

@@ -12,22 +12,14 @@ module tb_segment;
   // Files and options
   // ==========================================================================
 
-  reg [31:0]  meta [0:6];
-  reg [63:0]  samples [0:MAXW-1];
   reg [23:0]  unit_list [0:1023];
   reg [111:0] expected [0:MAXB];
-  string      case_dir;
   string      run_dir;
-  integer     part;
-  integer     stall;
   integer     burst;
-  integer     tight;
   integer     drain;
   integer     delay;
   integer     jitter;
   integer     seed;
-  integer     first_block;
-  integer     units;
   integer     beats;
 
   integer     track_count [0:7];
@@ -62,10 +54,7 @@ module tb_segment;
     $readmemh({case_dir, $sformatf("/smp_p%0d.hex", part)}, samples);
     $readmemh({run_dir, "/units.hex"}, unit_list);
     $readmemh({run_dir, "/expected.hex"}, expected);
-    first_block      = meta[1];
-    cfg_target       = meta[2][29:0];
-    cfg_metric_shift = meta[3][1:0];
-    cfg_rel_shift    = meta[4][1:0];
+    read_settings();
     units            = unit_list[0];
     beats            = expected[0];
     if (!readable({run_dir, "/units.hex"}) || !readable({run_dir, "/expected.hex"}) ||
@@ -92,11 +81,6 @@ module tb_segment;
 
   // drain 0 waits for eng_idle before a new segment, as the partition's
   // scheduler does, and drain 1 starts it as soon as the engines are ready
-  integer cycle = 0;
-  integer since = 1000;
-  integer base = 0;
-  integer unit = 0;
-  integer round = 0;
   integer extra = 0;
   integer seg_wait = 0;
   integer idle_run = 0;
@@ -133,16 +117,9 @@ module tb_segment;
   endfunction
 
   always @(negedge clk) begin
-    cycle      = cycle + 1;
-    pass_start = 1'b0;
-    seg_end    = 1'b0;
-    smp_valid  = 1'b0;
+    clear_strobes();
     if (!rst) begin
-      if (since >= 1 && since < P + 1) begin
-        smp_valid = 1'b1;
-        smp_word  = samples[base + since - 1];
-      end
-      since = since + 1;
+      drive_samples();
 
       idle_run = eng_idle ? idle_run + 1 : 0;
 
@@ -196,10 +173,6 @@ module tb_segment;
   // Output side
   // ==========================================================================
 
-  integer compared = 0;
-  integer mismatched = 0;
-  integer protocol = 0;
-  integer next_beat [0:7];
   integer window_track = -1;
   reg     held = 1'b0;
   reg [111:0] held_beat;
@@ -270,12 +243,8 @@ module tb_segment;
   // Run
   // ==========================================================================
 
-  integer missing;
-  integer track;
-
   initial begin
-    repeat (4) @(negedge clk);
-    rst = 1'b0;
+    release_reset();
     fork
       wait (unit == units && seg_wait == 0 && ends_sent == ends_due);
       begin
@@ -304,12 +273,7 @@ module tb_segment;
     end
     $display("engine %0d of %0d, partition %0d, %0d cycles, %0d units, %0d segments: %0d beats compared, %0d mismatched, %0d tracks short, %0d protocol errors",
              INDEX, ENGINES, part, cycle, units, ends_sent, compared, mismatched, missing, protocol);
-    if (compared == beats && beats > 0 && mismatched == 0 && missing == 0 && protocol == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL");
-    end
-    $finish;
+    finish_run(compared == beats && beats > 0 && mismatched == 0 && missing == 0 && protocol == 0);
   end
 
 endmodule

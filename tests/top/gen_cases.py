@@ -62,11 +62,9 @@ def beats(block, track, window):
     return lines
 
 
-def out_words(block):
-    stream = []
-    for track in range(30):
-        for row in range(56):
-            stream.append(0 if block is None else block["data"][track][row])
+def pack_words(byte_at):
+    """The 105 output words of a block, byte_at(track, row) giving each byte."""
+    stream = [byte_at(track, row) for track in range(30) for row in range(56)]
     words = []
     for w in range(105):
         value = 0
@@ -74,20 +72,14 @@ def out_words(block):
             value |= stream[16 * w + i] << (8 * i)
         words.append(value)
     return words
+
+
+def out_words(block):
+    return pack_words(lambda track, row: 0 if block is None else block["data"][track][row])
 
 
 def out_masks(silent_tracks):
-    stream = []
-    for track in range(30):
-        for row in range(56):
-            stream.append(0 if track in silent_tracks else 0xFF)
-    words = []
-    for w in range(105):
-        value = 0
-        for i in range(16):
-            value |= stream[16 * w + i] << (8 * i)
-        words.append(value)
-    return words
+    return pack_words(lambda track, row: 0 if track in silent_tracks else 0xFF)
 
 
 def flag_words(block, track_en, thresh, silent_parts):
@@ -253,18 +245,7 @@ def write_case(root, name, seed):
 
 def out_masks_partial(windows, silent_tracks):
     """Bytes of windows that never arrived hold whatever the slot held."""
-    stream = []
-    for track in range(30):
-        for row in range(56):
-            known = row // 16 < windows and track not in silent_tracks
-            stream.append(0xFF if known else 0)
-    words = []
-    for w in range(105):
-        value = 0
-        for i in range(16):
-            value |= stream[16 * w + i] << (8 * i)
-        words.append(value)
-    return words
+    return pack_words(lambda track, row: 0xFF if row // 16 < windows and track not in silent_tracks else 0)
 
 
 def main():

@@ -18,7 +18,7 @@ done
 python3 "$root/tests/top/gen_cases.py" "$work/cases"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --top-module tb_top -Mdir "$work/obj" -o tb_top \
+  --top-module tb_top -Mdir "$work/obj" -o tb_top -I"$root/tb" \
   "$root/tests/top/tb_top.sv" "$root/tests/top/tb_chan.sv" "$root/tests/top/tb_ecc.sv" "$root/tests/models/icg_cell.v" \
   $(ls "$root"/rtl/top/*.v | grep -v 'sova_ecc\|sova_gf') $sources > "$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; exit 1; }

@@ -12,77 +12,20 @@ module tb_top;
 
   reg          core_clk = 1'b0;
   reg          reg_clk = 1'b0;
-  reg          rx_clk = 1'b0;
+  reg  [3:0]   rx_clk = 4'h0;
   reg          core_rst_n = 1'b0;
   reg          reg_rst_n = 1'b0;
   reg  [3:0]   rx_rst_n = 4'h0;
   reg          bm_ready = 1'b0;
-  reg          cfg_req = 1'b0;
-  reg          cfg_we = 1'b0;
-  reg  [7:0]   cfg_addr = 8'd0;
-  reg  [31:0]  cfg_wdata = 32'd0;
-  wire         cfg_ack;
-  wire [31:0]  cfg_rdata;
-  wire [127:0] bm_data;
-  wire         bm_valid;
-  wire         bm_last;
-  wire         bm_error;
-  wire [3:0]   smp_ready;
-  wire [47:0]  scan_out;
 
+  `include "sova_top_inputs.svh"
+
+  // the four rx clocks run in phase
   always #476 core_clk = ~core_clk;
   always #5000 reg_clk = ~reg_clk;
   always #2000 rx_clk = ~rx_clk;
 
-  sova_top u_top (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .rx_clk0    (rx_clk),
-    .rx_clk1    (rx_clk),
-    .rx_clk2    (rx_clk),
-    .rx_clk3    (rx_clk),
-    .rx_rst_n0  (rx_rst_n[0]),
-    .rx_rst_n1  (rx_rst_n[1]),
-    .rx_rst_n2  (rx_rst_n[2]),
-    .rx_rst_n3  (rx_rst_n[3]),
-    .smp0_data  (64'd0),
-    .smp0_valid (1'b0),
-    .smp0_sync  (1'b0),
-    .smp0_block (32'd0),
-    .smp0_ready (smp_ready[0]),
-    .smp1_data  (64'd0),
-    .smp1_valid (1'b0),
-    .smp1_sync  (1'b0),
-    .smp1_block (32'd0),
-    .smp1_ready (smp_ready[1]),
-    .smp2_data  (64'd0),
-    .smp2_valid (1'b0),
-    .smp2_sync  (1'b0),
-    .smp2_block (32'd0),
-    .smp2_ready (smp_ready[2]),
-    .smp3_data  (64'd0),
-    .smp3_valid (1'b0),
-    .smp3_sync  (1'b0),
-    .smp3_block (32'd0),
-    .smp3_ready (smp_ready[3]),
-    .bm_data    (bm_data),
-    .bm_valid   (bm_valid),
-    .bm_last    (bm_last),
-    .bm_error   (bm_error),
-    .bm_ready   (bm_ready),
-    .reg_clk    (reg_clk),
-    .reg_rst_n  (reg_rst_n),
-    .cfg_req    (cfg_req),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack),
-    .cfg_rdata  (cfg_rdata),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
-    .scan_in    (48'd0),
-    .scan_out   (scan_out)
-  );
+  `include "sova_top_dut.svh"
 
   // --------------------------------------------------------------------------
   // Case data
@@ -247,10 +190,10 @@ module tb_top;
     reg_write(8'h01, 32'h12345678);
     reg_expect(8'h01, 32'h12345678, "TRACK_EN write");
     repeat (8) @(posedge core_clk);
-    check(u_top.u_chan1.ctl_target == 30'h3FFFFFFF, "ctl_target at partition 1");
-    check(u_top.u_chan3.ctl_metric_shift == 2'd2, "ctl_metric_shift at partition 3");
-    check(u_top.u_chan2.ctl_rel_shift == 2'd3, "ctl_rel_shift at partition 2");
-    check(u_top.u_chan0.ctl_run == 1'b0, "ctl_run low before RUN");
+    check(dut.u_chan1.ctl_target == 30'h3FFFFFFF, "ctl_target at partition 1");
+    check(dut.u_chan3.ctl_metric_shift == 2'd2, "ctl_metric_shift at partition 3");
+    check(dut.u_chan2.ctl_rel_shift == 2'd3, "ctl_rel_shift at partition 2");
+    check(dut.u_chan0.ctl_run == 1'b0, "ctl_run low before RUN");
 
     reg_write(8'h07, 32'h55555555);
     reg_expect(8'h07, 32'h00000000, "BLOCKS_OUT is read-only");
@@ -378,7 +321,7 @@ module tb_top;
       holding = 1'b1;
       repeat (hold_cycles) @(posedge core_clk);
       if (blocks > 14)
-        check(u_top.u_blkctl.alloc_count == 14, "every slot held while the output is stalled");
+        check(dut.u_blkctl.alloc_count == 14, "every slot held while the output is stalled");
       holding = 1'b0;
     end
 
@@ -387,8 +330,8 @@ module tb_top;
 
     // Stop
     cycles = 0;
-    while (!(&{u_top.u_chan0.sts_idle, u_top.u_chan1.sts_idle,
-               u_top.u_chan2.sts_idle, u_top.u_chan3.sts_idle}) && cycles < 100000) begin
+    while (!(&{dut.u_chan0.sts_idle, dut.u_chan1.sts_idle,
+               dut.u_chan2.sts_idle, dut.u_chan3.sts_idle}) && cycles < 100000) begin
       @(posedge core_clk);
       cycles = cycles + 1;
     end
@@ -414,13 +357,13 @@ module tb_top;
     if (ctrl[2] != 0) begin
       check(value[9] == 1'b1, "a new run starts after closing");
       repeat (8) @(posedge core_clk);
-      check(u_top.u_chan0.ctl_run == 1'b1, "ctl_run rises after closing");
+      check(dut.u_chan0.ctl_run == 1'b1, "ctl_run rises after closing");
       reg_write(8'h00, 32'h00000000);
       repeat (200) @(posedge core_clk);
     end
     reg_read(8'h06, value);
     check(value[9] == 1'b0, "STATUS.ACTIVE clear after the stop");
-    check(u_top.u_chan0.ctl_run == 1'b0, "ctl_run low after the stop");
+    check(dut.u_chan0.ctl_run == 1'b0, "ctl_run low after the stop");
 
     wait_blocks(blocks, 100000);
     repeat (50) @(posedge core_clk);
@@ -430,8 +373,8 @@ module tb_top;
     check(blocks_bad == 0, $sformatf("%0d blocks with wrong words", blocks_bad));
     check(unknown_bad == 0, $sformatf("%0d cycles with an unknown control output", unknown_bad));
     check(hold_bad == 0, $sformatf("%0d cycles where a stalled word changed", hold_bad));
-    check(u_top.u_ecc.flag_errors == 0, "flag words at decode");
-    check(u_top.u_ecc.decoded == blocks - ctrl[6], $sformatf("%0d blocks decoded", u_top.u_ecc.decoded));
+    check(dut.u_ecc.flag_errors == 0, "flag words at decode");
+    check(dut.u_ecc.decoded == blocks - ctrl[6], $sformatf("%0d blocks decoded", dut.u_ecc.decoded));
     reg_expect(8'h07, blocks, "BLOCKS_OUT");
     reg_expect(8'h08, ctrl[5], "BLOCKS_ERROR");
     reg_expect(8'h09, ctrl[6], "BLOCKS_LOST");

@@ -29,7 +29,10 @@ for file in "$root"/rtl/lib/*.v "$root"/rtl/chan/*.v "$root"/rtl/top/*.v "$root"
   sources+=("$file")
 done
 sources+=("$root/tests/xcheck/tb_xcheck.sv")
-printf '%s\n' "${sources[@]}" > "$out/files.f"
+{
+  echo "+incdir+$root/tb"
+  printf '%s\n' "${sources[@]}"
+} > "$out/files.f"
 
 # ----------------------------------------------------------------------------
 # Simulator command from the tool settings

@@ -43,64 +43,10 @@ module tb_xcheck;
   // Design
   // ---------------------------------------------------------------------------
 
-  wire [127:0] bm_data;
-  wire         bm_valid;
-  wire         bm_last;
-  wire         bm_error;
-  wire         cfg_ack;
-  wire [31:0]  cfg_rdata;
-  wire [3:0]   smp_ready;
-  wire [47:0]  scan_out;
+  logic       bm_ready = 1'b1;
 
-  sova_top u_top (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
-    .rx_clk0     (rx_clk[0]),
-    .rx_clk1     (rx_clk[1]),
-    .rx_clk2     (rx_clk[2]),
-    .rx_clk3     (rx_clk[3]),
-    .rx_rst_n0   (rx_rst_n[0]),
-    .rx_rst_n1   (rx_rst_n[1]),
-    .rx_rst_n2   (rx_rst_n[2]),
-    .rx_rst_n3   (rx_rst_n[3]),
-    .smp0_data   (64'd0),
-    .smp0_valid  (1'b0),
-    .smp0_sync   (1'b0),
-    .smp0_block  (32'd0),
-    .smp0_ready  (smp_ready[0]),
-    .smp1_data   (64'd0),
-    .smp1_valid  (1'b0),
-    .smp1_sync   (1'b0),
-    .smp1_block  (32'd0),
-    .smp1_ready  (smp_ready[1]),
-    .smp2_data   (64'd0),
-    .smp2_valid  (1'b0),
-    .smp2_sync   (1'b0),
-    .smp2_block  (32'd0),
-    .smp2_ready  (smp_ready[2]),
-    .smp3_data   (64'd0),
-    .smp3_valid  (1'b0),
-    .smp3_sync   (1'b0),
-    .smp3_block  (32'd0),
-    .smp3_ready  (smp_ready[3]),
-    .bm_data     (bm_data),
-    .bm_valid    (bm_valid),
-    .bm_last     (bm_last),
-    .bm_error    (bm_error),
-    .bm_ready    (1'b1),
-    .reg_clk     (reg_clk),
-    .reg_rst_n   (reg_rst_n),
-    .cfg_req     (1'b0),
-    .cfg_we      (1'b0),
-    .cfg_addr    (8'd0),
-    .cfg_wdata   (32'd0),
-    .cfg_ack     (cfg_ack),
-    .cfg_rdata   (cfg_rdata),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
-    .scan_in     (48'd0),
-    .scan_out    (scan_out)
-  );
+  `include "sova_top_inputs.svh"
+  `include "sova_top_dut.svh"
 
   // ---------------------------------------------------------------------------
   // Checks
