@@ -163,7 +163,7 @@ set route_adjustments {M2-M7 0.25}
 set route_hold_margin 5
 set route_iterations  64
 set eco_setup_margin  5
-# The router's repair undoes a round that loses. In run t15 three of six
+# The router's repair undoes a round that loses. In run t15 two of six
 # rounds were undone, and hold closed only in the fifth.
 set eco_rounds        6
 set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L

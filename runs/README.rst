@@ -17,7 +17,10 @@ and routed runs the extracted routed database (hold at FF). Partition runs
 are sova_chan at ENGINES = 4. Top runs up to t8 use the partition's placed
 views, later ones its routed views. Slacks are in ps, areas in um2 of
 standard cells (macros, taps and fill excluded). Overflow is that of the
-global route, and DRC the router's own count of violations. The RTL was
+global route, and DRC the router's own count of violations. For a routed
+run the overflow is that of the routing stage's global route after its
+repair, which detailed routing then clears. Runs c15 to c19 and t10 to t12
+did not keep that figure, and the 0 given for them before was not it. The RTL was
 still being written during runs c1 to t7, so their cell counts differ.
 
 =====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
@@ -44,17 +47,21 @@ c12    chan   placement   +57.2   0         +10.7    0         -     11,192   cl
 t8     top    placement   +70.6   0         +40.9    0         -     6,880    clean checkout, d3b2e7f
 c13    chan   clock tree  +33.9   0         +5.8 FF  -         -     11,339   see c13, estimated wires
 c14    chan   routed      -       -         -        0         883   -        see c14, macro pin phase
-c15    chan   routed      +13.7   0         +6.9 FF  0         0     11,560   see c14, clock misses
-c16    chan   routed      +20.2   0         +6.8 FF  0         0     -        see c14, skew bound 20
-c17    chan   ECO         +6.6    0         +6.9 FF  0         0     -        see c14, first ECO
-c18    chan   routed      +58.2   0         +6.6 FF  0         0     -        see c14
-c19    chan   ECO         -37.7   -37.7     +8.8 FF  0         0     -        see c14, loop across macro
-c20    chan   routed      +56.9   0         +5.6 FF  0         0     11,544   survivor macros outward
+c15    chan   routed      +13.7   0         +6.9 FF  -         0     11,560   see c14, clock misses
+c16    chan   routed      +20.2   0         +6.8 FF  -         0     -        see c14, skew bound 20
+c17    chan   ECO         +6.6    0         +6.9 FF  -         0     -        see c14, first ECO
+c18    chan   routed      +58.2   0         +6.6 FF  -         0     -        see c14
+c19    chan   ECO         -37.7   -37.7     +8.8 FF  -         0     -        see c14, loop across macro
+c20    chan   routed      +56.9   0         +5.6 FF  528       0     11,544   survivor macros outward
 t9     top    global rt.  -89 GR  -         -        17,158    -     -        see t09, stopped
-t10    top    routed      -260.1  -20,403   +11.7 FF 0         0     -        see t09, scan_en bound
-t11    top    routed      -188.5  -11,319   -0.6 FF  0         0     -        see t09
-t12    top    routed      +6.9    0         +0.3 FF  0         0     -        see t09, density 0.80
-t13    top    routed      -156.5  -5,996    +0.3 FF  0         0     -        see t09, after 31f21df
+t10    top    routed      -260.1  -20,403   +11.7 FF -         0     -        see t09, scan_en bound
+t11    top    routed      -188.5  -11,319   -0.6 FF  -         0     -        see t09
+t12    top    routed      +6.9    0         +0.3 FF  -         0     -        see t09, density 0.80
+t13    top    routed      -156.5  -5,996    +0.3 FF  423       0     -        see t09, after 31f21df
+t14    top    ECO         -107.7  -25,018   -8.1 FF  -         0     -        see t14, t13 with repair hook
+t15    top    ECO         -107.7  -25,050   +0.3 FF  -         0     -        see t14, six rounds
+t16    top    routed      +43.7   0         +5.4 FF  347       0     -        see t14, 12 um strip
+t17    top    routed      +43.7   0         +5.4 FF  347       0     7,371    see t14, 8 threads, cfbf134
 =====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
 
 2 Latest placement
