@@ -682,13 +682,20 @@ Layer  Direction    Width    Spacing   Pitch    Use
 =====  ===========  =======  ========  =======  ============================
 M1     horizontal   0.018    rows      0.54     rails, both levels
 M2     horizontal   0.018    rows      0.54     rails, both levels
-M5     vertical     0.120    0.072     5.4      straps, both levels
+M5     vertical     0.120    0.072     3.6      straps, partition
+M5     vertical     0.120    0.072     1.08     over the register files
+M5     vertical     0.120    0.072     5.4      straps, top
 M6     horizontal   0.288    0.096     5.4      straps, the partition's pins
 M7     vertical     0.544    0.096     10.8     top only
 =====  ===========  =======  ========  =======  ============================
 
 Widths, spacings and pitches are in um. The register files and RAMs carry
-their supplies as M4 bars, which M5 straps join over the macro. The top's
+their supplies as M4 bars, which M5 straps join over the macro. Each
+register file draws about 3 mW, and with the partition's 5.4 um pitch one
+strap of each net crossed it and dropped 1.9% there, so the register files
+get M5 straps of their own at 1.08 um, joined to M4 and M6. The partition's
+other straps stand at 3.6 um, because the cells at the short row ends
+beside the macros dropped 1.07% at 5.4 um. The top's
 M7 straps join the partitions' M6 pins. The V6 cuts between M6 and M7 are
 placed at a 0.078 um pitch, because the default cut arrays break the
 cut spacing rule.

@@ -29,11 +29,16 @@ set bus_share         3
 set rail_width        0.018
 set m5_width          0.12
 set m5_spacing        0.072
-set m5_pitch          5.4
+set m5_pitch          3.6
 set m6_width          0.288
 set m6_spacing        0.096
 set m6_pitch          5.4
 set pin_layer         M6
+
+# straps over the register files
+set macro_m5_width    0.12
+set macro_m5_spacing  0.072
+set macro_m5_pitch    1.08
 
 # =============================================================================
 # Scan

@@ -26,6 +26,18 @@ proc place_pair {west east x y} {
     set east_x [expr {$x + $west_width + $::pair_channel}]
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
     place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
+
+    # The macro rows snap up to a track, which can lift a pair at the core's
+    # top edge past it, so such a pair steps down a track at a time.
+    set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / 1000.0}]
+    set core_top [[$::block getCoreArea] yMax]
+    while {max([[$west getBBox] yMax], [[$east getBBox] yMax]) > $core_top} {
+        set y [expr {$y - $pitch}]
+        $west setPlacementStatus PLACED
+        $east setPlacementStatus PLACED
+        place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+        place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
+    }
     foreach inst [list $west $east] {
         $inst setPlacementStatus FIRM
     }
