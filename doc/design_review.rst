@@ -142,18 +142,20 @@ minor otherwise.
      - A planned offset is the midpoint of its SS and FF values (-60 ps,
        about -75 and -45). Macro hold is derived at FF.
      - Scheduled-group table at SS and FF from the routed databases
-       (``make clocks-routed``): the partition's groups are within 13 ps
-       of plan at both corners (run c20); the top's ilv_ram misses by
-       48 ps (run t13, listed in ``signoff/pending``). FF hold report at
-       the macro inputs (``make report-macro-hold``): +21.0 ps in the
-       partition (c20), +46.1 ps at the top (t13).
+       (``make clocks-routed``): in the partition engine_ram and
+       xing_write are within 12 ps of plan at both corners, and xing_read
+       misses by 23.0 ps at SS and 26.1 ps at FF (run c22, listed in
+       ``signoff/pending``); the top's ilv_ram is within 14.2 ps (run
+       t18). FF hold report at the macro inputs (``make
+       report-macro-hold``): +25.1 ps in the partition (c22), +60.1 ps at
+       the top (t18).
    * - R13
      - minor
      - The crossing macros' write ports had no offset, so about 576 pins
        miss hold by about 25 ps at FF.
      - Group xing_write on the crossing macros' write clocks.
-     - FF hold report on the crossing write pins: +17.6 ps over 272 pins
-       (run c20, ``make report-macro-hold``).
+     - FF hold report on the crossing write pins: +14.9 ps over 272 pins
+       (run c22, ``make report-macro-hold``).
    * - R14
      - minor
      - The plan's 58% counts cells over core less macros, while the
@@ -176,8 +178,8 @@ minor otherwise.
        port flops while the check passes.
      - Sample budgets count from the ``rx_clk`` pin.
      - FF hold report on the ``smp_`` inputs with the pin reference:
-       +17.6 ps in the partition (c20) and +33.0 ps at the top's ports
-       (t13).
+       +14.9 ps in the partition (c22) and +30.3 ps at the top's ports
+       (t18).
    * - R17
      - not adopted
      - The locked cell ceilings (126,000 and 70,000) let the size check pass
@@ -195,8 +197,9 @@ minor otherwise.
        view, which the project's own clock report gives.
      - Own clock report on the routed databases (``make clocks-routed``)
        and flat timing across the levels (``make report-flat``): the
-       partition meets its targets (run c20); the top's tree misses skew
-       and insertion across levels (run t13, listed in
+       partition meets insertion and skew (run c22); the top meets its
+       own skew and insertion, and across levels 581.1 ps of insertion
+       and 122.3 ps of skew at SS against 650 and 120 (run t18, listed in
        ``signoff/pending``).
    * - R19
      - serious

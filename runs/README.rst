@@ -62,6 +62,9 @@ t14    top    ECO         -107.7  -25,018   -8.1 FF  -         0     -        se
 t15    top    ECO         -107.7  -25,050   +0.3 FF  -         0     -        see t14, six rounds
 t16    top    routed      +43.7   0         +5.4 FF  347       0     -        see t14, 12 um strip
 t17    top    routed      +43.7   0         +5.4 FF  347       0     7,371    see t14, 8 threads, cfbf134
+c21    chan   routed      +28.5   0         +5.2 FF  -         0     -        see c21, grid, 4 threads
+c22    chan   routed      +35.0   0         +5.6 FF  1,635     0     11,658   see c21, grid, fda04d4
+t18    top    routed      +54.6   0         +8.5 FF  109       0     7,476    see c21, on c22 views
 =====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
 
 2 Latest placement
