@@ -16,14 +16,14 @@ COMPONENTS 12 ;
     - u_chan1 sova_chan + FIXED ( 168144 107660 ) N ;
     - u_chan2 sova_chan + FIXED ( 338208 107660 ) N ;
     - u_chan3 sova_chan + FIXED ( 492272 107660 ) N ;
-    - ram0 fakeram_256x128 + FIXED ( 58392 17660 ) FN ;
-    - ram1 fakeram_256x128 + FIXED ( 89112 17660 ) N ;
-    - ram2 fakeram_256x128 + FIXED ( 220456 17660 ) FN ;
-    - ram3 fakeram_256x128 + FIXED ( 251176 17660 ) N ;
-    - ram4 fakeram_256x128 + FIXED ( 382520 17660 ) FN ;
-    - ram5 fakeram_256x128 + FIXED ( 413240 17660 ) N ;
-    - ram6 fakeram_256x128 + FIXED ( 544584 17660 ) FN ;
-    - ram7 fakeram_256x128 + FIXED ( 575304 17660 ) N ;
+    - ram0 fakeram_256x128 + FIXED ( 58392 11660 ) FN ;
+    - ram1 fakeram_256x128 + FIXED ( 89112 11660 ) N ;
+    - ram2 fakeram_256x128 + FIXED ( 220456 11660 ) FN ;
+    - ram3 fakeram_256x128 + FIXED ( 251176 11660 ) N ;
+    - ram4 fakeram_256x128 + FIXED ( 382520 11660 ) FN ;
+    - ram5 fakeram_256x128 + FIXED ( 413240 11660 ) N ;
+    - ram6 fakeram_256x128 + FIXED ( 544584 11660 ) FN ;
+    - ram7 fakeram_256x128 + FIXED ( 575304 11660 ) N ;
 END COMPONENTS
 
 END DESIGN
