@@ -36,3 +36,9 @@ name = "rx_clk*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.095]
+
+# Outline frozen with the RTL: the partition sized for 58% placement
+# utilization from its synthesized area, 152.07 x 146.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 22300

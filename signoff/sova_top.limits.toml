@@ -90,3 +90,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_detect_gsps"    # lowest partition's sustained detection rate, Gsample/s
 min = 2.0
+
+# Outline frozen with the RTL: four partitions in a row with 10 um
+# channels, 650.4 x 260 um
+[[goal]]
+figure = "die_area_um2"
+max = 169200
