@@ -542,32 +542,38 @@ hold both by case analysis and do not read it.
 8.1 Partition
 -------------
 
-The partition is sized from its first synthesis, so that the placement
-utilization (standard cells and taps over the core less the macros) is
-58% once every flop has its scan twin. The derivation is given in the
-following table for ENGINES = 4.
+The partition outline is frozen. It was sized from the frozen synthesis,
+so that the placement utilization (standard cells and taps over the core
+less the macros) is 58% once every flop has its scan twin, and the
+floorplan script holds it as numbers. A later netlist changes the
+utilization that the floorplan reports, not the outline. The derivation
+is given in the following table for ENGINES = 4.
 
 ===================================  ===============  ========================
 Item                                 Value            Source
 ===================================  ===============  ========================
-Standard cells                       64,421           synthesis
-Registers (scan twins)               16,484 (16,460)  synthesis, scan swap
-Standard cell area                   9,644 um2        synthesis
+Standard cells                       64,960           synthesis
+Registers (scan twins)               16,485 (16,461)  synthesis, scan swap
+Standard cell area                   9,682 um2        synthesis
 Scan swap gain                       1,201 um2        SDFHx1 1.350 um against
                                                       DFFHQNx1 1.080 um wide
 Taps                                 1.2%             tap pitch 25 um
-Placed cell area                     10,975 um2       (9,644 + 1,201) x 1.012
+Placed cell area                     11,014 um2       (9,682 + 1,201) x 1.012
 Macro area                           2,622 um2        six 8.36 x 33.6 and four
                                                       8.36 x 28.0
-Core area                            21,544 um2       2,622 + 10,975 / 0.58
-Core                                 149.47 x 144.18  aspect 0.964, 0.54 um rows
-Die                                  151.63 x 146.34  1.08 um core margin
+Core area                            21,612 um2       2,622 + 11,014 / 0.58
+Core                                 149.904 x        0.54 um rows, 0.054 um
+                                     144.180          sites
+Die                                  152.064 x        1.08 um core margin,
+                                     146.340          22,253 um2
 ===================================  ===============  ========================
 
 The partition is therefore about 8% wider and taller than the first
-outline of 140 x 135 um, because synthesis gives 2% to 4% more cells
-than the estimate and the scan twins add 12% to the cell area. The
-placed utilization after repair is 59.3% (64.3% with the macros). The crossing pair stands at the north edge
+outline of 140 x 135 um, because synthesis gives 3% more cells than the
+estimate and the scan twins add 12% to the cell area. The 58% target is
+judged on the floorplan's figure, because it is the one that sized the
+outline. Repair, the clock tree and hold buffers add cells later, and the
+utilization report gives the placed and routed figures beside it. The crossing pair stands at the north edge
 centre. Each pair places its west macro mirrored (MY), so that both pin
 edges face a 14.1 um channel and the pair is 30.816 um wide (section 12
 gives the reason for the odd width). The four engine pairs stand at the
@@ -606,8 +612,10 @@ exactly those tracks open.
 The four partitions stand in a row along the north edge, west to east in
 instance order, 6 um below the die edge, with 10 um channels between them
 and a 5 um margin at each side. The width follows from the partition, and
-is 2 x 5 + 4 x 151.63 + 3 x 10 + 2 x 1.08 = 648.7 um, against the first
-outline of 600 um. The height stays at 260 um. Below each partition its
+is 2 x 5 + 4 x 152.064 + 3 x 10 = 648.256 um, rounded up to the 0.054 um
+site, plus 2 x 1.08 um of core margin, which gives 650.430 um against the
+first outline of 600 um. The height stays at 260 um, so the die is
+169,112 um2. The floorplan script holds the outline as numbers. Below each partition its
 two fakeram_256x128 stand upright 12 um under the partition, the west one
 mirrored, with a 14 um channel between them, under the same 70% partial
 blockage. The receive unit lies in the strip between the RAM tops and the

@@ -11,8 +11,6 @@ set block_masters     {}
 # Floorplan
 # =============================================================================
 
-set target_util       0.58
-set aspect            0.964
 set core_margin       1.08
 set pair_channel      14.096
 set channel_density   70

@@ -1,8 +1,7 @@
 # =============================================================================
-# sova_chan_size.tcl  Partition size from the netlist's area
+# sova_chan_size.tcl  Partition outline and its utilization
 # =============================================================================
 
-# Core area is the macros plus the standard cells at the target utilization.
 # The cell area counts the scan swap ahead (SDFH against DFFHQN) and the taps.
 set cell_area  0.0
 set macro_area 0.0
@@ -20,15 +19,15 @@ foreach inst [$block getInsts] {
         set flop_gain [expr {$flop_gain + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / 1e6}]
     }
 }
-set tap_share 0.012
+set tap_share   0.012
 set placed_area [expr {($cell_area + $flop_gain) * (1.0 + $tap_share)}]
-set core_area   [expr {$macro_area + $placed_area / $target_util}]
-set row_height  0.270
-set site_width  0.054
-set core_height [expr {round(sqrt($core_area * $aspect) / (2 * $row_height)) * 2 * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# The outline is frozen at what 58% placement utilization gave from the
+# frozen synthesis, so a later netlist changes the utilization, not the size.
+set core_width  149.904
+set core_height 144.180
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, scan gain %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-          $cell_area $flop_gain $macro_area $core_width $core_height $die_width $die_height]
-
+set utilization [expr {$placed_area / ($core_width * $core_height - $macro_area)}]
+puts [format "floorplan: cells %.0f um2, scan gain %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+          $cell_area $flop_gain $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]

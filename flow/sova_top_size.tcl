@@ -1,5 +1,5 @@
 # =============================================================================
-# sova_top_size.tcl  Top size from the partition row
+# sova_top_size.tcl  Top outline
 # =============================================================================
 
 # Four partitions in a row with channels between them and a side margin.
@@ -12,7 +12,9 @@ foreach inst [$block getInsts] {
         incr partitions
     }
 }
-set site_width 0.054
-set die_width  [expr {ceil((2 * $side_margin + $partitions * $chan_width + ($partitions - 1) * $block_channel) / $site_width) * $site_width + 2 * $core_margin}]
+
+# Frozen outline: the row of four partitions, three channels and two side
+# margins, rounded up to the site, plus the core margin.
+set die_width  650.430
 puts [format "floorplan: %d partitions of %.2f x %.2f um, die %.2f x %.2f um" \
           $partitions $chan_width $chan_height $die_width $die_height]
