@@ -86,7 +86,7 @@ build/$(1)/scan.odb: build/$(1)/scan.inputs
 	$$(call run,$(1),flow/scan_swap.tcl,scan,^scan swap:)
 
 build/$(1)/place.inputs: build/$(1)/scan.odb FORCE
-	$$(call inputs,$$@,$$< $(5) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/place.tcl flow/scan_stitch.tcl,$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(5) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl,$$(DONT_USE))
 
 build/$(1)/place.odb: build/$(1)/place.inputs
 	$$(call run,$(1),flow/place.tcl,place,^scan stitch:|^worst slack|^tns)
@@ -130,7 +130,7 @@ $(eval $(call level_rules,$(TOP),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_MACROS),$(TO
 define cts_rules
 
 build/$(1)/cts.inputs: build/$(1)/place.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/read_lefs.tcl flow/$(1).cfg.tcl flow/clock_groups.tcl flow/cts.tcl,$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(2) flow/read_lefs.tcl flow/$(1).cfg.tcl flow/clock_groups.tcl flow/clock_taps.tcl flow/cts.tcl flow/port_buffers.tcl,$$(DONT_USE))
 
 build/$(1)/cts.odb: build/$(1)/cts.inputs
 	$$(call run,$(1),flow/cts.tcl,cts,^cts (group|tap)|^register mean|^worst|^TNS|^hold buffers)
@@ -173,13 +173,13 @@ STREAM_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 define route_rules
 
 build/$(1)/route.inputs: build/$(1)/cts.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/route.tcl $$(wildcard tools/hooks/estimate.tcl),$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/route.tcl flow/port_buffers.tcl $$(wildcard tools/hooks/estimate.tcl),$$(DONT_USE))
 
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$$(call run,$(1),flow/route.tcl,route,^route|^\[INFO DRT-0199\]|^\[INFO GRT-0096\])
 
 build/$(1)/eco.inputs: build/$(1)/route.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/eco.tcl $$(wildcard tools/hooks/eco_repair.tcl),$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(2) flow/load_corners.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/eco.tcl flow/clock_groups.tcl flow/clock_taps.tcl $$(wildcard tools/hooks/eco_repair.tcl),$$(DONT_USE))
 
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$$(call run,$(1),flow/eco.tcl,eco,^eco|^\[INFO DRT-0199\])

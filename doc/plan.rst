@@ -741,14 +741,23 @@ to its ``scan_out`` port through any buffers that repair added.
 
 Both levels are routed after their clock trees. Global routing keeps a
 quarter of every layer's tracks in reserve (M2 to M6 in the partition, M2
-to M7 at the top). Two repair rounds then size and buffer on global-route
-parasitics, and each is routed again incrementally, because nets rerouted
-around crowded spots can undo a round's repair. Filler cells of every
-threshold close the rows before detailed routing. An ECO stage extracts the
-routed database and, only where setup or hold misses, repairs on the
-extracted parasitics, takes the wires off the nets of changed or moved
-cells and routes them again. The kit gives one set of extraction rules, so
-SS and FF share one SPEF.
+to M7 at the top). One repair round then sizes and buffers on global-route
+parasitics and is routed again incrementally, because nets rerouted around
+crowded spots can undo a round's repair. Every data port keeps a buffer of
+its own through each repair, because setup repair takes port buffers out,
+and the floorplan check fails a data port whose net has no buffer. Filler cells of every
+threshold close the rows before detailed routing.
+
+An ECO stage works on the routed database. It first retunes the scheduled
+taps on extracted wires, because the tree stage chose them on estimated
+wires. A member that lands more than 10 ps from its plan at SS or FF gets
+its tap on the tree net whose extracted arrival, plus the tap's measured
+delay, lands nearest the plan, or else another drive of its tap buffer.
+The moved nets are routed again, and up to three such passes run. The
+stage then extracts the database and, only where setup or hold misses,
+repairs on the extracted parasitics, takes the wires off the nets of
+changed or moved cells and routes them again. The kit gives one set of
+extraction rules, so SS and FF share one SPEF.
 
 The register files' pins are 24 nm squares on M4 at the macro edge,
 between M4 supply bars that end 48 nm short of it. Where an M3 track

@@ -51,6 +51,8 @@ set_wire_rc -clock -layer $cts_wire_layer
 # =============================================================================
 
 source flow/clock_groups.tcl
+source flow/clock_taps.tcl
+source flow/port_buffers.tcl
 set scheduled [scheduled_members $block]
 foreach group [dict keys $cts_offsets] {
     set count [llength [lsearch -all -index 0 $scheduled $group]]
@@ -117,69 +119,6 @@ estimate_parasitics -placement
 # =============================================================================
 # Scheduled taps
 # =============================================================================
-
-# latency of a rising clock edge at a pin, midway between early and late
-proc clock_arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return ""
-}
-
-proc register_mean {clock scene} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        set master [get_property [$pin instance] ref_name]
-        if {$master in $::macro_masters || $master in $::block_masters} continue
-        set time [clock_arrival $pin $scene]
-        if {$time eq ""} continue
-        set total [expr {$total + $time}]
-        incr count
-    }
-    expr {$count ? $total / $count : 0.0}
-}
-
-# Nets of a clock tree, from the root through buffers only. Nets behind
-# clock gates are left out, because the macros are never gated, and so are
-# the taps of other macros.
-proc tree_nets {root_net} {
-    set found {}
-    set queue [list $root_net]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set master [[$iterm getInst] getMaster]
-            if {![string match BUF* [$master getName]]} continue
-            if {[string match clock_tap_* [[$iterm getInst] getName]]} continue
-            if {[string match clock_feed_* [[$iterm getInst] getName]]} continue
-            foreach out [[$iterm getInst] getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend queue [$out getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# {distance pin} of the pin of a net nearest to a point, in um
-proc nearest_pin {net x y} {
-    set best [list 1e9 ""]
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] ok px py
-        if {!$ok} continue
-        set distance [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]
-        if {$distance < [lindex $best 0]} {
-            set best [list $distance [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $best
-}
 
 proc measure_means {} {
     upvar register_means means
@@ -431,6 +370,7 @@ foreach inst [$block getInsts] {
     dict set before_hold [$inst getName] 1
 }
 repair_timing -hold -hold_margin $cts_hold_margin
+restore_port_buffers cts
 
 # =============================================================================
 # Detailed placement
@@ -440,6 +380,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $cts_hold_margin
+restore_port_buffers cts_legal
 detailed_placement
 check_placement -verbose
 

@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE)
 set reports $build/reports
 file mkdir $reports
+set_cut_resistances
 
 foreach pattern {clock_tap_* clock_delay_* clock_feed_*} {
     set cells [get_cells -quiet $pattern]
@@ -26,6 +27,99 @@ proc slacks {} {
 }
 
 # =============================================================================
+# Extraction and routing
+# =============================================================================
+
+define_process_corner -ext_model_index 0 X
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# Port budgets count from the clock arrivals of the built tree, so the SDC
+# is read again after every SPEF.
+proc extract_and_read {} {
+    global platform build sdc_files
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/eco_extracted.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/eco_extracted.spef
+    }
+    set ::clock_tree_built 1
+    foreach file $sdc_files {
+        read_sdc $file
+    }
+    set_propagated_clock [all_clocks]
+}
+
+proc cell_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $places
+}
+
+# Wires come off the given nets and off every net on a cell changed or
+# moved since the snapshot, so that the router draws them again from the
+# new guides. Returns the count of such cells.
+proc drop_wires {before nets} {
+    set changed 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            lappend nets [$iterm getNet]
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $changed
+}
+
+proc route_again {} {
+    global reports route_iterations fill_cells bottom_layer top_layer
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
+        -output_drc $reports/route_drc.rpt \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+
+# =============================================================================
+# Scheduled taps
+# =============================================================================
+
+# The taps were chosen on estimated wires and land off their plans once
+# routed. Each pass measures them on extracted wires and moves those that
+# miss, ahead of timing repair, so that repair sees the final clock wires.
+source flow/clock_groups.tcl
+source flow/clock_taps.tcl
+set extracted 0
+for {set pass 1} {$pass <= $eco_tap_passes} {incr pass} {
+    extract_and_read
+    set extracted 1
+    set moves [retune_taps $pass [expr {$pass == $eco_tap_passes}]]
+    if {![llength $moves]} break
+
+    set before [cell_places]
+    remove_fillers
+    global_route -start_incremental
+    set nets [apply_taps $moves]
+    detailed_placement
+    global_route -end_incremental
+    set changed [drop_wires $before $nets]
+    puts "eco tap: pass $pass, [llength $moves] taps moved, $changed cells changed or moved"
+    route_again
+    set extracted 0
+}
+
+# =============================================================================
 # Repair rounds
 # =============================================================================
 
@@ -33,78 +127,47 @@ proc slacks {} {
 # repairs on the extracted parasitics. Repair sizes cells first and buffers
 # only where sizing cannot close, and the router then mends the nets whose
 # cells changed or moved.
-define_process_corner -ext_model_index 0 X
-lassign [split $signal_layers -] bottom_layer top_layer
-
-proc extract_and_read {} {
-    global platform build
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/eco_extracted.spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $build/eco_extracted.spef
-    }
-}
-
 if {[file exists tools/hooks/eco_repair.tcl]} {
     # The router's own repair command runs the rounds where it is there.
-    extract_and_read
+    if {!$extracted} {
+        extract_and_read
+        set extracted 1
+    }
     lassign [slacks] setup hold
     puts [format "eco: before repair, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
     if {$setup < 0 || $hold < 0} {
         source tools/hooks/eco_repair.tcl
+        set extracted 0
     }
 } else {
     for {set round 1} {$round <= $eco_rounds} {incr round} {
-        extract_and_read
+        if {!$extracted} {
+            extract_and_read
+            set extracted 1
+        }
         lassign [slacks] setup hold
         puts [format "eco: round %d, routed setup SS %.1f ps, hold %.1f ps" $round $setup $hold]
         if {$setup >= 0 && $hold >= 0} {
             break
         }
 
-        set before {}
-        foreach inst [$block getInsts] {
-            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-        }
+        set before [cell_places]
         remove_fillers
         global_route -start_incremental
         # Hold is mended only where it misses: with the routing stage's margin,
         # one round added 1,156 hold buffers on paths that met and lost 230 ps of
         # setup to the cells they displaced.
         if {$setup < 0} {
-            repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+            repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
         }
         if {$hold < 0 || $setup < 0} {
-            repair_timing -hold -hold_margin 0
+            repair_timing -hold -hold_margin $eco_hold_margin
         }
         detailed_placement
         global_route -end_incremental
-
-        # Nets on changed or moved cells lose their wires, so that the router
-        # draws them again from the new guides.
-        set changed 0
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-            incr changed
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
-        puts "eco: round $round, $changed cells changed or added"
-
-        detailed_route \
-            -bottom_routing_layer $bottom_layer \
-            -top_routing_layer $top_layer \
-            -output_drc $reports/route_drc.rpt \
-            -droute_end_iter $route_iterations \
-            -verbose 1
-        filler_placement $fill_cells
-        global_connect
-        check_placement -verbose
+        puts "eco: round $round, [drop_wires $before {}] cells changed or added"
+        route_again
+        set extracted 0
     }
 }
 
@@ -114,3 +177,11 @@ write_db $build/eco.odb
 write_def $build/final.def
 write_verilog $build/final.v
 puts "eco: written"
+
+# The last slacks and offsets are printed on extracted wires.
+if {!$extracted} {
+    extract_and_read
+}
+lassign [slacks] setup hold
+puts [format "eco: after repair, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
+report_taps after

@@ -19,6 +19,7 @@ file mkdir $reports
 
 # The kit gives one set of extraction rules, so both corners share the SPEF.
 define_process_corner -ext_model_index 0 X
+set_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef -corner ss $build/final.spef

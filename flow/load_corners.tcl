@@ -28,3 +28,20 @@ foreach corner {ss ff} {
         read_liberty -corner $corner $views/$master/abstract/${master}_$corner.lib
     }
 }
+
+# The extraction rules carry no via resistance, so extraction takes each
+# cut's from the database, where it is whatever an earlier stage set. These
+# are the cut resistances that sign-off sets before its own extraction, as
+# the parasitics script of a sign-off run gives them (17.2, 11.8, 8.2 and
+# 6.3 ohm from the lower to the upper cuts). They are in kOhm here, the
+# unit of the kit's Liberty.
+proc set_cut_resistances {} {
+    foreach {cut resistance} {
+        V1 0.0172  V2 0.0172  V3 0.0172
+        V4 0.0118  V5 0.0118
+        V6 0.0082  V7 0.0082
+        V8 0.0063  V9 0.0063
+    } {
+        set_layer_rc -via $cut -resistance $resistance
+    }
+}

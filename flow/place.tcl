@@ -9,6 +9,7 @@ foreach file $sdc_files {
     read_sdc $file
 }
 source $platform/setRC.tcl
+source flow/port_buffers.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE)
 
@@ -35,6 +36,7 @@ set_max_fanout $max_fanout [current_design]
 buffer_ports
 repair_design
 repair_timing -setup
+restore_port_buffers placement
 write_db $build/place_repair.odb
 
 # =============================================================================
@@ -47,6 +49,7 @@ write_db $build/place_repair.odb
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+restore_port_buffers legalization
 detailed_placement
 optimize_mirroring
 check_placement -verbose

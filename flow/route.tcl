@@ -11,6 +11,7 @@ foreach file $sdc_files {
 }
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source flow/port_buffers.tcl
 if {[file exists tools/hooks/estimate.tcl]} {
     source tools/hooks/estimate.tcl
 }
@@ -53,6 +54,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin
+restore_port_buffers route
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -55,6 +55,8 @@ set scan_enable       scan_en
 
 set place_density     0.66
 set max_fanout        24
+set port_buffer_cell  BUFx3_ASAP7_75t_R
+set clock_ports       {core_clk rx_clk}
 
 # =============================================================================
 # Checks
@@ -140,5 +142,8 @@ set route_hold_margin 5
 set route_iterations  64
 set eco_setup_margin  5
 set eco_rounds        2
+set eco_hold_margin   2
+set eco_tap_tolerance 10
+set eco_tap_passes    3
 set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                        FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

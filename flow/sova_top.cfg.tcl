@@ -62,6 +62,8 @@ set scan_enable       scan_en
 
 set place_density     0.80
 set max_fanout        24
+set port_buffer_cell  BUFx3_ASAP7_75t_R
+set clock_ports       {core_clk reg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 
 # =============================================================================
 # Checks
@@ -166,5 +168,8 @@ set eco_setup_margin  5
 # The router's repair undoes a round that loses. In run t15 two of six
 # rounds were undone, and hold closed only in the fifth.
 set eco_rounds        6
+set eco_hold_margin   2
+set eco_tap_tolerance 10
+set eco_tap_passes    3
 set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                        FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

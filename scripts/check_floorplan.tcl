@@ -263,6 +263,30 @@ rule [expr {$misplaced == 0}] "every signal pin on its edge ($misplaced misplace
 rule [expr {$too_high == 0}]  "no signal pin above $top_routing_layer"
 rule [string match "*-$top_routing_layer" $signal_layers] "the flow routes signals on $signal_layers, up to $top_routing_layer"
 
+# Every data port drives or is driven by a buffer of its own, which no
+# other cell shares. Clock ports and tied outputs have none.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set tied 0
+    foreach iterm $iterms {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied} continue
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        lappend unbuffered [$bterm getName]
+    }
+}
+if {[llength $unbuffered]} {
+    puts "      without a port buffer: [join [lrange $unbuffered 0 9] {, }]"
+}
+rule [expr {[llength $unbuffered] == 0}] "every data port has a buffer of its own ([llength $unbuffered] without)"
+
 # Supply pins are straps on the pin layer.
 set supply_layers {}
 foreach bterm [$block getBTerms] {
