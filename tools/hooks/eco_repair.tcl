@@ -11,9 +11,9 @@ remove_fillers
 repair_routed_timing \
     -rounds       $eco_rounds \
     -setup_margin $eco_setup_margin \
-    -hold_margin  0 \
+    -hold_margin  $eco_hold_margin \
     -all_gains \
-    -repair_args  {-skip_pin_swap} \
+    -repair_args  {-skip_pin_swap -skip_buffer_removal} \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
                        -droute_end_iter $route_iterations -output_drc $reports/route_drc.rpt]
