@@ -694,7 +694,7 @@ M5     vertical     0.120    0.072     3.6      straps, partition
 M5     vertical     0.120    0.072     1.08     over the register files
 M5     vertical     0.120    0.072     5.4      straps, top
 M6     horizontal   0.288    0.096     5.4      straps, the partition's pins
-M7     vertical     0.544    0.096     10.8     top only
+M7     vertical     0.544    0.096     5.4      top only, the top's pins
 =====  ===========  =======  ========  =======  ============================
 
 Widths, spacings and pitches are in um. The register files and RAMs carry
@@ -707,6 +707,22 @@ beside the macros dropped 1.07% at 5.4 um. The top's
 M7 straps join the partitions' M6 pins. The V6 cuts between M6 and M7 are
 placed at a 0.078 um pitch, because the default cut arrays break the
 cut spacing rule.
+
+The chip is assumed to deliver the supply to the top's M7 straps along
+their whole length, from its own M8 and M9 mesh, so the M7 straps are the
+top's supply pins and the drop analysis feeds every one of them. The
+figures hold only where the chip's mesh joins every M7 strap of both
+nets.
+
+Each partition draws about 155 mA at SS, and the top may drop 10.5 mV
+(1.5% of 0.7 V). With M7 at a 10.8 um pitch the top dropped 2.50% on VDD
+and 2.75% on VSS (run t18). The drop map showed that 16 of the 17.5 mV lay
+in the partitions' M6 pins between the nearest M7 pair and the pin's
+middle, where the analysis takes each partition's current in, and little
+in M7 or the V6 cuts. The M7 pitch is therefore 5.4 um, so that a pair
+crosses every 5.4 um of each M6 pin, and the M7 offset is chosen so that
+one VDD and VSS pair stands within 0.15 um of every partition's middle.
+With that grid the top drops 0.61% on VDD and 0.58% on VSS (run t23).
 
 11 Test and scan
 ================

@@ -42,7 +42,7 @@ set m6_spacing        0.096
 set m6_pitch          5.4
 set m7_width          0.544
 set m7_spacing        0.096
-set m7_pitch          10.8
+set m7_pitch          5.4
 set m7_cut_pitch      {0.078 0.078}
 set pin_layer         M7
 
