@@ -584,9 +584,10 @@ side of its pair, away from the gap, because a traceback loop placed
 beside the crowded gap spread over both sides of its macro. Each engine's ACS and
 RLU array is placed above its pair. Macros have a 1 um halo, and rows are
 cut there. The channel of every pair carries a partial placement blockage
-of 70%, so that about 140 um2 a channel stays free for the hold buffers
-that the macro inputs will need once the clock tree is built (about five
-buffers an input).
+of 50%, so that room stays free for the hold buffers that the macro inputs
+will need once the clock tree is built (about five buffers an input). At
+70% the channels were filled to their limit and global routing overflowed
+at their mouths and along the macro pins.
 
 The pins are placed as in the following table. They sit on M3 and M5
 (north and south) at a spacing of two tracks.
@@ -601,10 +602,14 @@ scan_*, test_mode                                       between engine pairs
 ==============================================  ======  ====================
 
 The partition routes on M2 to M6. One third of the M6 tracks (763 of
-2,287 at a 0.064 um pitch) is blocked across the full width, spread over
-the tracks that the M6 supply straps leave free, so that the top can run
-chip buses across the row of partitions on them. The abstract leaves
-exactly those tracks open.
+2,287 at a 0.064 um pitch) is blocked across the full width, so that the
+top can run chip buses across the row of partitions on them. The abstract
+leaves exactly those tracks open. The blocked tracks are spread over the
+tracks that the M6 supply straps leave free, except those over the engine
+pairs and the crossing pair. Over a row of macros M6 is the only
+horizontal layer that the partition has, because the macros block M1 to
+M4, so every track there is left to the partition. A track counts as over
+the macros where it crosses them for more than 10% of the core width.
 
 8.2 Top
 -------
@@ -617,7 +622,7 @@ site, plus 2 x 1.08 um of core margin, which gives 650.430 um against the
 first outline of 600 um. The height stays at 260 um, so the die is
 169,112 um2. The floorplan script holds the outline as numbers. Below each partition its
 two fakeram_256x128 stand upright 12 um under the partition, the west one
-mirrored, with a 14 um channel between them, under the same 70% partial
+mirrored, with a 14 um channel between them, under the same 50% partial
 blockage. The receive unit lies in the strip between the RAM tops and the
 partition's south pins and in the pair channel. The strip must be 12 um
 high, because its wires and clock leaves detoured round each other at
@@ -762,7 +767,11 @@ parasitics and is routed again incrementally, because nets rerouted around
 crowded spots can undo a round's repair. Every data port keeps a buffer of
 its own through each repair, because setup repair takes port buffers out,
 and the floorplan check fails a data port whose net has no buffer. Filler cells of every
-threshold close the rows before detailed routing.
+threshold close the rows before detailed routing. At the top, repair on
+global routes puts about 4,000 buffers on the nets into and over the
+partitions and RAMs, and the incremental route left them overflowing the
+RAM channels under the middle partitions, so the top is routed globally
+once more in full after repair.
 
 An ECO stage works on the routed database. It first retunes the scheduled
 taps on extracted wires, because the tree stage chose them on estimated
@@ -803,7 +812,11 @@ The abstract blocks M1 to M5 over the whole partition and M6 but for the
 bus tracks. Each bus window is one wire and its spacing on both sides
 wide, because the partition's own wires keep their spacing from the bus
 track, and the partition row stands on the 64 nm M6 pitch at the top, so
-that the windows lie on the top's tracks. The GDS is merged from the DEF
+that the windows lie on the top's tracks. No window lies within 2.7 um of
+the partition's south or north edge, because the top's wires to the
+partition's edge pins use M6 there and closed the window nearest the edge
+in runs t18 and t20. The top's global routing takes all of M6's capacity
+over the partitions, so that none of its own wires runs in a window. The GDS is merged from the DEF
 and the kit's cell layouts, with the register files and RAMs as empty
 cells, since the kit gives them no layout.
 

@@ -31,10 +31,15 @@ if {[info exists bus_layer]} {
             }
         }
     }
+    # The top's wires reach the partition's pins on the south and north
+    # edges on the bus layer too, and took the window nearest each edge in
+    # runs t18 and t20, so no window lies within the margin of either edge.
     set tracks [[$block findTrackGrid $layer] getGridY]
+    set die    [$block getDieArea]
+    set margin [expr {round($bus_edge_margin * 1000)}]
     set free {}
     foreach y $tracks {
-        set clear 1
+        set clear [expr {$y - $half >= [$die yMin] + $margin && $y + $half <= [$die yMax] - $margin}]
         foreach strap $straps {
             if {$y + $half + $spacing > [lindex $strap 0] && $y - $half - $spacing < [lindex $strap 1]} {
                 set clear 0
@@ -45,14 +50,46 @@ if {[info exists bus_layer]} {
             lappend free $y
         }
     }
+    # Over a row of macros the bus layer is the only horizontal layer left
+    # to the partition, and global routing overflowed there with windows
+    # spread over every free track. Windows therefore go first on tracks
+    # that cross macros for less than the given share of the core width.
+    set core   [$block getCoreArea]
+    set spans  {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend spans [list [$box yMin] [$box yMax] [$box dx]]
+    }
+    set open {}
+    set crowded {}
+    foreach y $free {
+        set covered 0
+        foreach span $spans {
+            lassign $span low high width
+            if {$y + $half > $low && $y - $half < $high} {
+                incr covered $width
+            }
+        }
+        if {$covered > $bus_macro_share * [$core dx]} {
+            lappend crowded $y
+        } else {
+            lappend open $y
+        }
+    }
     set wanted [expr {int(ceil([llength $tracks] / double($bus_share)))}]
-    set step   [expr {double([llength $free]) / $wanted}]
+    if {[llength $open] >= $wanted} {
+        set chosen $open
+    } else {
+        set chosen [lsort -integer [concat $open [lrange $crowded 0 [expr {$wanted - [llength $open] - 1}]]]]
+    }
+    set step   [expr {double([llength $chosen]) / $wanted}]
     set die_x  [[$block getDieArea] xMax]
     for {set index 0} {$index < $wanted} {incr index} {
-        set y [lindex $free [expr {int($index * $step)}]]
+        set y [lindex $chosen [expr {int($index * $step)}]]
         odb::dbObstruction_create $block $layer 0 [expr {$y - $half}] $die_x [expr {$y + $half}]
     }
-    puts "pdn: $wanted of [llength $tracks] $bus_layer tracks kept for buses, [llength $free] clear of straps"
+    puts "pdn: $wanted of [llength $tracks] $bus_layer tracks kept for buses, [llength $free] clear of straps, [llength $crowded] of them over macro rows and left to the partition"
 }
 
 write_db $build/pdn.odb

@@ -35,6 +35,18 @@ foreach pattern {clock_tap_* clock_delay_*} {
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+
+# The partitions keep their bus-layer windows for the chip's buses, so the
+# top routes nothing of its own on that layer over them.
+if {[info exists block_bus_layer]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $block_masters} continue
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment \
+            [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]] \
+            -layer $block_bus_layer -adjustment 1.0
+    }
+}
 global_route -congestion_iterations 50 \
     -congestion_report_file $reports/route_congestion.rpt -verbose
 write_db $build/route_global.odb
@@ -57,6 +69,16 @@ repair_timing -hold -hold_margin $route_hold_margin
 restore_port_buffers route
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+# At the top, repair puts some 4,000 buffers on the nets into and over the
+# partitions and RAMs, and the incremental route left 700 to 900 tracks of
+# overflow in the RAM channels under the partitions, so the top is routed
+# globally once more in full. In the partition a full route left more
+# overflow than the incremental one.
+if {$route_full_reroute} {
+    global_route -congestion_iterations 50 \
+        -congestion_report_file $reports/route_congestion_repair.rpt -verbose
+}
 estimate_parasitics -global_routing
 puts [format "route global: setup SS %.1f ps, hold FF %.1f ps, TNS %.1f ps" \
     [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] [sta::total_negative_slack -max -scene ss]]

@@ -13,12 +13,14 @@ set block_masters     {}
 
 set core_margin       1.08
 set pair_channel      14.096
-set channel_density   70
+set channel_density   50
 set macro_halo        1.0
 set signal_layers     M2-M6
 set clock_layers      M4-M6
 set bus_layer         M6
 set bus_share         3
+set bus_edge_margin   2.7
+set bus_macro_share   0.10
 
 # =============================================================================
 # Power grid
@@ -139,6 +141,7 @@ set cts_tap_output        Y
 
 set route_adjustments {M2-M6 0.25}
 set route_hold_margin 5
+set route_full_reroute 0
 set route_iterations  64
 set eco_setup_margin  5
 set eco_rounds        2

@@ -23,7 +23,7 @@ set side_margin       5.0
 # the south strip.
 set ram_gap           12.0
 set pair_channel      14.0
-set channel_density   70
+set channel_density   50
 set macro_halo        1.0
 set block_halo        1.0
 set signal_layers     M2-M7
@@ -162,7 +162,9 @@ set cts_tap_output        Y
 # =============================================================================
 
 set route_adjustments {M2-M7 0.25}
+set block_bus_layer   M6
 set route_hold_margin 5
+set route_full_reroute 1
 set route_iterations  64
 set eco_setup_margin  5
 # The router's repair undoes a round that loses. In run t15 two of six

@@ -37,7 +37,7 @@ set shapes {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $layer} {
-        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "top obstruction"]
     }
 }
 set strap_count 0
@@ -45,7 +45,7 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [$box getTechLayer] eq $layer} {
-                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "strap of [$net getName]"]
                 incr strap_count
             }
         }
@@ -55,7 +55,7 @@ foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[$box getTechLayer] eq $layer} {
-                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "pin [$bterm getName]"]
             }
         }
     }
@@ -80,7 +80,7 @@ foreach net [$block getNets] {
         while {[$walker getNextShape $piece]} {
             set shape [$piece cget -shape]
             if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
-            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] "wire of [$net getName]"]
             incr wire_count
         }
     }
@@ -93,7 +93,8 @@ foreach net [$block getNets] {
 # A track serves a bus when a wire of the minimum width on it keeps the
 # minimum spacing to every shape, the partition's own obstructions and
 # supply pins included, across the full width of the partition.
-set lines {}
+set lines  {}
+set closed {}
 foreach inst $partitions {
     set box    [$inst getBBox]
     set master [$inst getMaster]
@@ -128,15 +129,15 @@ foreach inst $partitions {
             incr windows
         }
         set low_edge [expr {max($low_edge, $high)}]
-        lappend blocked [list [expr {$y0 + $low}] [expr {$y0 + $high}]]
+        lappend blocked [list [expr {$y0 + $low}] [expr {$y0 + $high}] view]
     }
     if {$low_edge < [$master getHeight]} {
         incr windows
     }
     foreach shape $shapes {
-        lassign $shape sx0 sy0 sx1 sy1
+        lassign $shape sx0 sy0 sx1 sy1 owner
         if {[overlap $sx0 $sx1 [$box xMin] [$box xMax]] && [overlap $sy0 $sy1 [$box yMin] [$box yMax]]} {
-            lappend blocked [list $sy0 $sy1]
+            lappend blocked [list $sy0 $sy1 $owner]
         }
     }
 
@@ -146,13 +147,19 @@ foreach inst $partitions {
         if {$y < [$box yMin] || $y > [$box yMax]} continue
         incr total
         set clear 1
+        set owners {}
         foreach interval $blocked {
             if {$y + $half + $spacing > [lindex $interval 0] && $y - $half - $spacing < [lindex $interval 1]} {
                 set clear 0
-                break
+                lappend owners [lindex $interval 2]
             }
         }
         incr free $clear
+
+        # A window track that the top closes is listed with what closes it.
+        if {!$clear && "view" ni $owners} {
+            lappend closed [format "%-10s track at y %.3f um closed by %s" [$inst getName] [expr {$y / 1000.0}] [join [lsort -unique $owners] ", "]]
+        }
     }
     set wanted [expr {int(ceil($total / double($bus_share)))}]
     set offset [expr {($y0 - [lindex $tracks 0]) % $pitch}]
@@ -173,5 +180,13 @@ puts "[expr {$half * 2}] nm of width and [expr {$spacing}] nm of spacing to ever
 puts "origin less the nearest top track below it, in nm, against a pitch of $pitch nm."
 puts "The top's own shapes read: $strap_count supply straps, $wire_count routed wire segments."
 puts ""
+if {[llength $closed]} {
+    puts "Window tracks closed by the top's shapes:"
+    puts [join [lrange $closed 0 19] \n]
+    if {[llength $closed] > 20} {
+        puts "and [expr {[llength $closed] - 20}] more"
+    }
+    puts ""
+}
 rule [expr {[llength $partitions] > 0}] "[llength $partitions] partitions found"
 finish "bus track report"
