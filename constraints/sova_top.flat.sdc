@@ -12,3 +12,10 @@ foreach partition {0 1 2 3} {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk$partition] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks rx_clk$partition] -to [get_clocks core_clk]
 }
+
+# The partitions' register files have a typical view only, and flat timing
+# reads the top's constraints, which derate only the top's RAMs, so they
+# get the partition's own derate here.
+set partition_regfiles [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $partition_regfiles
+set_timing_derate -late  1.10 -cell_delay -cell_check $partition_regfiles

@@ -670,9 +670,15 @@ ilv_ram       top        ``clk`` of every fakeram_256x128                 -60 ps
 
 A planned offset is the midpoint of its SS and FF values, so -60 ps is
 expected to land near -75 ps at SS and -45 ps at FF. The register trees
-aim at 380 ps of insertion in a partition and 650 ps from the top's root,
-and the skew of all registers of both levels together, outside the
-scheduled groups, is held to 120 ps.
+aim at 380 ps of insertion in a partition and 650 ps from the top's root.
+
+Skew across levels is the spread of the clock arrivals, midway between
+early and late, at every register of both levels outside the scheduled
+groups, on extracted wires, in each mode at SS and at FF. It is held to
+120 ps and is judged by flat timing, which reads both levels' netlists and
+parasitics together. The top's clock report gives only the top's share,
+with each partition counted at its pin's arrival plus the latest clock
+path of its view, because the partition's own spread is not in the view.
 
 At the top each partition's ``core_clk`` pin is a scheduled member too.
 Its plan at each corner is minus the partition's insertion, read from the

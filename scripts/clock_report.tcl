@@ -193,17 +193,19 @@ if {[llength $partition_pins]} {
     puts "A partition pin is planned at minus the latest clock tree path of its view at"
     puts "$cts_view_slew ps of slew (Inside), within $cts_offset_tolerance ps."
     puts ""
-    puts [format "%-9s %10s %8s  %s" Clock Insertion Skew Result]
+    puts [format "%-9s %10s %8s  %s" Clock Insertion Share Result]
     dict for {clock span} $levels {
         lassign $span low high latest
         set skew [expr {$high - $low}]
         puts [format "%-9s %10.1f %8.1f  %s" $clock $latest $skew \
-            [verdict [expr {$latest <= $cts_insertion_limit && $skew <= $cts_level_skew_limit}]]]
+            [verdict [expr {$latest <= $cts_insertion_limit}]]]
     }
     puts ""
     puts "Both levels together: each partition's registers count at the pin's arrival plus"
     puts "the latest path of its view, and its insertion at the late arrival plus that path"
-    puts "(limits $cts_insertion_limit and $cts_level_skew_limit). The partition's own skew comes on top."
+    puts "(limit $cts_insertion_limit). Share is the top's part of the skew across levels; the"
+    puts "partition's own spread comes on top, so the limit of $cts_level_skew_limit ps is judged"
+    puts "by flat timing on every register of both levels."
 }
 
 puts ""
