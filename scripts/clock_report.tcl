@@ -36,6 +36,18 @@ proc verdict {pass} {
     return MISS
 }
 
+# One row a scheduled member for the hand-off tables, kept apart from the
+# verdicts so that the report's own result is unchanged. A partition pin
+# lies a whole partition insertion early, so the offset limit does not
+# apply to it.
+set table_rows {}
+proc table_member {group pin clock plan expected latency offset} {
+    set error [expr {$offset - $expected}]
+    set pass [expr {abs($error) <= $::cts_offset_tolerance && ($plan eq "view" || abs($offset) <= $::cts_offset_limit)}]
+    lappend ::table_rows [list member $group $pin $clock $plan $expected $latency \
+        [dict get $::means $clock] $offset $error [expr {$pass ? "pass" : "MISS"}]]
+}
+
 # =============================================================================
 # Register trees
 # =============================================================================
@@ -154,6 +166,7 @@ dict for {group plan} $cts_offsets {
         set low  [expr {min($low, $offset)}]
         set high [expr {max($high, $offset)}]
         set worst [expr {max($worst, abs($offset - $expected))}]
+        table_member $group $name $clock $plan $expected [expr {($early + $late) / 2.0}] $offset
     }
     set pass [expr {$worst <= $cts_offset_tolerance && max(abs($low), abs($high)) <= $cts_offset_limit}]
     puts [format "%-11s %5d %6.0f %8.1f %8.1f %8.1f %8.1f  %s" $group [llength [dict get $members $group]] \
@@ -180,6 +193,7 @@ if {[llength $partition_pins]} {
         set offset [expr {$middle - [dict get $means $clock]}]
         set plan   [planned_offset $group $master $pin $corner]
         set miss   [expr {$offset - $plan}]
+        table_member $group $name $clock view $plan $middle $offset
         if {![dict exists $levels $clock]} {
             dict set levels $clock [dict get $spans $clock]
         }
@@ -206,6 +220,36 @@ if {[llength $partition_pins]} {
     puts "(limit $cts_insertion_limit). Share is the top's part of the skew across levels; the"
     puts "partition's own spread comes on top, so the limit of $cts_level_skew_limit ps is judged"
     puts "by flat timing on every register of both levels."
+}
+
+# =============================================================================
+# Hand-off table rows
+# =============================================================================
+
+# Tab-separated rows for the hand-off tables, written only when asked for.
+# Times are in ps, and a latency is the mean of the early and late arrival.
+if {[info exists ::env(CLOCK_TABLE)]} {
+    set channel [open $::env(CLOCK_TABLE) w]
+    puts $channel [join [list corner $corner] \t]
+    puts $channel [join [list database $database] \t]
+    puts $channel [join [list parasitics [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "estimated"}]] \t]
+    puts $channel [join [list limits $cts_offset_tolerance $cts_offset_limit $scale] \t]
+    dict for {clock mean} $means {
+        puts $channel [join [list reference $clock [format %.2f $mean]] \t]
+    }
+    dict for {group plan} $cts_offsets {
+        set count [llength [lsearch -all -index 1 $table_rows $group]]
+        puts $channel [join [list group $group $plan $count] \t]
+    }
+    foreach row $table_rows {
+        set fields [lrange $row 0 4]
+        foreach value [lrange $row 5 9] {
+            lappend fields [format %.2f $value]
+        }
+        puts $channel [join [concat $fields [lindex $row 10]] \t]
+    }
+    puts $channel end
+    close $channel
 }
 
 puts ""

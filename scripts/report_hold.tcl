@@ -24,9 +24,13 @@ foreach inst [$block getInsts] {
 puts "Hold buffers of $level"
 puts ""
 puts [format "%-28s %8s %10s" Master Cells "Area (um2)"]
+set master_rows {}
 foreach name [lsort [dict keys $masters]] {
     set master [[ord::get_db] findMaster $name]
-    puts [format "%-28s %8d %10.1f" $name [dict get $masters $name] [expr {[dict get $masters $name] * [area $master]}]]
+    set count  [dict get $masters $name]
+    set total  [expr {$count * [area $master]}]
+    puts [format "%-28s %8d %10.1f" $name $count $total]
+    lappend master_rows [list master $name $count [format %.3f $total]]
 }
 puts [format "%-28s %8d %10.1f" total $hold_count $hold_area]
 puts ""
@@ -34,4 +38,18 @@ puts ""
 set share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 100.0}]
 rule [expr {$cell_area > 0}] [format "standard-cell area %.1f um2" $cell_area]
 rule [expr {$share < $limit}] [format "hold buffers %d cells, %.1f um2, %.2f%% of cell area (under %s%%)" $hold_count $hold_area $share $limit]
+
+# Tab-separated rows for the hand-off tables, written only when asked for
+if {[info exists ::env(HOLD_TABLE)]} {
+    set channel [open $::env(HOLD_TABLE) w]
+    puts $channel [join [list database $database] \t]
+    puts $channel [join [list limit $limit] \t]
+    puts $channel [join [list cell_area [format %.3f $cell_area]] \t]
+    foreach row $master_rows {
+        puts $channel [join $row \t]
+    }
+    puts $channel end
+    close $channel
+}
+
 finish "hold buffer report"

@@ -1,0 +1,139 @@
+# =============================================================================
+# handoff.mk  Views of both levels for chip integration
+# =============================================================================
+
+HANDOFF         := build/handoff
+HANDOFF_CORNERS := ss ff tt
+HANDOFF_MODES   := func shift
+HANDOFF_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# The manifest names the run of each routed database, which make cannot
+# know (make handoff CHAN_RUN_NAME=c22 TOP_RUN_NAME=t18).
+RUN_NAME        ?=
+CHAN_RUN_NAME   ?= $(RUN_NAME)
+TOP_RUN_NAME    ?= $(RUN_NAME)
+
+TOP_VIEWS        = $(addprefix build/$(TOP)/abstract/$(TOP),.lef _ss.lib _ff.lib _tt.lib)
+
+# =============================================================================
+# Level views
+# =============================================================================
+# $(1) level, $(2) SDC, $(3) views of hardened blocks. Each Liberty view is
+# written in a session of its own corner.
+
+define view_rules
+
+build/$(1)/abstract.inputs: build/$(1)/final.spef $(3) FORCE
+	$$(call inputs,$$@,$$(filter-out FORCE,$$^) build/$(1)/eco.odb $(2) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/abstract.tcl)
+
+build/$(1)/abstract/view.sdc: build/$(1)/abstract.inputs
+	@mkdir -p $$(@D)
+	cat $(2) | grep -v '^set_driving_cell' > $$@
+
+build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/view.sdc
+	LEVEL=$(1) CORNER=$$* ABSTRACT_STAGE=final $$(PNR_RUN) flow/abstract.tcl > build/$(1)/abstract_$$*.log 2>&1 \
+	|| { tail -20 build/$(1)/abstract_$$*.log; exit 1; }
+	@grep -E '^abstract:' build/$(1)/abstract_$$*.log || true
+
+build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1)_ss.lib
+
+endef
+
+$(eval $(call view_rules,$(TOP),$(TOP_SDC),$(CHAN_VIEWS)))
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+# $(1) level, $(2) run, $(3) SDC
+
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+
+define handoff_rules
+
+# The abstract is written in the SS session, and a target without a recipe
+# is not read again once its session ends, so the copy waits on the SS view.
+$(HANDOFF)/$(1)/$(1).gds:  build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).lef:  build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib
+$(HANDOFF)/$(1)/$(1).v:    build/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).spef: build/$(1)/final.spef
+
+$(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef):
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/abstract/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(3) scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc.py $$< $$@
+
+$(HANDOFF)/$(1)/manifest.txt: $(call handoff_views,$(1)) build/$(1)/eco.odb scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --level $(1) --run "$(2)" --database build/$(1)/eco.odb \
+	    --rules $(HANDOFF_RULES) --out $$@ \
+	    $(HANDOFF)/$(1)/$(1).gds=build/$(1)/final.gds \
+	    $(HANDOFF)/$(1)/$(1).lef=build/$(1)/abstract/$(1).lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib=build/$(1)/abstract/$(1)_$(corner).lib) \
+	    $(HANDOFF)/$(1)/$(1).v=build/$(1)/final.v \
+	    $(HANDOFF)/$(1)/$(1).spef=build/$(1)/final.spef \
+	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
+
+endef
+
+$(eval $(call handoff_rules,$(CHAN),$(CHAN_RUN_NAME),$(CHAN_SDC)))
+$(eval $(call handoff_rules,$(TOP),$(TOP_RUN_NAME),$(TOP_SDC)))
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+.PHONY: handoff abstract-top check-handoff test-handoff
+
+abstract-top: $(TOP_VIEWS)
+
+handoff: $(HANDOFF)/$(CHAN)/manifest.txt $(HANDOFF)/$(TOP)/manifest.txt
+
+check-handoff: handoff
+	python3 scripts/check_handoff.py $(HANDOFF) $(CHAN) $(TOP)
+
+# =============================================================================
+# Bad-input tests
+# =============================================================================
+# Each case is the partition's hand-off with one file broken, and the large
+# files linked, so the check must fail on the named rule.
+
+HANDOFF_TEST := build/tests/handoff
+HANDOFF_GOOD := $(abspath $(HANDOFF)/$(CHAN))
+
+# $(call handoff_case,case,file in the case,good file,command from stdin)
+define handoff_case
+	@rm -rf $(HANDOFF_TEST)/$(1) && mkdir -p $(HANDOFF_TEST)/$(1)/$(CHAN) $(HANDOFF_TEST)/$(1)/build/$(CHAN)/abstract
+	@ln -s $(HANDOFF_GOOD)/* $(HANDOFF_TEST)/$(1)/$(CHAN)/
+	@ln -s $(abspath build/$(CHAN)/final.def) $(HANDOFF_TEST)/$(1)/build/$(CHAN)/
+	@cp build/$(CHAN)/abstract/view.sdc $(HANDOFF_TEST)/$(1)/build/$(CHAN)/abstract/
+	@rm $(HANDOFF_TEST)/$(1)/$(2) && $(4) < $(3) > $(HANDOFF_TEST)/$(1)/$(2)
+endef
+
+handoff_check = python3 scripts/check_handoff.py --build $(HANDOFF_TEST)/$(1)/build $(HANDOFF_TEST)/$(1) $(CHAN)
+handoff_lef   = awk '/^  OBS/ {obs = 1} obs && /LAYER M6 ;/ {bus = 1} bus && /RECT/ {++rect} \
+                     rect == 5 && /RECT/ {split($$0, low); next} \
+                     rect == 6 && /RECT/ && !closed {print "     RECT  " low[2] " " low[3] " " $$4 " " $$5 " ;"; closed = 1; next} {print}'
+
+test-handoff: handoff
+	$(call handoff_case,unchanged,$(CHAN)/$(CHAN).func.sdc,$(HANDOFF_GOOD)/$(CHAN).func.sdc,cat)
+	$(call expect,handoff_unchanged,pass,^check handoff: 0 failed,$(call handoff_check,unchanged))
+	$(call handoff_case,ff_from_ss,$(CHAN)/$(CHAN)_ff.lib,$(HANDOFF_GOOD)/$(CHAN)_ss.lib,cat)
+	$(call expect,handoff_ff_from_ss,FAIL,^FAIL  $(CHAN) FF/SS of every arc from 1.00,$(call handoff_check,ff_from_ss))
+	$(call handoff_case,closed_window,$(CHAN)/$(CHAN).lef,$(HANDOFF_GOOD)/$(CHAN).lef,$(handoff_lef))
+	$(call expect,handoff_closed_window,FAIL,^FAIL  $(CHAN) M6 windows [0-9]+ of [0-9]+ for 763 kept tracks,$(call handoff_check,closed_window))
+	$(call handoff_case,lost_instance,$(CHAN)/$(CHAN).v,$(HANDOFF_GOOD)/$(CHAN).v,awk '!lost && /^ BUFx2_ASAP7_75t_L / {lost = 1; next} {print}')
+	$(call expect,handoff_lost_instance,FAIL,^FAIL  $(CHAN) netlist [0-9]+ instances against,$(call handoff_check,lost_instance))
+	$(call handoff_case,edited_sdc,$(CHAN)/$(CHAN).func.sdc,$(HANDOFF_GOOD)/$(CHAN).func.sdc,sed '1a set_load 20 [all_outputs]')
+	$(call expect,handoff_edited_sdc,FAIL,^FAIL  $(CHAN) checksums of 9 files$(comma) wrong: ..$(CHAN).func.sdc,$(call handoff_check,edited_sdc))
+	$(call handoff_case,driving_cell,build/$(CHAN)/abstract/view.sdc,build/$(CHAN)/abstract/view.sdc,sed '1i set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]')
+	$(call expect,handoff_driving_cell,FAIL,^FAIL  $(CHAN) timing view SDC holds no set_driving_cell,$(call handoff_check,driving_cell))
+	@mkdir -p $(HANDOFF_TEST) && printf 'DensityModel 0\nDensityModel 1\n' > $(HANDOFF_TEST)/two_sets.rules
+	$(call expect,handoff_two_rc_sets,FAIL,hold 2 RC sets,python3 scripts/handoff_manifest.py --level $(CHAN) --run test --database build/$(CHAN)/eco.odb --rules $(HANDOFF_TEST)/two_sets.rules --out $(HANDOFF_TEST)/manifest.txt x=y)
+	$(call expect,handoff_no_run,FAIL,name the run,python3 scripts/handoff_manifest.py --level $(CHAN) --run "" --database build/$(CHAN)/eco.odb --rules $(HANDOFF_RULES) --out $(HANDOFF_TEST)/manifest.txt x=y)
