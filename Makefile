@@ -328,3 +328,31 @@ test-xcheck:
 
 .PHONY: test-scan test-xcheck
 include scripts/reports.mk
+include scripts/tables.mk
+include scripts/handoff.mk
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Every level to GDS, every own check and the sign-off command at both
+# levels, one level at a time. A listed miss fails here, and the target
+# fails when any step does, after all of them have run.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_DIR  ?= build/signoff
+
+SIGNOFF_CHECKS = check-floorplan test-scan test-xcheck check-slack check-routed \
+                 equiv-chan equiv-top test-equiv reports test-reports
+
+.PHONY: signoff signoff-checks $(addprefix signoff-run-,$(CHAN) $(TOP))
+
+signoff:
+	$(MAKE) -k STRICT=1 signoff-checks signoff-run-$(CHAN) signoff-run-$(TOP)
+
+signoff-checks: all
+	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS)
+
+signoff-run-%: all
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
+	tail -1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'

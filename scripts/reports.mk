@@ -18,7 +18,8 @@ REPORT_CASES   := tests/cases/reports
 
 # A report that misses passes the target only when signoff/pending lists
 # its key, so that a known miss is printed and the landing check goes on.
-open_item = { grep -q '^$(1) ' signoff/pending && echo "OPEN  $(1) is listed in signoff/pending"; }
+# Under STRICT=1, as in make signoff, a listed miss fails too.
+open_item = { [ -z "$(STRICT)" ] && grep -q '^$(1) ' signoff/pending && echo "OPEN  $(1) is listed in signoff/pending"; }
 
 # $(call report,LEVEL,script,report name,environment)
 # The report is kept only when every rule passes.
