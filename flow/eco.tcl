@@ -79,13 +79,8 @@ proc drop_wires {before nets} {
 }
 
 proc route_again {} {
-    global reports route_iterations fill_cells bottom_layer top_layer
-    detailed_route \
-        -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer \
-        -output_drc $reports/route_drc.rpt \
-        -droute_end_iter $route_iterations \
-        -verbose 1
+    global fill_cells
+    route_detailed
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

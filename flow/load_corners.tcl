@@ -45,3 +45,15 @@ proc set_cut_resistances {} {
         set_layer_rc -via $cut -resistance $resistance
     }
 }
+
+# Detailed routing on the level's signal layers
+proc route_detailed {} {
+    global signal_layers reports route_iterations
+    lassign [split $signal_layers -] bottom top
+    detailed_route \
+        -bottom_routing_layer $bottom \
+        -top_routing_layer $top \
+        -output_drc $reports/route_drc.rpt \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+}

@@ -100,13 +100,7 @@ check_placement -verbose
 # Detailed route
 # =============================================================================
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
-    -output_drc $reports/route_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
+route_detailed
 check_antennas -report_file $reports/route_antenna.rpt
 
 write_db $build/route.odb
