@@ -337,9 +337,11 @@ include scripts/handoff.mk
 
 # Every level to GDS, every own check and the sign-off command at both
 # levels, one level at a time. A listed miss fails here, and the target
-# fails when any step does, after all of them have run.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_DIR  ?= build/signoff
+# fails when any step does, after all of them have run. A release passes
+# SIGNOFF_FLAGS="--release --record".
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_DIR   ?= build/signoff
+SIGNOFF_FLAGS ?=
 
 SIGNOFF_CHECKS = check-floorplan test-scan test-xcheck check-slack check-routed \
                  equiv-chan equiv-top test-equiv reports test-reports
@@ -354,5 +356,5 @@ signoff-checks: all
 
 signoff-run-%: all
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
 	tail -1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'
