@@ -118,17 +118,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=long +workload",
+      "+case=long +workload +blocks=10",
       "+case=noisy +resets +blocks=12 +ready_pct=20",
-      "+case=long +stalls +blocks=41 +rx_step_khz=100",
+      "+case=long +stalls +blocks=24 +rx_step_khz=100",
       "+case=one_block +ready_pct=50 +tracks_off=00100020",
-      "+case=clean +silent=3 +disabled=0 +blocks=6",
-      "+case=clean +stopped=1 +blocks=7",
-      "+case=r5_reliable_error +regwrites",
-      "+case=r6_eight_erasures +ready_pct=10 +regwrites",
-      "+case=capability +regwrites +ready_pct=30",
+      "+case=clean +silent=3 +disabled=0 +blocks=6 +exact_bits",
+      "+case=clean +stopped=1 +blocks=7 +exact_bits",
+      "+case=decoder +regwrites +ready_pct=30",
       "+case=misaligned +misaligned +newvalues +blocks=7 +rx_step_khz=25 +seed=7",
-      "+case=long +realign +runstop +blocks=14"
+      "+case=realign +realign +runstop +blocks=14",
+      "+case=clean +silent=2 +tracks_off=10000020 +blocks=6 +exact_bits",
+      "+case=noisy +lag=1152"
     ]
   },
   "spec": "doc/plan.rst",

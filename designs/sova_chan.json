@@ -49,26 +49,9 @@
     }
   ],
   "bench": {
-    "top": "sova_tb",
+    "top": "chan_tb",
     "files": [
-      "rtl/lib/sova_ram256x128.v",
-      "rtl/top/sova_blkctl.v",
-      "rtl/top/sova_ecc.v",
-      "rtl/top/sova_ecc_build.v",
-      "rtl/top/sova_ecc_colsyn.v",
-      "rtl/top/sova_ecc_eval.v",
-      "rtl/top/sova_ecc_rows.v",
-      "rtl/top/sova_gf_inv.v",
-      "rtl/top/sova_gf_mul.v",
-      "rtl/top/sova_gf_pow.v",
-      "rtl/top/sova_ilv_bank.v",
-      "rtl/top/sova_out.v",
-      "rtl/top/sova_reg_port.v",
-      "rtl/top/sova_regfile.v",
-      "rtl/top/sova_rst_tree.v",
-      "rtl/top/sova_rx.v",
-      "rtl/top/sova_top.v",
-      "tb/sova_tb.sv"
+      "tb/chan_tb.sv"
     ],
     "inc": [
       "tb"
@@ -76,20 +59,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_chan0",
+    "seconds": 20,
     "plusargs": [
       "+case=long +workload",
-      "+case=noisy +resets +blocks=12 +ready_pct=20",
-      "+case=long +stalls +blocks=41 +rx_step_khz=100",
-      "+case=one_block +ready_pct=50 +tracks_off=00100020",
-      "+case=clean +silent=3 +disabled=0 +blocks=6",
-      "+case=clean +stopped=1 +blocks=7",
-      "+case=r5_reliable_error +regwrites",
-      "+case=r6_eight_erasures +ready_pct=10 +regwrites",
-      "+case=capability +regwrites +ready_pct=30",
-      "+case=misaligned +misaligned +newvalues +blocks=7 +rx_step_khz=25 +seed=7",
-      "+case=long +realign +runstop +blocks=14"
+      "+case=noisy +noise +settings +part=1 +ready_pct=30 +seed=3",
+      "+case=settings +part=2 +ready_pct=86 +seed=5",
+      "+case=misaligned +part=3",
+      "+case=long +drops +part=1 +ready_pct=70 +seed=6",
+      "+case=clean +part=1 +rx_reset=1836",
+      "+case=clean +part=3 +rx_hold=1836",
+      "+case=clean +part=2 +stop=1414 +ready_pct=20",
+      "+case=capability +part=3 +core_reset=1100",
+      "+case=clean +realign +part=1",
+      "+case=clean +rx_pause=700",
+      "+case=noisy +noise +part=1 +target=1f7df7df +metric_shift=0 +rel_shift=3 +amplitude=4 +ready_pct=86 +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

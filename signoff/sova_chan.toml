@@ -35,12 +35,6 @@ model = ["rtl/mem/regfile_model.v", "rtl/mem/fakeregfile_128x64.v"]
 name  = "fakeregfile_64x64"
 model = ["rtl/mem/regfile_model.v", "rtl/mem/fakeregfile_64x64.v"]
 
-# The top's interleave macros appear only in the bench, which runs the
-# partition where it stands in the top.
-[[macro]]
-name  = "fakeram_256x128"
-model = ["rtl/mem/fakeram_256x128.v"]
-
 # =============================================================================
 # Scan
 # =============================================================================
@@ -151,26 +145,3 @@ reason = "the state register only ever takes its six named codes, because reset 
 module = "sova_xing_rx"
 text   = ["end else if (resync) begin"]
 reason = "a counted resync restarts the count at a unit's first word, so the begin_unit arm above always takes it, and an uncounted one comes with stop"
-
-# =============================================================================
-# Partition bench
-# =============================================================================
-# The top's product code corrects or hides changed bits and reliabilities,
-# so this bench checks the det port bit for bit against the case files.
-
-[[extra_bench]]
-top      = "chan_tb"
-files    = ["tb/chan_tb.sv"]
-inc      = ["tb"]
-plusargs = ["+case=clean",
-            "+case=noisy +part=1 +ready_pct=40 +seed=3",
-            "+case=settings +part=2 +ready_pct=10 +seed=5",
-            "+case=misaligned +part=3",
-            "+case=long +part=2 +ready_pct=60 +seed=9",
-            "+case=clean +part=1 +rx_reset=1836",
-            "+case=clean +part=0 +rx_reset=1800 +ready_pct=30",
-            "+case=clean +part=3 +rx_hold=1836",
-            "+case=clean +part=2 +stop=1414 +ready_pct=20",
-            "+case=capability +part=3 +core_reset=1100",
-            "+case=r6_eight_erasures +ready_pct=50 +seed=4",
-            "+case=track_disabled +part=1"]

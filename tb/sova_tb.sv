@@ -64,9 +64,11 @@ module sova_tb;
   logic [63:0]  smp_mem3  [0:CASE_MAX*BLOCK_WORDS-1];
   logic [127:0] model_data [0:CASE_MAX*OUT_WORDS-1];
   logic [3:0]   model_err  [0:CASE_MAX-1];
+  logic [3:0]   plan_err   [0:CASE_MAX-1];
   logic [127:0] orig_data  [0:CASE_MAX*OUT_WORDS-1];
 
   int           case_blocks;
+  bit           plan_model = 1'b0;
   logic [31:0]  case_first;
   logic [31:0]  case_target;
   logic [31:0]  case_metric_shift;
@@ -98,12 +100,14 @@ module sova_tb;
   bit           opt_newvalues;
   bit           opt_realign;
   bit           opt_runstop;
+  bit           opt_exact_bits;
   int           opt_silent = -1;
   int           opt_stopped;
   int           opt_disabled;
   logic [31:0]  opt_tracks_off;
   int           opt_rx_step_khz;
   int           opt_blocks;
+  int           opt_lag;
 
   `include "tb_common.svh"
 
@@ -259,51 +263,6 @@ module sova_tb;
   endfunction
 
   // ==========================================================================
-  // Stream plans
-  // ==========================================================================
-
-  // The realignment plan cuts block 2 short in its third window, sends the
-  // first window of block 3 again, starts block 5 twice and skips block 7.
-  // Block 2 loses windows 2 and 3, and block 7 leaves as a lost block. The
-  // repeated units are returned unread, so that block 5 is detected as two
-  // segments that meet between windows 1 and 2. Every block but 2 and 7 is
-  // received whole and must be corrected.
-  localparam int UNIT_WORDS = 128;
-  localparam int CUT_WORDS = 300;
-  localparam int CUT_BLOCK = 2;
-  localparam int SKIP_BLOCK = 7;
-
-  function automatic void add_entry(int offset, int count);
-    plan_offset[plan_count] = offset;
-    plan_words[plan_count]  = count;
-    plan_count++;
-  endfunction
-
-  function automatic void build_plan();
-    plan_count = 0;
-    for (int j = 0; j < stream_blocks; j++) begin
-      if (opt_realign && j == 5) begin
-        add_entry(3, UNIT_WORDS);
-        add_entry(5, 2 * UNIT_WORDS);
-      end
-      if (opt_realign && j == SKIP_BLOCK)
-        continue;
-      add_entry(j, (opt_realign && j == CUT_BLOCK) ? CUT_WORDS : BLOCK_WORDS);
-    end
-    if (opt_realign) begin
-      exact_ok = 1'b0;
-      for (int j = 0; j < stream_blocks; j++)
-        must_clean[j] = 1'b1;
-      must_clean[CUT_BLOCK]     = 1'b0;
-      must_error[CUT_BLOCK]     = 1'b1;
-      zero_from_row[CUT_BLOCK]  = 32;
-      must_clean[SKIP_BLOCK]    = 1'b0;
-      must_error[SKIP_BLOCK]    = 1'b1;
-      must_zero[SKIP_BLOCK]     = 1'b1;
-    end
-  endfunction
-
-  // ==========================================================================
   // Buffer manager
   // ==========================================================================
 
@@ -403,7 +362,10 @@ module sova_tb;
   // correct leave as zero bytes. Only a partition that was excused may
   // leave a window of such a block with other contents. An excuse seen in
   // STATUS covers the blocks held between the previous STATUS read and 14
-  // blocks past the current one.
+  // blocks past the current one. Where the case decides every bit right,
+  // no byte of such a window may differ from the written data unless it is
+  // zero, because every missing window is erased and no correction then
+  // meets an unflagged wrong byte.
   bit           stale_window  [4][STREAM_MAX];
   bit           excused_block [4][STREAM_MAX];
   bit   [3:0]   excused_seen = 4'h0;
@@ -442,27 +404,36 @@ module sova_tb;
     int zeros;
     bit written [4];
     bit zeroed  [4];
+    bit changed;
+    logic [7:0] value;
     base = (index % case_blocks) * OUT_WORDS;
     for (int part = 0; part < 4; part++) begin
       tracks = (part == 3) ? 6 : 8;
+      changed = 1'b0;
       for (int window = 0; window < 4; window++) begin
         matched = 0;
         zeros = 0;
         for (int track = 8 * part; track < 8 * part + tracks; track++)
           for (int r = 16 * window; r < 16 * window + 16 && r < 56; r++) begin
             n = 56 * track + r;
-            if (words[n / 16][8 * (n % 16) +: 8] == orig_data[base + n / 16][8 * (n % 16) +: 8])
+            value = words[n / 16][8 * (n % 16) +: 8];
+            if (value == orig_data[base + n / 16][8 * (n % 16) +: 8])
               matched++;
-            if (words[n / 16][8 * (n % 16) +: 8] == 8'h0)
+            else if (value != 8'h0)
+              changed = 1'b1;
+            if (value == 8'h0)
               zeros++;
           end
         written[window] = (2 * matched >= tracks * ((window == 3) ? 8 : 16));
         zeroed[window]  = (zeros == tracks * ((window == 3) ? 8 : 16));
       end
-      if (written[0] || written[1] || written[2] || written[3])
+      if (written[0] || written[1] || written[2] || written[3]) begin
         for (int window = 0; window < 4; window++)
           if (!written[window] && !zeroed[window])
             stale_window[part][index] = 1'b1;
+        if (opt_exact_bits && changed)
+          stale_window[part][index] = 1'b1;
+      end
     end
   endfunction
 
@@ -589,9 +560,12 @@ module sova_tb;
       core_reset_grace = 8;
 
       // protocol
+      // Held words are compared with case equality, because a four-state
+      // simulator reads the never-written buffer words of an excused
+      // partition's windows as unknown bits.
       if (held) begin
         check(bm_valid == 1'b1, "bm_valid fell while stalled");
-        check(bm_data == held_data && bm_last == held_last && bm_error == held_error,
+        check(bm_data === held_data && bm_last === held_last && bm_error === held_error,
               "bm word changed while stalled");
       end
       if (bm_valid && bm_ready) begin
@@ -616,6 +590,53 @@ module sova_tb;
   end
 
   // ==========================================================================
+  // Stream plans
+  // ==========================================================================
+
+  // The realignment plan cuts block 2 short in its third window, sends the
+  // first window of block 3 again, starts block 5 twice and skips block 7.
+  // Block 2 loses windows 2 and 3, and block 7 leaves as a lost block. The
+  // repeated units are returned unread, so that block 5 is detected as two
+  // segments that meet between windows 1 and 2. Every block but 2 and 7 is
+  // received whole and must be corrected.
+  localparam int UNIT_WORDS = 128;
+  localparam int CUT_WORDS = 300;
+  localparam int CUT_BLOCK = 2;
+  localparam int SKIP_BLOCK = 7;
+  localparam int STOP_BLOCK = 9;
+
+  function automatic void add_entry(int offset, int count);
+    plan_offset[plan_count] = offset;
+    plan_words[plan_count]  = count;
+    plan_count++;
+  endfunction
+
+  function automatic void build_plan();
+    plan_count = 0;
+    for (int j = 0; j < stream_blocks; j++) begin
+      if (opt_realign && j == 5) begin
+        add_entry(3, UNIT_WORDS);
+        add_entry(5, 2 * UNIT_WORDS);
+      end
+      if (opt_realign && j == SKIP_BLOCK)
+        continue;
+      add_entry(j, (opt_realign && j == CUT_BLOCK) ? CUT_WORDS : BLOCK_WORDS);
+    end
+    if (opt_realign) begin
+      exact_ok = plan_model;
+      exact_limit = STOP_BLOCK + 1;
+      for (int j = 0; j < stream_blocks; j++)
+        must_clean[j] = 1'b1;
+      must_clean[CUT_BLOCK]     = 1'b0;
+      must_error[CUT_BLOCK]     = 1'b1;
+      zero_from_row[CUT_BLOCK]  = 32;
+      must_clean[SKIP_BLOCK]    = 1'b0;
+      must_error[SKIP_BLOCK]    = 1'b1;
+      must_zero[SKIP_BLOCK]     = 1'b1;
+    end
+  endfunction
+
+  // ==========================================================================
   // Register port
   // ==========================================================================
 
@@ -631,12 +652,12 @@ module sova_tb;
       if (reg_ack_grace > 0)
         reg_ack_grace--;
       else
-        check(cfg_ack == 1'b0, "cfg_ack is 1 in reg reset");
+        check(cfg_ack == 1'b0 && cfg_rdata == 32'h0, "cfg_ack or cfg_rdata not 0 in reg reset");
     end else if (!core_rst_n) begin
       if (reg_ack_grace > 0)
         reg_ack_grace--;
       else
-        check(cfg_ack == 1'b0, "cfg_ack is 1 in core reset");
+        check(cfg_ack == 1'b0 && cfg_rdata == 32'h0, "cfg_ack or cfg_rdata not 0 in core reset");
     end else begin
       reg_ack_grace = 3;
       if (!cfg_ack)
@@ -815,6 +836,10 @@ module sova_tb;
     end while (!done);
   endtask
 
+  logic [31:0]  status_last;
+  logic [31:0]  lost_last;
+  logic [31:0]  dropped_last;
+
   task automatic stop_run_and_drain();
     int expected;
     int waited;
@@ -852,10 +877,6 @@ module sova_tb;
     segment_open = 1'b0;
   endtask
 
-  logic [31:0]  status_last;
-  logic [31:0]  lost_last;
-  logic [31:0]  dropped_last;
-
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -892,6 +913,8 @@ module sova_tb;
       opt_rx_step_khz = 0;
     if (!$value$plusargs("blocks=%d", opt_blocks))
       opt_blocks = 0;
+    if (!$value$plusargs("lag=%d", opt_lag))
+      opt_lag = 0;
     if (!$value$plusargs("silent=%d", opt_silent))
       opt_silent = -1;
     if (!$value$plusargs("stopped=%d", opt_stopped))
@@ -911,6 +934,7 @@ module sova_tb;
     opt_newvalues  = $test$plusargs("newvalues");
     opt_realign    = $test$plusargs("realign");
     opt_runstop    = $test$plusargs("runstop");
+    opt_exact_bits = $test$plusargs("exact_bits");
 
     // case files
     meta[0] = 0;
@@ -933,15 +957,31 @@ module sova_tb;
     $readmemh({"tests/cases/", case_name, "/bm_err.hex"}, model_err, 0, case_blocks - 1);
     $readmemh({"tests/cases/", case_name, "/orig.hex"}, orig_data, 0, case_blocks * OUT_WORDS - 1);
 
+    // A realignment run with a run stop is compared with the case's plan
+    // output where the case holds one. A missing file leaves the marker.
+    if (opt_realign && opt_runstop) begin
+      plan_err[0] = 4'hF;
+      $readmemh({"tests/cases/", case_name, "/plan_err.hex"}, plan_err, 0, case_blocks - 1);
+      if (plan_err[0] != 4'hF) begin
+        $readmemh({"tests/cases/", case_name, "/plan_data.hex"}, model_data, 0, case_blocks * OUT_WORDS - 1);
+        for (int j = 0; j < case_blocks; j++)
+          model_err[j] = plan_err[j];
+        plan_model = 1'b1;
+      end
+    end
+
     stream_blocks = (opt_blocks > 0) ? opt_blocks : case_blocks;
     if (stream_blocks > STREAM_MAX)
       stream_blocks = STREAM_MAX;
     exact_ok    = 1'b1;
     exact_limit = case_blocks;
 
-    // The model's last block ends the segment, so a longer stream changes it.
+    // The model's last block ends the segment, so a longer or shorter stream
+    // changes the last block that both hold.
     if (stream_blocks > case_blocks)
       exact_limit = case_blocks - 1;
+    else if (stream_blocks < case_blocks)
+      exact_limit = stream_blocks - 1;
     lag_check   = 1'b0;
     lag_limit_ns = 8000.0;
     for (int j = 0; j < STREAM_MAX; j++) begin
@@ -971,7 +1011,7 @@ module sova_tb;
     for (int p = 0; p < 4; p++) begin
       rx_period_ns[p] = 1000.0 / (250.0 - p * step_mhz);
       rx_phase_ns[p]  = opt_misaligned ? ($urandom % 4000) / 1000.0 : 0.25 * p;
-      stream_preamble[p] = PREAMBLE + (opt_misaligned ? $urandom % BLOCK_WORDS : 0);
+      stream_preamble[p] = PREAMBLE + (opt_misaligned ? $urandom % BLOCK_WORDS : 0) + (p == 3 ? opt_lag : 0);
     end
     if (opt_silent >= 0)
       rx_halt[opt_silent] = 1'b1;
@@ -1161,7 +1201,8 @@ module sova_tb;
     for (int p = 0; p < 4; p++)
       for (int j = 0; j < stream_blocks; j++)
         check(!stale_window[p][j] || excused_block[p][j],
-              $sformatf("stream block %0d left a window of partition %0d neither written nor lost", j, p));
+              $sformatf("stream block %0d left a window of partition %0d with bytes neither written nor lost",
+                        j, p));
 
     if (opt_workload)
       report_workload();
@@ -1205,8 +1246,6 @@ module sova_tb;
   // the closing lasts until the held blocks can leave. RUN is set again
   // during the closing, and the partitions must not start the new run
   // before the closing ends.
-  localparam int STOP_BLOCK = 9;
-
   task automatic runstop_sequence();
     logic [31:0] value;
     logic [31:0] low;
@@ -1229,7 +1268,7 @@ module sova_tb;
     must_clean[STOP_BLOCK]    = 1'b0;
     must_error[STOP_BLOCK]    = 1'b1;
     zero_from_row[STOP_BLOCK] = 32;
-    if (STOP_BLOCK - 1 < exact_limit)
+    if (!plan_model && STOP_BLOCK - 1 < exact_limit)
       exact_limit = STOP_BLOCK - 1;
 
     // closing while the output is held, and RUN set again meanwhile
@@ -1304,6 +1343,14 @@ module sova_tb;
     pulse_rx_reset(0, 40.0);
     reg_read(ADDR_STATUS, value);
     check(value[0], "STATUS.EXCUSED[0] not set by an rx reset");
+
+    // Rx resets of the other two partitions, three cycles and 20 ns. An
+    // excuse needs a held block that the partition has not delivered, which
+    // a short reset may not meet, so their STATUS bits are not checked.
+    #1300;
+    pulse_rx_reset(2, 3 * rx_period_ns[2]);
+    #1300;
+    pulse_rx_reset(3, 20.0);
 
     // reg reset during a write in flight; ERASE_THRESH keeps its value either way
     #1500;
@@ -1385,7 +1432,8 @@ module sova_tb;
   endtask
 
   // The short stalls leave the data alone, so exact checking ends only at
-  // the long one.
+  // the long one. The long stall outlasts the 14 blocks of the buffer by
+  // about two blocks, so whole blocks and parts of blocks are dropped.
   task automatic stall_sequence();
     poll_on = 1'b1;
     #2000;
@@ -1394,9 +1442,10 @@ module sova_tb;
     stall_hold_for(100 * core_period_ns);
     #2000;
     exact_limit = stream_block_now(0) - 1;
-    stall_hold_for(36000.0);
-    #4000;
-    drop_sequence();
+    stall_hold_for(34000.0);
+    throttle = 26;
+    #8000;
+    throttle = 0;
   endtask
 
   task automatic stall_long_sequence();
