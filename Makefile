@@ -326,7 +326,10 @@ test-scan: build/$(CHAN)/place.odb build/$(TOP)/place.odb
 test-xcheck:
 	tests/xcheck/run.sh
 
-.PHONY: test-scan test-xcheck
+test-misses:
+	tests/misses/run.sh
+
+.PHONY: test-scan test-xcheck test-misses
 include scripts/reports.mk
 include scripts/tables.mk
 include scripts/handoff.mk
@@ -343,7 +346,7 @@ SIGNOFF_JOBS  ?= 4
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CHECKS = check-floorplan test-scan test-xcheck check-slack check-routed \
+SIGNOFF_CHECKS = check-floorplan test-scan test-xcheck test-misses check-slack check-routed \
                  equiv-chan equiv-top test-equiv reports test-reports
 
 .PHONY: signoff signoff-checks $(addprefix signoff-run-,$(CHAN) $(TOP))

@@ -257,3 +257,17 @@ minor otherwise.
        planned.
      - Found by the case generator, which makes its erasures with noise
        bursts for this reason. Open.
+   * - R24
+     - major
+     - A unit that the crossing completed before a run stop, and that waits
+       behind the unit being read, is returned unread by the scheduler after
+       the stop. It is reported as a lost window with no ``sts_drop`` pulse,
+       where section 4.1 of the design specification has every unit
+       completed before the stop detected.
+     - None yet. The RTL is frozen, and the fix is a change to the
+       scheduler's handling of queued units at a run stop, which needs the
+       whole flow and sign-off again.
+     - Found by the partition bench (``+case=long +drops +part=1
+       +ready_pct=80 +seed=3``: 46 drops seen, 47 windows not delivered).
+       The run is kept in ``make test-misses`` and out of the sign-off
+       bench, whose mutant check a failing run would stop. Open.
