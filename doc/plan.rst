@@ -831,7 +831,7 @@ cells, since the kit gives them no layout.
 
 The budgets of the design are listed in the following table with the
 margin that the plan derives and the figure measured so far. Measured
-figures are from the routed and extracted databases of runs c20 and t13
+figures are from the routed and extracted databases of runs c26 and t25
 of the run table, at SS with 5% OCV unless stated.
 
 ==========================  ============================  =====================
@@ -840,16 +840,20 @@ Item                        Budget or derivation          Measured
 Partition rate              8P / (ceil(8/E) (P + 2))      2.0 Gsample/s taken
                             x 1.05 GHz = 4.14 Gsample/s   with no lost beat
                             at E = 4, against 2.0         (bench workload run)
-Partition setup             952 ps less 30 ps and 5% OCV  +56.9 ps slack
-Top setup                   952 ps less 30 ps and 5% OCV  -156.5 ps slack
-Hold at FF                  8 ps of uncertainty           +5.6 and +0.3 ps
-Partition clock tree        380 ps insertion, 60 ps skew  325.4 and 40.8 ps
-Top clock tree              650 ps from the root, 120 ps  701.3 and 195.3 ps
-                            across levels
-Hold buffers                under 7% of cell area         2.07% and 3.82%
+Partition setup             952 ps less 30 ps and 5% OCV  +39.1 ps slack
+Top setup                   952 ps less 30 ps and 5% OCV  +39.1 ps slack
+Flat setup, both levels     952 ps less 30 ps and 5% OCV  +39.1 ps slack
+Hold at FF                  8 ps of uncertainty           +4.3 and +9.0 ps,
+                                                          +4.5 ps flat
+Partition clock tree        380 ps insertion, 60 ps skew  296.4 and 26.7 ps
+Top clock tree              650 ps from the root, 60 ps   554.6 and 41.2 ps
+                            skew, 120 ps across levels    61.9 ps across levels
+Scheduled groups            within 20 ps of plan          at most 12.9 ps
+Hold buffers                under 7% of cell area         1.84% and 2.71%
 Cells                       63,000 a partition,           64,960 and about
                             35,000 top logic              40,000 at synthesis
-Partition utilization       58%                           59.5% placed
+Partition utilization       58% at the floorplan          58.0% (59.3% placed,
+                                                          61.1% routed)
 Channels                    at most 12 um                 10.08 um
 IR drop                     1.0% partition, 1.5% top      sign-off runs
 ==========================  ============================  =====================

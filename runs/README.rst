@@ -65,6 +65,12 @@ t17    top    routed      +43.7   0         +5.4 FF  347       0     7,371    se
 c21    chan   routed      +28.5   0         +5.2 FF  -         0     -        see c21, grid, 4 threads
 c22    chan   routed      +35.0   0         +5.6 FF  1,635     0     11,658   see c21, grid, fda04d4
 t18    top    routed      +54.6   0         +8.5 FF  109       0     7,476    see c21, on c22 views
+c25    chan   routed      +51.7   0         +7.5 FF  556       0     -        see t25, outline frozen
+t22    top    routed      +43.8   0         +8.2 FF  588       0     -        see t25, M7 at 5.4 um
+t23    top    routed      +53.9   0         +7.7 FF  -         0     -        see t25, IR 0.61%
+t24    top    routed      +41.2   0         +5.8 FF  689       0     -        see t25, M7 offset
+c26    chan   routed      +39.1   0         +4.3 FF  43        0     11,501   see t25, channels 50%
+t25    top    routed      +39.1   0         +9.0 FF  115       0     7,361    see t25, on c26 views
 =====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
 
 2 Latest placement
