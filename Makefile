@@ -341,7 +341,8 @@ include scripts/handoff.mk
 # Every level to GDS, every own check and the sign-off command at both
 # levels, one level at a time. A listed miss fails here, and the target
 # fails when any step does, after all of them have run. A release passes
-# SIGNOFF_FLAGS="--release --record".
+# SIGNOFF_FLAGS="--release --record". The runs are static pattern rules,
+# because make skips plain pattern rules for phony targets.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
@@ -357,7 +358,7 @@ signoff:
 signoff-checks: all
 	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS)
 
-signoff-run-%: all
+$(addprefix signoff-run-,$(CHAN) $(TOP)): signoff-run-%: all
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
 	tail -1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'
