@@ -341,8 +341,9 @@ include scripts/handoff.mk
 # Every level to GDS, every own check and the sign-off command at both
 # levels, one level at a time. A listed miss fails here, and the target
 # fails when any step does, after all of them have run. A release passes
-# SIGNOFF_FLAGS="--release --record". The runs are static pattern rules,
-# because make skips plain pattern rules for phony targets.
+# SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv,
+# so a run with --record must renew that file first. The runs are static
+# pattern rules, because make skips plain pattern rules for phony targets.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
