@@ -733,7 +733,8 @@ middle, where the analysis takes each partition's current in, and little
 in M7 or the V6 cuts. The M7 pitch is therefore 5.4 um, so that a pair
 crosses every 5.4 um of each M6 pin, and the M7 offset is chosen so that
 one VDD and VSS pair stands within 0.15 um of every partition's middle.
-With that grid the top drops 0.61% on VDD and 0.58% on VSS (run t23).
+With that grid the top drops 0.65% on both nets, with each partition
+drawing its own run's 109.3 mW (sign-off run s05).
 
 11 Test and scan
 ================
@@ -774,7 +775,7 @@ crowded spots can undo a round's repair. Every data port keeps a buffer of
 its own through each repair, because setup repair takes port buffers out,
 and the floorplan check fails a data port whose net has no buffer. Filler cells of every
 threshold close the rows before detailed routing. At the top, repair on
-global routes puts about 4,000 buffers on the nets into and over the
+global routes puts about 4,400 buffers on the nets into and over the
 partitions and RAMs, and the incremental route left them overflowing the
 RAM channels under the middle partitions, so the top is routed globally
 once more in full after repair.
@@ -798,26 +799,30 @@ macros. Every macro pair therefore starts 72 nm past a multiple of
 144 nm, and the pair channel is 14.096 um, so that the pair width stays a
 multiple of 144 nm and all pairs see the tracks alike.
 
-The partition's hand-off views are written from its routed database as
-listed in the following table. Each Liberty view is written in a session
-with only its corner loaded, from the partition's SDC without
+The hand-off views of both levels are written by ``make handoff`` from the
+routed databases, as listed in the following table, each level with a
+manifest of its files, corners and runs. Each Liberty view is written in
+a session with only its corner loaded, from the level's SDC without
 ``set_driving_cell``, because the driving cell would count into every arc.
+The top also reads the partition's views from ``build/sova_chan/abstract/``,
+which the flow writes the same way.
 
 =========================  ==============================================
-View                       File under ``build/sova_chan/``
+View                       File under ``build/handoff/<level>/``
 =========================  ==============================================
-LEF abstract               ``abstract/sova_chan.lef``
-Liberty, SS, FF and TT     ``abstract/sova_chan_ss.lib`` and the others
-GDS                        ``final.gds``
-Netlist                    ``final.v``
-Parasitics                 ``final.spef``
-Constraints                ``abstract/view.sdc``
+LEF abstract               ``<level>.lef``
+Liberty, SS, FF and TT     ``<level>_ss.lib`` and the others
+GDS                        ``<level>.gds``
+Netlist                    ``<level>.v``
+Parasitics                 ``<level>.spef`` (one RC set for every corner)
+Constraints                ``<level>.func.sdc``, ``<level>.shift.sdc``
 =========================  ==============================================
 
 The abstract blocks M1 to M5 over the whole partition and M6 but for the
-bus tracks. Each bus window is one wire and its spacing on both sides
-wide, because the partition's own wires keep their spacing from the bus
-track, and the partition row stands on the 64 nm M6 pitch at the top, so
+bus tracks. Each kept track opens a window one wire and its spacing on
+both sides wide, because the partition's own wires keep their spacing
+from the bus track, and kept tracks on neighbouring pitches share one
+opening (273 openings for the 763 tracks), and the partition row stands on the 64 nm M6 pitch at the top, so
 that the windows lie on the top's tracks. No window lies within 2.7 um of
 the partition's south or north edge, because the top's wires to the
 partition's edge pins use M6 there and closed the window nearest the edge

@@ -23,55 +23,57 @@ repair, which detailed routing then clears. Runs c15 to c19 and t10 to t12
 did not keep that figure, and the 0 given for them before was not it. The RTL was
 still being written during runs c1 to t7, so their cell counts differ.
 
-=====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
-Run    Level  Stage       WNS     TNS       Hold     Overflow  DRC   Area     Note
-=====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
-c1     chan   scan swap   -       -         -        -         -     -        stopped, see c01
-c2     chan   placement   +8.9    0         -15.4    0         -     10,755   first full placement
-c3     chan   placement   +9.0    0         -15.4    0         -     10,750
-c4     chan   placement   +1.6    0         -15.4    0         -     10,750
-t1     top    placement   -1,143  -5,930    -        0         -     7,560    see t01
-c5     chan   placement   +13.5   0         +14.3    0         -     10,750
-t2     top    placement   -218    -863      -        0         -     7,222    see t01
-t3     top    placement   +54.1   0         +41.2    0         -     6,973
-c6     chan   placement   +67.3   0         -20.6    0         -     11,005
-t4     top    placement   +51.1   -94       +35.5    0         -     6,871
-c7     chan   placement   -277.5  -11,457   +10.4    0         -     11,023   see c07
-c8     chan   placement   -294.0  -12,276   -19.1    0         -     10,996   see c07
-c9     chan   placement   +65.9   0         +10.3    0         -     11,047   see c07
-t5     top    placement   +14.0   -57.7     +38.5    0         -     7,019
-t6     top    placement   +84.4   0         +37.7    0         -     6,832
-c11    chan   placement   +49.4   0         +10.7    0         -     11,124
-t7     top    placement   +22.0   0         +36.5    0         -     6,841
-c12    chan   placement   +57.2   0         +10.7    0         -     11,192   clean checkout, d3b2e7f
-t8     top    placement   +70.6   0         +40.9    0         -     6,880    clean checkout, d3b2e7f
-c13    chan   clock tree  +33.9   0         +5.8 FF  -         -     11,339   see c13, estimated wires
-c14    chan   routed      -       -         -        0         883   -        see c14, macro pin phase
-c15    chan   routed      +13.7   0         +6.9 FF  -         0     11,560   see c14, clock misses
-c16    chan   routed      +20.2   0         +6.8 FF  -         0     -        see c14, skew bound 20
-c17    chan   ECO         +6.6    0         +6.9 FF  -         0     -        see c14, first ECO
-c18    chan   routed      +58.2   0         +6.6 FF  -         0     -        see c14
-c19    chan   ECO         -37.7   -37.7     +8.8 FF  -         0     -        see c14, loop across macro
-c20    chan   routed      +56.9   0         +5.6 FF  528       0     11,544   survivor macros outward
-t9     top    global rt.  -89 GR  -         -        17,158    -     -        see t09, stopped
-t10    top    routed      -260.1  -20,403   +11.7 FF -         0     -        see t09, scan_en bound
-t11    top    routed      -188.5  -11,319   -0.6 FF  -         0     -        see t09
-t12    top    routed      +6.9    0         +0.3 FF  -         0     -        see t09, density 0.80
-t13    top    routed      -156.5  -5,996    +0.3 FF  423       0     -        see t09, after 31f21df
-t14    top    ECO         -107.7  -25,018   -8.1 FF  -         0     -        see t14, t13 with repair hook
-t15    top    ECO         -107.7  -25,050   +0.3 FF  -         0     -        see t14, six rounds
-t16    top    routed      +43.7   0         +5.4 FF  347       0     -        see t14, 12 um strip
-t17    top    routed      +43.7   0         +5.4 FF  347       0     7,371    see t14, 8 threads, cfbf134
-c21    chan   routed      +28.5   0         +5.2 FF  -         0     -        see c21, grid, 4 threads
-c22    chan   routed      +35.0   0         +5.6 FF  1,635     0     11,658   see c21, grid, fda04d4
-t18    top    routed      +54.6   0         +8.5 FF  109       0     7,476    see c21, on c22 views
-c25    chan   routed      +51.7   0         +7.5 FF  556       0     -        see t25, outline frozen
-t22    top    routed      +43.8   0         +8.2 FF  588       0     -        see t25, M7 at 5.4 um
-t23    top    routed      +53.9   0         +7.7 FF  -         0     -        see t25, IR 0.61%
-t24    top    routed      +41.2   0         +5.8 FF  689       0     -        see t25, M7 offset
-c26    chan   routed      +39.1   0         +4.3 FF  43        0     11,501   see t25, channels 50%
-t25    top    routed      +39.1   0         +9.0 FF  115       0     7,361    see t25, on c26 views
-=====  =====  ==========  ======  ========  =======  ========  ====  =======  ===========================
+=====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
+Run    Level  Stage       WNS     TNS       Hold      Overflow  DRC   Area     Note
+=====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
+c1     chan   scan swap   -       -         -         -         -     -        stopped, see c01
+c2     chan   placement   +8.9    0         -15.4     0         -     10,755   first full placement
+c3     chan   placement   +9.0    0         -15.4     0         -     10,750
+c4     chan   placement   +1.6    0         -15.4     0         -     10,750
+t1     top    placement   -1,143  -5,930    -         0         -     7,560    see t01
+c5     chan   placement   +13.5   0         +14.3     0         -     10,750
+t2     top    placement   -218    -863      -         0         -     7,222    see t01
+t3     top    placement   +54.1   0         +41.2     0         -     6,973
+c6     chan   placement   +67.3   0         -20.6     0         -     11,005
+t4     top    placement   +51.1   -94       +35.5     0         -     6,871
+c7     chan   placement   -277.5  -11,457   +10.4     0         -     11,023   see c07
+c8     chan   placement   -294.0  -12,276   -19.1     0         -     10,996   see c07
+c9     chan   placement   +65.9   0         +10.3     0         -     11,047   see c07
+t5     top    placement   +14.0   -57.7     +38.5     0         -     7,019
+t6     top    placement   +84.4   0         +37.7     0         -     6,832
+c11    chan   placement   +49.4   0         +10.7     0         -     11,124
+t7     top    placement   +22.0   0         +36.5     0         -     6,841
+c12    chan   placement   +57.2   0         +10.7     0         -     11,192   clean checkout, d3b2e7f
+t8     top    placement   +70.6   0         +40.9     0         -     6,880    clean checkout, d3b2e7f
+c13    chan   clock tree  +33.9   0         +5.8 FF   -         -     11,339   see c13, estimated wires
+c14    chan   routed      -       -         -         0         883   -        see c14, macro pin phase
+c15    chan   routed      +13.7   0         +6.9 FF   -         0     11,560   see c14, clock misses
+c16    chan   routed      +20.2   0         +6.8 FF   -         0     -        see c14, skew bound 20
+c17    chan   ECO         +6.6    0         +6.9 FF   -         0     -        see c14, first ECO
+c18    chan   routed      +58.2   0         +6.6 FF   -         0     -        see c14
+c19    chan   ECO         -37.7   -37.7     +8.8 FF   -         0     -        see c14, loop across macro
+c20    chan   routed      +56.9   0         +5.6 FF   528       0     11,544   survivor macros outward
+t9     top    global rt.  -89 GR  -         -         17,158    -     -        see t09, stopped
+t10    top    routed      -260.1  -20,403   +11.7 FF  -         0     -        see t09, scan_en bound
+t11    top    routed      -188.5  -11,319   -0.6 FF   -         0     -        see t09
+t12    top    routed      +6.9    0         +0.3 FF   -         0     -        see t09, density 0.80
+t13    top    routed      -156.5  -5,996    +0.3 FF   423       0     -        see t09, after 31f21df
+t14    top    ECO         -107.7  -25,018   -8.1 FF   -         0     -        see t14, t13 with repair hook
+t15    top    ECO         -107.7  -25,050   +0.3 FF   -         0     -        see t14, six rounds
+t16    top    routed      +43.7   0         +5.4 FF   347       0     -        see t14, 12 um strip
+t17    top    routed      +43.7   0         +5.4 FF   347       0     7,371    see t14, 8 threads, cfbf134
+c21    chan   routed      +28.5   0         +5.2 FF   -         0     -        see c21, grid, 4 threads
+c22    chan   routed      +35.0   0         +5.6 FF   1,635     0     11,658   see c21, grid, fda04d4
+t18    top    routed      +54.6   0         +8.5 FF   109       0     7,476    see c21, on c22 views
+c25    chan   routed      +51.7   0         +7.5 FF   556       0     -        see t25, outline frozen
+t22    top    routed      +43.8   0         +8.2 FF   588       0     -        see t25, M7 at 5.4 um
+t23    top    routed      +53.9   0         +7.7 FF   -         0     -        see t25, first M7 offset
+t24    top    routed      +41.2   0         +5.8 FF   689       0     -        see t25, M7 offset
+c26    chan   routed      +39.1   0         +4.3 FF   43        0     11,501   see t25, channels 50%
+t25    top    routed      +39.1   0         +9.0 FF   115       0     7,361    see t25, on c26 views
+s05    chan   sign-off    +37.1   0         +4.5 FF   43        0     11,501   see s05, chan, clean clone
+s05    top    sign-off    +46.0   0         +4.3 FF   115       0     7,361    see s05, top, SIGNOFF PASS
+=====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
 
 2 Latest placement
 ==================

@@ -29,8 +29,15 @@ off (0.13 to 0.42 um), and t24 onwards the intended 0 to 0.144 um.
 
 ::
 
-   t23, signoff --only ir: Percentage drop : 0.61 %   (VDD)
-                           Percentage drop : 0.58 %   (VSS)
+   s05, release run:  Total power : 5.22e-01 W
+                      Percentage drop : 0.65 %   (VDD)
+                      Percentage drop : 0.65 %   (VSS)
+
+The ``--only ir`` runs on t23 and t25 read 0.61% and 0.58% (VDD) with a
+total power of 85 mW: they ran in a build folder that held no partition
+sign-off run, so the partitions drew no current, and they are not
+sign-off figures. Sign-off run s05, with each partition at its own run's
+109.3 mW, gives the figures above.
 
 2 Port buffers
 ==============
