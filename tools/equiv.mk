@@ -36,6 +36,19 @@ EQUIV_MACROS_sova_top   = $(TOP_MACROS)
 EQUIV_LIBS_sova_chan    = $(EQUIV_CELLS) $(addprefix $(EQUIV_LIB_DIR)/,$(addsuffix .lib,$(CHAN_MACROS)))
 EQUIV_LIBS_sova_top     = $(EQUIV_CELLS) $(addprefix $(EQUIV_LIB_DIR)/,$(addsuffix .lib,$(TOP_MACROS)))
 
+# The release 1.1 ECO's partition: its netlist against the patched RTL
+EQUIV_LEVEL_ECO                  = sova_chan_$(ECO)
+EQUIV_MODULE_sova_chan_$(ECO)    = sova_chan
+EQUIV_NETLIST_sova_chan_$(ECO)  ?= build/sova_chan_$(ECO)/final.v
+EQUIV_HINTS_sova_chan_$(ECO)    ?= build/sova_chan_$(ECO)/synth/stages
+EQUIV_CLOCKS_sova_chan_$(ECO)    = $(EQUIV_CLOCKS_sova_chan)
+EQUIV_RTL_sova_chan_$(ECO)       = $(ECO_CHAN_RTL)
+EQUIV_REF_sova_chan_$(ECO)       = $(EQUIV_REF_sova_chan)
+EQUIV_MACROS_sova_chan_$(ECO)    = $(EQUIV_MACROS_sova_chan)
+EQUIV_LIBS_sova_chan_$(ECO)      = $(EQUIV_LIBS_sova_chan)
+
+equiv_module = $(or $(EQUIV_MODULE_$(1)),$(1))
+
 # =============================================================================
 # Reference and job
 # =============================================================================
@@ -45,11 +58,11 @@ define equiv_job
 	@test -f $(EQUIV_NETLIST_$(1)) || { echo "equiv: no netlist $(EQUIV_NETLIST_$(1))"; exit 1; }
 	rm -rf $(2)
 	mkdir -p $(2)/in
-	$(SYNTH_TOOL) ref --top $(1) $(EQUIV_REF_$(1)) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) \
+	$(SYNTH_TOOL) ref --top $(call equiv_module,$(1)) $(EQUIV_REF_$(1)) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) \
 	    --remove-port scan_out --threads $(THREADS) \
 	    -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(EQUIV_RTL_$(1)) > $(2)/ref.log 2>&1 \
 	    || { tail -20 $(2)/ref.log; exit 1; }
-	python3 tools/equiv_job.py --top $(1) --netlist $(EQUIV_NETLIST_$(1)) --work $(2) \
+	python3 tools/equiv_job.py --top $(call equiv_module,$(1)) --netlist $(EQUIV_NETLIST_$(1)) --work $(2) \
 	    $(addprefix --hints ,$(EQUIV_HINTS_$(1))) $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) \
 	    --drop-port scan_out --constant scan_en=0 --constant test_mode=0 \
 	    --wall $(EQUIV_WALL) --threads $(THREADS) $(3)
@@ -72,6 +85,10 @@ equiv-top:
 	$(call equiv_job,sova_top,$(EQUIV_ROOT)/sova_top)
 	$(call equiv_run,$(EQUIV_ROOT)/sova_top)
 
+equiv-eco-chan: build/sova_chan_$(ECO)/final.v
+	$(call equiv_job,$(EQUIV_LEVEL_ECO),$(EQUIV_ROOT)/$(EQUIV_LEVEL_ECO))
+	$(call equiv_run,$(EQUIV_ROOT)/$(EQUIV_LEVEL_ECO))
+
 # The mutant must end in exit 1, a difference found. Any other exit fails
 # the test, because a refusal or no answer shows nothing about the check.
 test-equiv:
@@ -80,4 +97,4 @@ test-equiv:
 	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv: pass, the changed gate was found"; \
 	else echo "test-equiv: FAIL, exit $$status on the mutant"; exit 1; fi
 
-.PHONY: equiv-chan equiv-top test-equiv
+.PHONY: equiv-chan equiv-top equiv-eco-chan test-equiv
