@@ -5,6 +5,7 @@
 # keeps a hash list of its inputs in build/<level>/<stage>.inputs, which is
 # replaced only when it differs.
 
+ECO ?= run_stop
 include tools/tools.mk
 
 SHELL        := /bin/bash
@@ -333,6 +334,7 @@ test-misses:
 include scripts/reports.mk
 include scripts/tables.mk
 include scripts/handoff.mk
+include scripts/eco.mk
 
 # =============================================================================
 # Sign-off

@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco_sources.py  Patched copy of the RTL and benches for an ECO
+# =============================================================================
+
+import argparse
+import glob
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+TREES = ["rtl", "tb"]
+DESIGNS = ["designs/sova_chan.json", "design.json"]
+
+
+def moved(path, prefix):
+    return f"{prefix}/{path}" if path.split("/")[0] in TREES else path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--eco", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    patches = sorted(glob.glob(f"eco/{args.eco}/*.patch"))
+    if not patches:
+        sys.exit(f"eco_sources: no patch in eco/{args.eco}")
+
+    shutil.rmtree(args.out, ignore_errors=True)
+    for tree in TREES:
+        shutil.copytree(tree, f"{args.out}/{tree}")
+    for design in DESIGNS:
+        os.makedirs(os.path.dirname(f"{args.out}/{design}") or args.out, exist_ok=True)
+        shutil.copy(design, f"{args.out}/{design}")
+
+    # Each patch must apply whole, with no fuzz, or the copy is not the ECO.
+    for patch in patches:
+        result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", args.out, "-i", os.path.abspath(patch)],
+                                capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="")
+            sys.exit(f"eco_sources: {patch} does not apply")
+
+    # The design descriptions name the copy, so that sign-off reads it.
+    for design in DESIGNS:
+        path = f"{args.out}/{design}"
+        data = json.load(open(path))
+        data["files"] = [moved(name, args.out) for name in data["files"]]
+        data["inc"] = [moved(name, args.out) for name in data.get("inc", [])]
+        bench = data.get("bench", {})
+        for key in ("files", "inc"):
+            if key in bench:
+                bench[key] = [moved(name, args.out) for name in bench[key]]
+        with open(path, "w") as handle:
+            json.dump(data, handle, indent=2)
+            handle.write("\n")
+    print(f"eco_sources: {len(patches)} patches applied in {args.out}")
+
+
+if __name__ == "__main__":
+    main()
