@@ -125,9 +125,52 @@ partition's south or north edge, where the top's wires reach the edge pins
 (design specification, sections 8.1 and 12).
 
 In the routed top of run t25, all 763 windows over every partition are
-free of the top's shapes. The top's own abstract of run t25 blocks M1 to
-M7 over its whole die, however, so it does not yet leave the windows open
-to the chip.
+free of the top's shapes.
+
+2.4 M6 bus windows at the top
+-----------------------------
+
+The top's hand-off abstract blocks M1 to M5 and M7 over its whole die, and
+M6 but for the partitions' windows wherever the top's own M6 shapes
+(supply straps and their via pads, pins, routed wires and obstructions)
+leave them free. An open window has the height of the partition's window,
+96 nm centred on its track. A chip bus can therefore reach a window only
+on M6 at the west or east die edge, on the window's track, and must stay
+on that track across the top. The top's M6 tracks lie at y = 0.016 +
+0.064 k um, so the top must be placed on the chip's M6 pitch. The windows
+of the routed top of run t25 (release 1.0, the layout of sign-off run s05)
+are given in the following table, from its bus track report and hand-off
+abstract.
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+Window tracks                          763, y 142.416 to 219.216 um, the same
+                                       tracks over every partition
+Open from the west to the east edge    703, x 0 to 650.430 um
+Cut by the top's supply                59, in both side margins and all three
+                                       channels
+Cut by a signal wire                   1, y 210.576 um, at x 321.344 to
+                                       321.580 um (channel u_chan1-u_chan2)
+=====================================  ==========================================
+
+The top's M6 supply grid does not run over the partitions. It is left as
+short VDD and VSS pieces under the M7 straps in each side margin and
+channel, 0.544 um long (1.464 um in the west margin) from x 1.512,
+163.272, 325.272, 487.272 and 647.168 um. They lie on the top's own
+5.4 um M6 grid, not on the partition's supply straps, so 59 windows meet
+them. These windows are open over each partition only, and the chip
+cannot reach them. The window at y 210.576 um is open from the west edge
+to x 321.344 um and from x 321.580 um to the east edge, so it serves no
+bus across the top. The bus track report of the top (``make
+report-tracks``) lists every cut window with what cuts it, and fails
+until all 763 run from edge to edge.
+
+The windows are judged on the kit's minimum M6 spacing of 32 nm, as the
+partition's are. The kit asks for 72 nm next to metal wider than 33 nm, and
+on that rule 73 windows would be cut instead of 60, 8 of them over every
+partition next to the partition's own supply pins. That count was made
+once while the abstract was written, and no check of the project repeats it.
 
 3 Clocks
 ========
@@ -582,7 +625,8 @@ GDS           ``LEVEL.gds``           the routed DEF merged with the kit's cell
                                       layout
 LEF abstract  ``LEVEL.lef``           the routed database. The partition's blocks
                                       M1 to M5 and M6 but for the bus windows
-                                      (2.3), and the top's blocks M1 to M7
+                                      (2.3), and the top's blocks M1 to M7 but
+                                      for the windows it leaves free (2.4)
 Liberty       ``LEVEL_ss.lib``,       the routed database and its extraction,
               ``_ff.lib``,            timed with the level's constraints without
               ``_tt.lib``             ``set_driving_cell``, one corner a session.
@@ -680,10 +724,9 @@ bench: the partition's bench caught 29 of 30 mutants and 18 of 20 in
 control logic, and the top's 27 of 30 and 14 of 20. Finding R23 of the design review (section 2) needs a dropout signal that
 the detector does not have, and has no fix in this design. Finding R24 was
 found by the partition's bench after the RTL was frozen. Its run is kept
-out of the sign-off bench and is reproduced by ``make test-misses``. The
-top's hand-off abstract blocks M1 to M7 over its whole die, so the chip
-cannot run buses across the top on the partitions' M6 windows until the
-top's abstract opens them too.
+out of the sign-off bench and is reproduced by ``make test-misses``. At the
+top, 60 of the 763 M6 windows are cut by the top's own shapes, so 703
+serve chip buses across the top (section 2.4).
 
 Some checks passed on part of the layout only, as listed in the following
 table. The chip's own checks must cover the rest.

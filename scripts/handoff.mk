@@ -15,6 +15,18 @@ TOP_RUN_NAME    ?= $(RUN_NAME)
 
 TOP_VIEWS        = $(addprefix build/$(TOP)/abstract/$(TOP),.lef _ss.lib _ff.lib _tt.lib)
 
+# The top's abstract opens the partitions' M6 bus windows wherever the
+# top's own shapes leave them free. The partition's abstract is copied.
+WINDOW_SCRIPTS   := scripts/abstract_windows.tcl scripts/bus_windows.tcl scripts/report_load.tcl
+abstract_$(CHAN)  = cp $< $@
+abstract_$(TOP)   = LEVEL=$(TOP) DB=build/$(TOP)/eco.odb LEF_IN=$< LEF_OUT=$@ \
+                    $(PNR_RUN) scripts/abstract_windows.tcl > $(HANDOFF)/$(TOP)_windows.log 2>&1 \
+                    || { tail -20 $(HANDOFF)/$(TOP)_windows.log; exit 1; }; \
+                    grep -E '^abstract:' $(HANDOFF)/$(TOP)_windows.log
+abstract_inputs_$(TOP) = build/$(TOP)/eco.odb $(WINDOW_SCRIPTS)
+lef_source_$(CHAN) = build/$(CHAN)/abstract/$(CHAN).lef
+lef_source_$(TOP)  = build/$(TOP)/abstract/$(TOP).lef+scripts/abstract_windows.tcl
+
 # =============================================================================
 # Level views
 # =============================================================================
@@ -54,13 +66,16 @@ define handoff_rules
 # The abstract is written in the SS session, and a target without a recipe
 # is not read again once its session ends, so the copy waits on the SS view.
 $(HANDOFF)/$(1)/$(1).gds:  build/$(1)/final.gds
-$(HANDOFF)/$(1)/$(1).lef:  build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib
 $(HANDOFF)/$(1)/$(1).v:    build/$(1)/final.v
 $(HANDOFF)/$(1)/$(1).spef: build/$(1)/final.spef
 
-$(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef):
+$(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef):
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib $$(abstract_inputs_$(1))
+	@mkdir -p $$(@D)
+	$$(abstract_$(1))
 
 $(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/abstract/$(1)_%.lib
 	@mkdir -p $$(@D)
@@ -74,7 +89,7 @@ $(HANDOFF)/$(1)/manifest.txt: $(call handoff_views,$(1)) build/$(1)/eco.odb scri
 	python3 scripts/handoff_manifest.py --level $(1) --run "$(2)" --database build/$(1)/eco.odb \
 	    --rules $(HANDOFF_RULES) --out $$@ \
 	    $(HANDOFF)/$(1)/$(1).gds=build/$(1)/final.gds \
-	    $(HANDOFF)/$(1)/$(1).lef=build/$(1)/abstract/$(1).lef \
+	    $(HANDOFF)/$(1)/$(1).lef=$(lef_source_$(1)) \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib=build/$(1)/abstract/$(1)_$(corner).lib) \
 	    $(HANDOFF)/$(1)/$(1).v=build/$(1)/final.v \
 	    $(HANDOFF)/$(1)/$(1).spef=build/$(1)/final.spef \
@@ -117,6 +132,23 @@ define handoff_case
 endef
 
 handoff_check = python3 scripts/check_handoff.py --build $(HANDOFF_TEST)/$(1)/build $(HANDOFF_TEST)/$(1) $(CHAN)
+
+# The top's cases hold both levels, so that the top's windows are read
+# against the partition's view. Each breaks the top's abstract.
+HANDOFF_TOP  := $(abspath $(HANDOFF)/$(TOP))
+HANDOFF_CASES := tests/cases/handoff
+
+# $(call handoff_top_case,case,good abstract,command from stdin)
+define handoff_top_case
+	@rm -rf $(HANDOFF_TEST)/$(1) && mkdir -p $(HANDOFF_TEST)/$(1)/$(CHAN) $(HANDOFF_TEST)/$(1)/$(TOP)
+	@ln -s $(HANDOFF_GOOD)/* $(HANDOFF_TEST)/$(1)/$(CHAN)/ && ln -s $(HANDOFF_TOP)/* $(HANDOFF_TEST)/$(1)/$(TOP)/
+	@for level in $(CHAN) $(TOP); do mkdir -p $(HANDOFF_TEST)/$(1)/build/$$level/abstract; \
+	    ln -s $(abspath build)/$$level/final.def $(HANDOFF_TEST)/$(1)/build/$$level/; \
+	    cp build/$$level/abstract/view.sdc $(HANDOFF_TEST)/$(1)/build/$$level/abstract/; done
+	@rm $(HANDOFF_TEST)/$(1)/$(TOP)/$(TOP).lef && $(3) < $(2) > $(HANDOFF_TEST)/$(1)/$(TOP)/$(TOP).lef
+endef
+
+handoff_top_check = python3 scripts/check_handoff.py --build $(HANDOFF_TEST)/$(1)/build $(HANDOFF_TEST)/$(1) $(CHAN) $(TOP)
 handoff_lef   = awk '/^  OBS/ {obs = 1} obs && /LAYER M6 ;/ {bus = 1} bus && /RECT/ {++rect} \
                      rect == 5 && /RECT/ {split($$0, low); next} \
                      rect == 6 && /RECT/ && !closed {print "     RECT  " low[2] " " low[3] " " $$4 " " $$5 " ;"; closed = 1; next} {print}'
@@ -137,3 +169,13 @@ test-handoff: handoff
 	@mkdir -p $(HANDOFF_TEST) && printf 'DensityModel 0\nDensityModel 1\n' > $(HANDOFF_TEST)/two_sets.rules
 	$(call expect,handoff_two_rc_sets,FAIL,hold 2 RC sets,python3 scripts/handoff_manifest.py --level $(CHAN) --run test --database build/$(CHAN)/eco.odb --rules $(HANDOFF_TEST)/two_sets.rules --out $(HANDOFF_TEST)/manifest.txt x=y)
 	$(call expect,handoff_no_run,FAIL,name the run,python3 scripts/handoff_manifest.py --level $(CHAN) --run "" --database build/$(CHAN)/eco.odb --rules $(HANDOFF_RULES) --out $(HANDOFF_TEST)/manifest.txt x=y)
+	$(call handoff_top_case,top_windows,$(HANDOFF_TOP)/$(TOP).lef,cat)
+	$(call expect,handoff_top_windows,pass,^check handoff: 0 failed,$(call handoff_top_check,top_windows))
+	$(call handoff_top_case,top_blocked,build/$(TOP)/abstract/$(TOP).lef,cat)
+	$(call expect,handoff_top_blocked,FAIL,^FAIL  $(TOP) every window open over its partition in the abstract$(comma) [0-9]+ closed,$(call handoff_top_check,top_blocked))
+	$(call handoff_top_case,top_open_strap,$(HANDOFF_TOP)/$(TOP).lef,awk -f $(HANDOFF_CASES)/top_open_strap.awk)
+	$(call expect,handoff_top_open_strap,FAIL,^FAIL  $(TOP) no window opened over the level.s own M6 shapes$(comma) [0-9]+ tracks$(comma) first at y [0-9.]+ um over the strap of VDD,$(call handoff_top_check,top_open_strap))
+	$(call handoff_top_case,top_open_below,$(HANDOFF_TOP)/$(TOP).lef,awk -f $(HANDOFF_CASES)/top_open_below.awk)
+	$(call expect,handoff_top_open_below,FAIL,^FAIL  $(TOP) M6 blocked outside the windows$(comma) open from y,$(call handoff_top_check,top_open_below))
+	$(call handoff_top_case,top_closed_channel,$(HANDOFF_TOP)/$(TOP).lef,awk -f $(HANDOFF_CASES)/top_closed_channel.awk)
+	$(call expect,handoff_top_closed_channel,FAIL,^FAIL  $(TOP) no window closed where the level.s shapes leave it free$(comma) [0-9]+ tracks,$(call handoff_top_check,top_closed_channel))

@@ -4,86 +4,10 @@
 
 source scripts/report_load.tcl
 
-# The bus layer and share belong to the partition's settings, which are
-# read in an interpreter of their own so that they leave the top's alone.
-set settings [interp create]
-$settings eval [list source flow/[lindex $block_masters 0].cfg.tcl]
-set bus_layer [$settings eval set bus_layer]
-set bus_share [$settings eval set bus_share]
-interp delete $settings
-
-set layer   [$tech findLayer $bus_layer]
-set half    [expr {[$layer getWidth] / 2}]
-set spacing [$layer getSpacing]
-set pitch   [$layer getPitchY]
-set grid    [$block findTrackGrid $layer]
-if {$grid eq "NULL"} {
-    puts "FAIL  no $bus_layer track grid in $database"
-    exit 1
-}
-set tracks [lsort -integer [$grid getGridY]]
+source scripts/bus_windows.tcl
 
 proc overlap {low0 high0 low1 high1} {
     expr {$low0 < $high1 && $low1 < $high0}
-}
-
-# =============================================================================
-# Shapes on the bus layer
-# =============================================================================
-
-# {xMin yMin xMax yMax} of the top's own shapes: obstructions, supply
-# straps, pins and routed wires
-set shapes {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $layer} {
-        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "top obstruction"]
-    }
-}
-set strap_count 0
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $layer} {
-                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "strap of [$net getName]"]
-                incr strap_count
-            }
-        }
-    }
-}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box getTechLayer] eq $layer} {
-                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "pin [$bterm getName]"]
-            }
-        }
-    }
-}
-
-set partitions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $block_masters} {
-        lappend partitions $inst
-    }
-}
-
-set wire_count 0
-set path  [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
-set walker [odb::dbWirePathItr]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $walker begin $wire
-    while {[$walker getNextPath $path]} {
-        while {[$walker getNextShape $piece]} {
-            set shape [$piece cget -shape]
-            if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
-            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] "wire of [$net getName]"]
-            incr wire_count
-        }
-    }
 }
 
 # =============================================================================
@@ -129,7 +53,7 @@ foreach inst $partitions {
             incr windows
         }
         set low_edge [expr {max($low_edge, $high)}]
-        lappend blocked [list [expr {$y0 + $low}] [expr {$y0 + $high}] view]
+        lappend blocked [list [expr {$y0 + $low - $spacing}] [expr {$y0 + $high + $spacing}] view]
     }
     if {$low_edge < [$master getHeight]} {
         incr windows
@@ -137,7 +61,7 @@ foreach inst $partitions {
     foreach shape $shapes {
         lassign $shape sx0 sy0 sx1 sy1 owner
         if {[overlap $sx0 $sx1 [$box xMin] [$box xMax]] && [overlap $sy0 $sy1 [$box yMin] [$box yMax]]} {
-            lappend blocked [list $sy0 $sy1 $owner]
+            lappend blocked [list [expr {$sy0 - $spacing}] [expr {$sy1 + $spacing}] $owner]
         }
     }
 
@@ -149,7 +73,7 @@ foreach inst $partitions {
         set clear 1
         set owners {}
         foreach interval $blocked {
-            if {$y + $half + $spacing > [lindex $interval 0] && $y - $half - $spacing < [lindex $interval 1]} {
+            if {$y + $half > [lindex $interval 0] && $y - $half < [lindex $interval 1]} {
                 set clear 0
                 lappend owners [lindex $interval 2]
             }
@@ -170,6 +94,49 @@ foreach inst $partitions {
     lappend lines [format "%-10s %7d %8d %7d %7d %7d  %s" [$inst getName] $total $windows $free $wanted $offset [expr {$ok ? "pass" : "FAIL"}]]
 }
 
+# =============================================================================
+# Windows across the level
+# =============================================================================
+
+# A window serves a chip bus only from die edge to die edge, because the
+# level's abstract blocks the layers above and below it over the whole die.
+set between [lsort [lmap region $regions {
+    if {[lindex $region 2] in [lmap inst $partitions {$inst getName}]} continue
+    lindex $region 2
+}]]
+set region_closed [dict create]
+set run_lines {}
+set through 0
+foreach y $window_tracks {
+    set pieces [open_pieces $y]
+    if {$pieces eq [list [list [$die xMin] [$die xMax]]]} {
+        incr through
+        continue
+    }
+    set owners {}
+    set places {}
+    foreach closure [dict get $closures $y] {
+        lassign $closure x0 x1 owner
+        lappend owners $owner
+        foreach name [region_of $x0 $x1] {
+            lappend places $name
+            dict lappend region_closed $name $y
+        }
+    }
+    set places [lsort -unique $places]
+    if {$places eq $between} {
+        set places [list "every channel and margin"]
+    }
+    lappend run_lines [format "%9.3f  %-26s %s" [expr {$y / 1000.0}] [join $places ", "] [join [lsort -unique $owners] ", "]]
+}
+
+set region_lines {}
+foreach region $regions {
+    lassign $region low high name
+    set count [expr {[dict exists $region_closed $name] ? [llength [lsort -unique [dict get $region_closed $name]]] : 0}]
+    lappend region_lines [format "%-24s %9.3f %9.3f %7d" $name [expr {$low / 1000.0}] [expr {$high / 1000.0}] $count]
+}
+
 puts "$bus_layer tracks over the partitions of $level"
 puts ""
 puts [format "%-10s %7s %8s %7s %7s %7s  %s" Instance Tracks Windows Free Wanted Offset Result]
@@ -188,5 +155,23 @@ if {[llength $closed]} {
     }
     puts ""
 }
+
+puts "$bus_layer windows across $level, die edge to die edge"
+puts ""
+puts [format "%-24s %9s %9s %7s" Region "From (um)" "To (um)" Closed]
+puts [join $region_lines \n]
+puts ""
+if {[llength $run_lines]} {
+    puts "Closed windows:"
+    puts ""
+    puts [format "%9s  %-26s %s" "Track (um)" "Closed in" "Closed by"]
+    puts [join [lrange $run_lines 0 99] \n]
+    if {[llength $run_lines] > 100} {
+        puts "and [expr {[llength $run_lines] - 100}] more"
+    }
+    puts ""
+}
 rule [expr {[llength $partitions] > 0}] "[llength $partitions] partitions found"
+rule [expr {[llength $window_tracks] > 0 && $through == [llength $window_tracks]}] \
+    "$through of [llength $window_tracks] windows open from die edge to die edge"
 finish "bus track report"
