@@ -134,6 +134,18 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 # =============================================================================
+# Benches
+# =============================================================================
+# The list holds at most twelve runs, so the v1.0 drops run stands beside
+# it for coverage and mutants, where the R24 run took its place.
+
+[[extra_bench]]
+top      = "chan_tb"
+files    = ["build/eco/run_stop/tb/chan_tb.sv"]
+inc      = ["build/eco/run_stop/tb"]
+plusargs = ["+case=long +drops +part=1 +ready_pct=70 +seed=6"]
+
+# =============================================================================
 # Coverage exclusions
 # =============================================================================
 
@@ -175,3 +187,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The run stop phases of the bench reach three completed units waiting
+# behind the unit being read, and the R24 run is entry 5 of the list.
+[[goal]]
+figure = "bench_max_stop_units_waiting"
+min = 3

@@ -17,14 +17,28 @@ mkdir -p "$out"
 # Partition bench
 # ----------------------------------------------------------------------------
 
-sources=$(cd "$root" && python3 -c "
+# bench NAME DESIGN: the partition bench of a design description
+bench() {
+  local name=$1
+  local design=$2
+  local sources bench_files bench_inc
+  sources=$(cd "$root" && python3 -c "
 import json
-design = json.load(open('designs/sova_chan.json'))
+design = json.load(open('$design'))
 print(' '.join(design['files']))")
-(cd "$root" && verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-    --top-module chan_tb -Itb $sources rtl/mem/*.v tests/models/icg_cell.v tb/chan_tb.sv \
-    -Mdir "$out/obj_chan" -o chan_tb) > "$out/build_chan.log" 2>&1 \
-  || { tail -20 "$out/build_chan.log"; echo "FAIL  partition bench did not build"; exit 1; }
+  bench_files=$(cd "$root" && python3 -c "
+import json
+print(' '.join(json.load(open('$design'))['bench']['files']))")
+  bench_inc=$(cd "$root" && python3 -c "
+import json
+print(' '.join('-I' + d for d in json.load(open('$design'))['bench']['inc']))")
+  (cd "$root" && verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+      --top-module chan_tb $bench_inc $sources rtl/mem/*.v tests/models/icg_cell.v $bench_files \
+      -Mdir "$out/obj_$name" -o chan_tb) > "$out/build_$name.log" 2>&1 \
+    || { tail -20 "$out/build_$name.log"; echo "FAIL  partition bench $name did not build"; exit 1; }
+}
+
+bench chan designs/sova_chan.json
 
 failed=0
 
@@ -48,6 +62,24 @@ miss() {
 
 # R24: a unit completed before a run stop is returned unread
 miss R24 'windows not delivered' +case=long +drops +part=1 +ready_pct=80 +seed=3
+
+# Release 1.1 fixes R24 with ECO run_stop: the same run must pass on the
+# patched RTL and bench that make eco-sources writes.
+eco_design=build/eco/run_stop/designs/sova_chan.json
+if [ -f "$root/$eco_design" ]; then
+  bench run_stop "$eco_design"
+  log="$out/R24_run_stop.log"
+  (cd "$root" && "$out/obj_run_stop/chan_tb" +case=long +drops +part=1 +ready_pct=80 +seed=3) > "$log" 2>&1
+  if grep -q 'BENCH PASS' "$log"; then
+    echo "FIXED R24 in release 1.1: the run passes on the RTL and bench of eco/run_stop"
+  else
+    echo "FAIL  R24 fails on the RTL of eco/run_stop ($log)"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL  no patched sources at $eco_design (make eco-sources)"
+  failed=$((failed + 1))
+fi
 
 [ "$failed" -eq 0 ] && echo "listed misses: every one fails as recorded" || echo "listed misses: $failed not as recorded"
 [ "$failed" -eq 0 ]
