@@ -327,7 +327,7 @@ test-scan: build/$(CHAN)/place.odb build/$(TOP)/place.odb
 test-xcheck:
 	tests/xcheck/run.sh
 
-test-misses:
+test-misses: eco-sources
 	tests/misses/run.sh
 
 .PHONY: test-scan test-xcheck test-misses
@@ -340,28 +340,31 @@ include scripts/eco.mk
 # Sign-off
 # =============================================================================
 
-# Every level to GDS, every own check and the sign-off command at both
-# levels, one level at a time. A listed miss fails here, and the target
-# fails when any step does, after all of them have run. A release passes
-# SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv,
-# so a run with --record must renew that file first. The runs are static
-# pattern rules, because make skips plain pattern rules for phony targets.
+# Every level to GDS, then the release's ECO at both levels, every own check
+# on the ECO's databases and the sign-off command on both ECO
+# configurations, the partition first. A listed miss fails here, and the
+# target fails when any step does, after all of them have run. A release
+# passes SIGNOFF_FLAGS=--release, which compares the figures with
+# runs/signoff.csv, so a run with --record must renew that file first. The
+# runs are static pattern rules, because make skips plain pattern rules for
+# phony targets. The v1.0 configurations run with signoff-run-sova_chan and
+# signoff-run-sova_top.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS   = $(CHAN)_$(ECO) $(TOP)_$(ECO)
 
-SIGNOFF_CHECKS = check-floorplan test-scan test-xcheck test-misses check-slack check-routed \
-                 equiv-chan equiv-top test-equiv reports test-reports
+SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-reports eco-checks
 
-.PHONY: signoff signoff-checks $(addprefix signoff-run-,$(CHAN) $(TOP))
+.PHONY: signoff signoff-checks $(addprefix signoff-run-,$(CHAN) $(TOP) $(SIGNOFF_RUNS))
 
 signoff:
-	$(MAKE) -k STRICT=1 signoff-checks signoff-run-$(CHAN) signoff-run-$(TOP)
+	$(MAKE) -k STRICT=1 signoff-checks $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
-signoff-checks: all
+signoff-checks: all eco
 	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS)
 
-$(addprefix signoff-run-,$(CHAN) $(TOP)): signoff-run-%: all
+$(addprefix signoff-run-,$(CHAN) $(TOP) $(SIGNOFF_RUNS)): signoff-run-%: all eco
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
 	tail -1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'

@@ -27,7 +27,7 @@ eco-sources: $(ECO_SRC)/designs/$(CHAN).json
 ECO_CHAN     = $(CHAN)_$(ECO)
 ECO_TOP      = $(TOP)_$(ECO)
 ECO_CHAN_RTL = $(addprefix $(ECO_SRC)/,$(CHAN_RTL))
-ECO_VIEWS    = build/eco/$(ECO)/views
+ECO_VIEWS    = build/eco/$(ECO)_views
 ECO_CHAN_VIEWS = $(addprefix build/$(ECO_CHAN)/abstract/$(CHAN),.lef _ss.lib _ff.lib _tt.lib)
 
 build/$(ECO_CHAN)/synth.inputs: $(ECO_SRC)/designs/$(CHAN).json FORCE
@@ -96,14 +96,19 @@ eco-chan-views: $(ECO_CHAN_VIEWS) $(ECO_VIEWS)/$(CHAN)/abstract
 # =============================================================================
 # Top
 # =============================================================================
-# The partition keeps its outline and pins, so the top's routed database is
-# taken as it is. It is timed again with the ECO's partition views, and its
-# GDS takes the ECO's partition GDS.
+# The partition keeps its outline and pins, so the top's cells and clock
+# tree stay as routed for v1.0. The top's M6 supply straps in the margins and
+# channels, and any signal wire there, leave the partitions' bus windows, so
+# that chip buses can cross the whole row. The top is then timed with the
+# ECO's partition views, and its GDS takes the ECO's partition GDS.
 
-build/$(ECO_TOP)/eco.odb: build/$(TOP)/eco.odb build/$(TOP)/final.def build/$(TOP)/final.v
-	@mkdir -p $(@D)
-	cp build/$(TOP)/final.def build/$(TOP)/final.v $(@D)/
-	cp $< $@
+build/$(ECO_TOP)/eco.inputs: build/$(TOP)/eco.odb build/$(TOP)/final.spef $(ECO_CHAN_VIEWS) FORCE
+	$(call inputs,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(TOP).cfg.tcl flow/$(CHAN).cfg.tcl flow/eco_windows.tcl scripts/bus_windows.tcl)
+
+build/$(ECO_TOP)/eco.odb: build/$(ECO_TOP)/eco.inputs $(ECO_VIEWS)/$(CHAN)/abstract
+	LEVEL=$(TOP) BUILD_DIR=build/$(ECO_TOP) VIEWS_DIR=$(ECO_VIEWS) ECO_START=build/$(TOP) \
+	$(PNR_RUN) flow/eco_windows.tcl > build/$(ECO_TOP)/eco.log 2>&1 || { tail -30 build/$(ECO_TOP)/eco.log; exit 1; }
+	@grep -E '^eco windows|^\[INFO DRT-0199\]' build/$(ECO_TOP)/eco.log
 
 build/$(ECO_TOP)/final.def build/$(ECO_TOP)/final.v: build/$(ECO_TOP)/eco.odb
 
@@ -143,11 +148,6 @@ ECO_LEVELS  = $(ECO_CHAN) $(ECO_TOP)
 ECO_BUILDS  = build/$(ECO_CHAN)/final.spef build/$(ECO_CHAN)/final.gds $(ECO_CHAN_VIEWS) $(ECO_VIEWS)/$(CHAN)/abstract \
               build/$(ECO_TOP)/final.spef build/$(ECO_TOP)/final.gds
 
-# The top keeps its v1.0 routing, and with it the router's report.
-build/$(ECO_TOP)/reports/route_drc.rpt: build/$(ECO_TOP)/eco.odb
-	@mkdir -p $(@D)
-	cp build/$(TOP)/reports/route_drc.rpt $@
-
 define eco_clock_rules
 build/$(1)/reports/clock_routed_%.rpt: build/$(1)/final.spef $(ECO_VIEWS)/$(CHAN)/abstract FORCE
 	@mkdir -p $$(@D)
@@ -169,7 +169,7 @@ eco-scan: $(ECO_BUILDS)
 eco-xcheck: $(ECO_SRC)/designs/$(CHAN).json
 	XCHECK_BUILD=build/eco/$(ECO)/xcheck XCHECK_SUBSTITUTE="$$(ls $(abspath $(ECO_SRC))/rtl/*/*.v)" tests/xcheck/run.sh
 
-eco-slack: $(ECO_BUILDS) build/$(ECO_TOP)/reports/route_drc.rpt
+eco-slack: $(ECO_BUILDS)
 	python3 scripts/check_slack.py routed $(ECO_LEVELS)
 
 eco-clocks: $(foreach level,$(ECO_LEVELS),$(foreach corner,ss ff,build/$(level)/reports/clock_routed_$(corner).rpt))

@@ -29,6 +29,10 @@ def main():
     if not patches:
         sys.exit(f"eco_sources: no patch in eco/{args.eco}")
 
+    # The copy is made beside the old one and swapped in whole, so that a
+    # build that reads the old copy never sees a half-patched tree.
+    final = args.out
+    args.out = f"{final}.new"
     shutil.rmtree(args.out, ignore_errors=True)
     for tree in TREES:
         shutil.copytree(tree, f"{args.out}/{tree}")
@@ -49,16 +53,20 @@ def main():
     for design in DESIGNS:
         path = f"{args.out}/{design}"
         data = json.load(open(path))
-        data["files"] = [moved(name, args.out) for name in data["files"]]
-        data["inc"] = [moved(name, args.out) for name in data.get("inc", [])]
+        data["files"] = [moved(name, final) for name in data["files"]]
+        data["inc"] = [moved(name, final) for name in data.get("inc", [])]
         bench = data.get("bench", {})
         for key in ("files", "inc"):
             if key in bench:
-                bench[key] = [moved(name, args.out) for name in bench[key]]
+                bench[key] = [moved(name, final) for name in bench[key]]
         with open(path, "w") as handle:
             json.dump(data, handle, indent=2)
             handle.write("\n")
-    print(f"eco_sources: {len(patches)} patches applied in {args.out}")
+    if os.path.exists(final):
+        os.rename(final, f"{final}.old")
+    os.rename(args.out, final)
+    shutil.rmtree(f"{final}.old", ignore_errors=True)
+    print(f"eco_sources: {len(patches)} patches applied in {final}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,190 @@
+# =============================================================================
+# eco_windows.tcl  Bus windows kept open across the routed top
+# =============================================================================
+
+source flow/load_corners.tcl
+set start   $::env(ECO_START)
+set reports $build/reports
+file mkdir $reports
+
+read_db $start/eco.odb
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set ::clock_tree_built 1
+foreach file $sdc_files {
+    read_sdc $file
+}
+set_propagated_clock [all_clocks]
+set_cut_resistances
+define_process_corner -ext_model_index 0 X
+
+proc slacks {} {
+    list [sta::worst_slack -max -scene ss] [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]
+}
+
+proc extract_and_read {} {
+    global platform build sdc_files
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/eco_extracted.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/eco_extracted.spef
+    }
+    set ::clock_tree_built 1
+    foreach file $sdc_files {
+        read_sdc $file
+    }
+    set_propagated_clock [all_clocks]
+}
+
+foreach corner {ss ff} {
+    read_spef -corner $corner $start/final.spef
+}
+lassign [slacks] setup hold
+puts [format "eco windows: start, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
+
+# =============================================================================
+# Windows and what closes them
+# =============================================================================
+
+source scripts/bus_windows.tcl
+
+proc outside_partitions {x0 x1} {
+    foreach inst $::partitions {
+        set box [$inst getBBox]
+        if {$x0 < [$box xMax] && $x1 > [$box xMin]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc closes_window {y0 y1} {
+    foreach y $::window_tracks {
+        if {$y + $::half + $::spacing > $y0 && $y - $::half - $::spacing < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+puts "eco windows: [llength $window_tracks] window tracks, [llength $partitions] partitions"
+
+# =============================================================================
+# Supply straps
+# =============================================================================
+
+# The grid's M6 straps run through the margins and channels at the pitch of
+# the partitions' own, and close the windows there. Those that cross a
+# window are taken out with their vias, and the M5 straps of the channels
+# stay joined through the M6 straps above and below the windows.
+set removed_straps 0
+set removed_vias 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    set cut {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+            if {![outside_partitions [$box xMin] [$box xMax]]} continue
+            if {![closes_window [$box yMin] [$box yMax]]} continue
+            lappend cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbSBox_destroy $box
+            incr removed_straps
+        }
+    }
+    if {![llength $cut]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            lassign [$box getViaXY] x y
+            foreach rect $cut {
+                lassign $rect x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    odb::dbSBox_destroy $box
+                    incr removed_vias
+                    break
+                }
+            }
+        }
+    }
+}
+puts "eco windows: $removed_straps supply straps and $removed_vias vias taken off the windows"
+
+# =============================================================================
+# Signal wires
+# =============================================================================
+
+# Nets routed over a window outside the partitions lose their wires and are
+# routed again with the windows blocked. The blockages go once the router
+# is done, since a chip bus is to use those tracks.
+set moved_nets {}
+dict for {y closing} $closures {
+    foreach closure $closing {
+        lassign $closure x0 x1 owner
+        if {![regexp {^(wire|via) of (.+)$} $owner -> kind name]} continue
+        if {![outside_partitions $x0 $x1]} continue
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend moved_nets $name
+        }
+    }
+}
+set moved_nets [lsort -unique $moved_nets]
+puts "eco windows: [llength $moved_nets] nets over the windows: $moved_nets"
+
+set blockages {}
+foreach region $regions {
+    lassign $region x0 x1 name
+    if {![outside_partitions $x0 $x1]} continue
+    foreach y $window_tracks {
+        lappend blockages [odb::dbObstruction_create $block $layer $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
+    }
+}
+
+if {[llength $moved_nets]} {
+    global_route -start_incremental
+    foreach name $moved_nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_detailed
+} else {
+    close [open $reports/route_drc.rpt w]
+}
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+global_connect
+
+# =============================================================================
+# Check
+# =============================================================================
+
+# The windows are read again from the edited database.
+source scripts/bus_windows.tcl
+set closed 0
+dict for {y closing} $closures {
+    foreach closure $closing {
+        lassign $closure x0 x1 owner
+        if {[outside_partitions $x0 $x1]} {
+            incr closed
+            puts "eco windows: FAIL, window at [expr {$y / double([$block getDbUnitsPerMicron])}] um closed by $owner"
+        }
+    }
+}
+puts "eco windows: $closed window closures left outside the partitions"
+
+extract_and_read
+lassign [slacks] setup hold
+puts [format "eco windows: routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
+
+write_db $build/eco.odb
+write_def $build/final.def
+write_verilog $build/final.v
+puts "eco windows: written"
+if {$closed} {
+    exit 1
+}
