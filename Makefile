@@ -333,8 +333,8 @@ test-misses: eco-sources
 .PHONY: test-scan test-xcheck test-misses
 include scripts/reports.mk
 include scripts/tables.mk
-include scripts/handoff.mk
 include scripts/eco.mk
+include scripts/handoff.mk
 
 # =============================================================================
 # Sign-off

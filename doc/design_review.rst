@@ -264,10 +264,18 @@ minor otherwise.
        the stop. It is reported as a lost window with no ``sts_drop`` pulse,
        where section 4.1 of the design specification has every unit
        completed before the stop detected.
-     - None yet. The RTL is frozen, and the fix is a change to the
-       scheduler's handling of queued units at a run stop, which needs the
-       whole flow and sign-off again.
+     - Fixed in release 1.1 by ECO run_stop. The scheduler took a unit
+       offered after the stop had been taken as a stray from a restarted rx
+       clock. A unit is now stray only when no run is on and no stop is
+       armed or pending, and a pending stop waits until no unit is offered.
+       The RTL of v1.0 stays frozen, and the change is the patch
+       ``eco/run_stop/rtl.patch``, placed and routed as a functional ECO on
+       the routed v1.0 partition (one gate added, one removed).
      - Found by the partition bench (``+case=long +drops +part=1
        +ready_pct=80 +seed=3``: 46 drops seen, 47 windows not delivered).
-       The run is kept in ``make test-misses`` and out of the sign-off
-       bench, whose mutant check a failing run would stop. Open.
+       On the patched RTL the run passes and is entry 5 of the partition's
+       sign-off bench, beside run-stop phases with one to three completed
+       units waiting, back-pressure past the stop, an rx clock silent past
+       1,024 core cycles, and stops in the first cycle after an rx reset
+       ends. On the frozen RTL the run still fails as recorded, and ``make
+       test-misses`` keeps it for v1.0. Closed in 1.1.

@@ -96,6 +96,11 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {![llength [via_boxes $via [$box getViaXY] {}]]} continue
             lassign [$box getViaXY] x y
             foreach rect $cut {
                 lassign $rect x0 y0 x1 y1

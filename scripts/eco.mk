@@ -27,7 +27,10 @@ eco-sources: $(ECO_SRC)/designs/$(CHAN).json
 ECO_CHAN     = $(CHAN)_$(ECO)
 ECO_TOP      = $(TOP)_$(ECO)
 ECO_CHAN_RTL = $(addprefix $(ECO_SRC)/,$(CHAN_RTL))
-ECO_VIEWS    = build/eco/$(ECO)_views
+# Links to the ECO's level folders under the levels' names, for the top's
+# views (VIEWS_DIR) and the hand-off
+ECO_LEVELS_DIR = build/eco/$(ECO)_levels
+ECO_VIEWS      = $(ECO_LEVELS_DIR)
 ECO_CHAN_VIEWS = $(addprefix build/$(ECO_CHAN)/abstract/$(CHAN),.lef _ss.lib _ff.lib _tt.lib)
 
 build/$(ECO_CHAN)/synth.inputs: $(ECO_SRC)/designs/$(CHAN).json FORCE
@@ -86,8 +89,9 @@ build/$(ECO_CHAN)/abstract/$(CHAN).lef: build/$(ECO_CHAN)/abstract/$(CHAN)_ss.li
 
 # The top reads views from VIEWS_DIR/LEVEL/abstract.
 $(ECO_VIEWS)/$(CHAN)/abstract: $(ECO_CHAN_VIEWS)
-	@mkdir -p $(ECO_VIEWS)/$(CHAN)
-	ln -sfn $(abspath build/$(ECO_CHAN)/abstract) $@
+	@mkdir -p $(ECO_LEVELS_DIR)
+	ln -sfn ../../$(ECO_CHAN) $(ECO_LEVELS_DIR)/$(CHAN)
+	ln -sfn ../../$(ECO_TOP) $(ECO_LEVELS_DIR)/$(TOP)
 
 .PHONY: eco-chan eco-chan-views
 eco-chan:       build/$(ECO_CHAN)/eco.odb build/$(ECO_CHAN)/final.spef build/$(ECO_CHAN)/final.gds

@@ -7,8 +7,8 @@ TABLE_DIR       ?= build/tables
 TABLE_OUT       ?= doc/tables
 TABLE_PENDING   ?= signoff/pending
 TABLE_CASES     := tests/cases/handoff
-CHAN_TABLE_SPEF ?= build/sova_chan/final.spef
-TOP_TABLE_SPEF  ?= build/sova_top/final.spef
+CHAN_TABLE_SPEF ?= build/sova_chan$(REPORT_SUFFIX)/final.spef
+TOP_TABLE_SPEF  ?= build/sova_top$(REPORT_SUFFIX)/final.spef
 table_spef       = $(if $(filter sova_top,$(1)),$(TOP_TABLE_SPEF),$(CHAN_TABLE_SPEF))
 
 # The levels come from different runs, so each may be named on its own.

@@ -160,13 +160,16 @@ reason = "a counted resync restarts the count at a unit's first word, so the beg
 # ECO
 # =============================================================================
 # The partition's outline and pins did not change, and the top met timing
-# with the ECO's partition views, so nothing of the top's layout moves.
+# with the ECO's partition views, so the top's cells and tree stay as
+# routed for v1.0. Its M6 supply straps in the margins and channels leave
+# the partitions' bus windows, and the net that crossed a window is routed
+# again, so only the wires of M1 to M7 change.
 
 [frozen]
 start  = "build/sova_top/final.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.1 changes only the inside of the partition, whose views and GDS the top takes"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 1.1 changes the inside of the partition, whose views and GDS the top takes, and clears the bus windows of the top's own M6 shapes; M1 to M7 carry the rerouted nets and the straps and vias taken off"
 
 [[goal]]
 figure = "cells_added"
@@ -174,4 +177,8 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
 max = 0
