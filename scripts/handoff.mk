@@ -13,19 +13,25 @@ RUN_NAME        ?=
 CHAN_RUN_NAME   ?= $(RUN_NAME)
 TOP_RUN_NAME    ?= $(RUN_NAME)
 
-TOP_VIEWS        = $(addprefix build/$(TOP)/abstract/$(TOP),.lef _ss.lib _ff.lib _tt.lib)
+# The hand-off takes each level from HANDOFF_BUILD/LEVEL. Release 1.1
+# hands off the ECO's databases, through the folder of level links that
+# the ECO keeps; HANDOFF_BUILD=build hands off v1.0.
+HANDOFF_BUILD   ?= $(ECO_LEVELS_DIR)
+HB              := $(HANDOFF_BUILD)
+
+TOP_VIEWS        = $(addprefix $(HB)/$(TOP)/abstract/$(TOP),.lef _ss.lib _ff.lib _tt.lib)
 
 # The top's abstract opens the partitions' M6 bus windows wherever the
 # top's own shapes leave them free. The partition's abstract is copied.
 WINDOW_SCRIPTS   := scripts/abstract_windows.tcl scripts/bus_windows.tcl scripts/report_load.tcl
 abstract_$(CHAN)  = cp $< $@
-abstract_$(TOP)   = LEVEL=$(TOP) DB=build/$(TOP)/eco.odb LEF_IN=$< LEF_OUT=$@ \
+abstract_$(TOP)   = LEVEL=$(TOP) VIEWS_DIR=$(HB) DB=$(HB)/$(TOP)/eco.odb LEF_IN=$< LEF_OUT=$@ \
                     $(PNR_RUN) scripts/abstract_windows.tcl > $(HANDOFF)/$(TOP)_windows.log 2>&1 \
                     || { tail -20 $(HANDOFF)/$(TOP)_windows.log; exit 1; }; \
                     grep -E '^abstract:' $(HANDOFF)/$(TOP)_windows.log
-abstract_inputs_$(TOP) = build/$(TOP)/eco.odb $(WINDOW_SCRIPTS)
-lef_source_$(CHAN) = build/$(CHAN)/abstract/$(CHAN).lef
-lef_source_$(TOP)  = build/$(TOP)/abstract/$(TOP).lef+scripts/abstract_windows.tcl
+abstract_inputs_$(TOP) = $(HB)/$(TOP)/eco.odb $(WINDOW_SCRIPTS)
+lef_source_$(CHAN) = $(HB)/$(CHAN)/abstract/$(CHAN).lef
+lef_source_$(TOP)  = $(HB)/$(TOP)/abstract/$(TOP).lef+scripts/abstract_windows.tcl
 
 # =============================================================================
 # Level views
@@ -35,19 +41,19 @@ lef_source_$(TOP)  = build/$(TOP)/abstract/$(TOP).lef+scripts/abstract_windows.t
 
 define view_rules
 
-build/$(1)/abstract.inputs: build/$(1)/final.spef $(3) FORCE
-	$$(call inputs,$$@,$$(filter-out FORCE,$$^) build/$(1)/eco.odb $(2) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/abstract.tcl)
+$(HB)/$(1)/abstract.inputs: $(HB)/$(1)/final.spef $(3) FORCE
+	$$(call inputs,$$@,$$(filter-out FORCE,$$^) $(HB)/$(1)/eco.odb $(2) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/abstract.tcl)
 
-build/$(1)/abstract/view.sdc: build/$(1)/abstract.inputs
+$(HB)/$(1)/abstract/view.sdc: $(HB)/$(1)/abstract.inputs
 	@mkdir -p $$(@D)
 	cat $(2) | grep -v '^set_driving_cell' > $$@
 
-build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/view.sdc
-	LEVEL=$(1) CORNER=$$* ABSTRACT_STAGE=final $$(PNR_RUN) flow/abstract.tcl > build/$(1)/abstract_$$*.log 2>&1 \
-	|| { tail -20 build/$(1)/abstract_$$*.log; exit 1; }
-	@grep -E '^abstract:' build/$(1)/abstract_$$*.log || true
+$(HB)/$(1)/abstract/$(1)_%.lib: $(HB)/$(1)/abstract/view.sdc
+	LEVEL=$(1) BUILD_DIR=$(HB)/$(1) VIEWS_DIR=$(HB) CORNER=$$* ABSTRACT_STAGE=final $$(PNR_RUN) flow/abstract.tcl > $(HB)/$(1)/abstract_$$*.log 2>&1 \
+	|| { tail -20 $(HB)/$(1)/abstract_$$*.log; exit 1; }
+	@grep -E '^abstract:' $(HB)/$(1)/abstract_$$*.log || true
 
-build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1)_ss.lib
+$(HB)/$(1)/abstract/$(1).lef: $(HB)/$(1)/abstract/$(1)_ss.lib
 
 endef
 
@@ -65,19 +71,19 @@ define handoff_rules
 
 # The abstract is written in the SS session, and a target without a recipe
 # is not read again once its session ends, so the copy waits on the SS view.
-$(HANDOFF)/$(1)/$(1).gds:  build/$(1)/final.gds
-$(HANDOFF)/$(1)/$(1).v:    build/$(1)/final.v
-$(HANDOFF)/$(1)/$(1).spef: build/$(1)/final.spef
+$(HANDOFF)/$(1)/$(1).gds:  $(HB)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).v:    $(HB)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).spef: $(HB)/$(1)/final.spef
 
 $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef):
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib $$(abstract_inputs_$(1))
+$(HANDOFF)/$(1)/$(1).lef: $(HB)/$(1)/abstract/$(1).lef $(HB)/$(1)/abstract/$(1)_ss.lib $$(abstract_inputs_$(1))
 	@mkdir -p $$(@D)
 	$$(abstract_$(1))
 
-$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/abstract/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HB)/$(1)/abstract/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -85,14 +91,14 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(3) scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_sdc.py $$< $$@
 
-$(HANDOFF)/$(1)/manifest.txt: $(call handoff_views,$(1)) build/$(1)/eco.odb scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --level $(1) --run "$(2)" --database build/$(1)/eco.odb \
+$(HANDOFF)/$(1)/manifest.txt: $(call handoff_views,$(1)) $(HB)/$(1)/eco.odb scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --level $(1) --run "$(2)" --database $(HB)/$(1)/eco.odb \
 	    --rules $(HANDOFF_RULES) --out $$@ \
-	    $(HANDOFF)/$(1)/$(1).gds=build/$(1)/final.gds \
+	    $(HANDOFF)/$(1)/$(1).gds=$(HB)/$(1)/final.gds \
 	    $(HANDOFF)/$(1)/$(1).lef=$(lef_source_$(1)) \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib=build/$(1)/abstract/$(1)_$(corner).lib) \
-	    $(HANDOFF)/$(1)/$(1).v=build/$(1)/final.v \
-	    $(HANDOFF)/$(1)/$(1).spef=build/$(1)/final.spef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib=$(HB)/$(1)/abstract/$(1)_$(corner).lib) \
+	    $(HANDOFF)/$(1)/$(1).v=$(HB)/$(1)/final.v \
+	    $(HANDOFF)/$(1)/$(1).spef=$(HB)/$(1)/final.spef \
 	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
 
 endef
@@ -111,7 +117,7 @@ abstract-top: $(TOP_VIEWS)
 handoff: $(HANDOFF)/$(CHAN)/manifest.txt $(HANDOFF)/$(TOP)/manifest.txt
 
 check-handoff: handoff
-	python3 scripts/check_handoff.py $(HANDOFF) $(CHAN) $(TOP)
+	python3 scripts/check_handoff.py --build $(HB) $(HANDOFF) $(CHAN) $(TOP)
 
 # =============================================================================
 # Bad-input tests
@@ -126,8 +132,8 @@ HANDOFF_GOOD := $(abspath $(HANDOFF)/$(CHAN))
 define handoff_case
 	@rm -rf $(HANDOFF_TEST)/$(1) && mkdir -p $(HANDOFF_TEST)/$(1)/$(CHAN) $(HANDOFF_TEST)/$(1)/build/$(CHAN)/abstract
 	@ln -s $(HANDOFF_GOOD)/* $(HANDOFF_TEST)/$(1)/$(CHAN)/
-	@ln -s $(abspath build/$(CHAN)/final.def) $(HANDOFF_TEST)/$(1)/build/$(CHAN)/
-	@cp build/$(CHAN)/abstract/view.sdc $(HANDOFF_TEST)/$(1)/build/$(CHAN)/abstract/
+	@ln -s $(abspath $(HB)/$(CHAN)/final.def) $(HANDOFF_TEST)/$(1)/build/$(CHAN)/
+	@cp $(HB)/$(CHAN)/abstract/view.sdc $(HANDOFF_TEST)/$(1)/build/$(CHAN)/abstract/
 	@rm $(HANDOFF_TEST)/$(1)/$(2) && $(4) < $(3) > $(HANDOFF_TEST)/$(1)/$(2)
 endef
 
@@ -138,13 +144,14 @@ handoff_check = python3 scripts/check_handoff.py --build $(HANDOFF_TEST)/$(1)/bu
 HANDOFF_TOP  := $(abspath $(HANDOFF)/$(TOP))
 HANDOFF_CASES := tests/cases/handoff
 
-# $(call handoff_top_case,case,good abstract,command from stdin)
+# $(call handoff_top_case,case,good abstract,command from stdin[,folder of the top's DEF])
 define handoff_top_case
 	@rm -rf $(HANDOFF_TEST)/$(1) && mkdir -p $(HANDOFF_TEST)/$(1)/$(CHAN) $(HANDOFF_TEST)/$(1)/$(TOP)
 	@ln -s $(HANDOFF_GOOD)/* $(HANDOFF_TEST)/$(1)/$(CHAN)/ && ln -s $(HANDOFF_TOP)/* $(HANDOFF_TEST)/$(1)/$(TOP)/
 	@for level in $(CHAN) $(TOP); do mkdir -p $(HANDOFF_TEST)/$(1)/build/$$level/abstract; \
-	    ln -s $(abspath build)/$$level/final.def $(HANDOFF_TEST)/$(1)/build/$$level/; \
-	    cp build/$$level/abstract/view.sdc $(HANDOFF_TEST)/$(1)/build/$$level/abstract/; done
+	    cp $(HB)/$$level/abstract/view.sdc $(HANDOFF_TEST)/$(1)/build/$$level/abstract/; done
+	@ln -s $(abspath $(HB))/$(CHAN)/final.def $(HANDOFF_TEST)/$(1)/build/$(CHAN)/
+	@ln -s $(abspath $(or $(4),$(HB)))/$(TOP)/final.def $(HANDOFF_TEST)/$(1)/build/$(TOP)/
 	@rm $(HANDOFF_TEST)/$(1)/$(TOP)/$(TOP).lef && $(3) < $(2) > $(HANDOFF_TEST)/$(1)/$(TOP)/$(TOP).lef
 endef
 
@@ -164,16 +171,16 @@ test-handoff: handoff
 	$(call expect,handoff_lost_instance,FAIL,^FAIL  $(CHAN) netlist [0-9]+ instances against,$(call handoff_check,lost_instance))
 	$(call handoff_case,edited_sdc,$(CHAN)/$(CHAN).func.sdc,$(HANDOFF_GOOD)/$(CHAN).func.sdc,sed '1a set_load 20 [all_outputs]')
 	$(call expect,handoff_edited_sdc,FAIL,^FAIL  $(CHAN) checksums of 9 files$(comma) wrong: ..$(CHAN).func.sdc,$(call handoff_check,edited_sdc))
-	$(call handoff_case,driving_cell,build/$(CHAN)/abstract/view.sdc,build/$(CHAN)/abstract/view.sdc,sed '1i set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]')
+	$(call handoff_case,driving_cell,build/$(CHAN)/abstract/view.sdc,$(HB)/$(CHAN)/abstract/view.sdc,sed '1i set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]')
 	$(call expect,handoff_driving_cell,FAIL,^FAIL  $(CHAN) timing view SDC holds no set_driving_cell,$(call handoff_check,driving_cell))
 	@mkdir -p $(HANDOFF_TEST) && printf 'DensityModel 0\nDensityModel 1\n' > $(HANDOFF_TEST)/two_sets.rules
-	$(call expect,handoff_two_rc_sets,FAIL,hold 2 RC sets,python3 scripts/handoff_manifest.py --level $(CHAN) --run test --database build/$(CHAN)/eco.odb --rules $(HANDOFF_TEST)/two_sets.rules --out $(HANDOFF_TEST)/manifest.txt x=y)
-	$(call expect,handoff_no_run,FAIL,name the run,python3 scripts/handoff_manifest.py --level $(CHAN) --run "" --database build/$(CHAN)/eco.odb --rules $(HANDOFF_RULES) --out $(HANDOFF_TEST)/manifest.txt x=y)
+	$(call expect,handoff_two_rc_sets,FAIL,hold 2 RC sets,python3 scripts/handoff_manifest.py --level $(CHAN) --run test --database $(HB)/$(CHAN)/eco.odb --rules $(HANDOFF_TEST)/two_sets.rules --out $(HANDOFF_TEST)/manifest.txt x=y)
+	$(call expect,handoff_no_run,FAIL,name the run,python3 scripts/handoff_manifest.py --level $(CHAN) --run "" --database $(HB)/$(CHAN)/eco.odb --rules $(HANDOFF_RULES) --out $(HANDOFF_TEST)/manifest.txt x=y)
 	$(call handoff_top_case,top_windows,$(HANDOFF_TOP)/$(TOP).lef,cat)
 	$(call expect,handoff_top_windows,pass,^check handoff: 0 failed,$(call handoff_top_check,top_windows))
-	$(call handoff_top_case,top_blocked,build/$(TOP)/abstract/$(TOP).lef,cat)
+	$(call handoff_top_case,top_blocked,$(HB)/$(TOP)/abstract/$(TOP).lef,cat)
 	$(call expect,handoff_top_blocked,FAIL,^FAIL  $(TOP) every window open over its partition in the abstract$(comma) [0-9]+ closed,$(call handoff_top_check,top_blocked))
-	$(call handoff_top_case,top_open_strap,$(HANDOFF_TOP)/$(TOP).lef,awk -f $(HANDOFF_CASES)/top_open_strap.awk)
+	$(call handoff_top_case,top_open_strap,$(HANDOFF_TOP)/$(TOP).lef,cat,build)
 	$(call expect,handoff_top_open_strap,FAIL,^FAIL  $(TOP) no window opened over the level.s own M6 shapes$(comma) [0-9]+ tracks$(comma) first at y [0-9.]+ um over the strap of VDD,$(call handoff_top_check,top_open_strap))
 	$(call handoff_top_case,top_open_below,$(HANDOFF_TOP)/$(TOP).lef,awk -f $(HANDOFF_CASES)/top_open_below.awk)
 	$(call expect,handoff_top_open_below,FAIL,^FAIL  $(TOP) M6 blocked outside the windows$(comma) open from y,$(call handoff_top_check,top_open_below))
