@@ -28,6 +28,18 @@ per-macro figures give, and are estimates. The ports and protocols are
 specified in the interface specification, and the floorplan, budgets and
 clock plan in the design specification. Neither is repeated here.
 
+Release 1.1 is handed off. It is release 1.0 with two changes made as an
+ECO on the routed databases of runs c26 and t25 (``make eco``, run e01).
+Inside the partition, finding R24 is fixed by one gate added and one
+removed in the scheduler, and no other cell moved. At the top, the M6
+supply pieces and one signal wire that cut the partitions' bus windows in
+the margins and channels are taken off (section 2.4), and no cell moved.
+Outlines, pins, ports, clock trees, port budgets and scan chains are those
+of release 1.0, and so are the timing figures below: the ECO's partition
+and top give setup +39.1 ps at SS and hold +4.3 and +9.0 ps at FF, as c26
+and t25 do. The hand-off views of section 10 are written from the ECO's
+databases.
+
 1 Outline
 =========
 
@@ -134,43 +146,40 @@ The top's hand-off abstract blocks M1 to M5 and M7 over its whole die, and
 M6 but for the partitions' windows wherever the top's own M6 shapes
 (supply straps and their via pads, pins, routed wires and obstructions)
 leave them free. An open window has the height of the partition's window,
-96 nm centred on its track. A chip bus can therefore reach a window only
-on M6 at the west or east die edge, on the window's track, and must stay
-on that track across the top. The top's M6 tracks lie at y = 0.016 +
-0.064 k um, so the top must be placed on the chip's M6 pitch. The windows
-of the routed top of run t25 (release 1.0, the layout of sign-off run s05)
-are given in the following table, from its bus track report and hand-off
-abstract.
+96 nm centred on its track. A chip bus reaches a window only on M6 at the
+west or east die edge, on the window's track, and stays on that track
+across the top. The top's M6 tracks lie at y = 0.016 + 0.064 k um, so the
+top must be placed on the chip's M6 pitch. The windows of release 1.1 are
+given in the following table, from the bus track report and the hand-off
+abstract of the 1.1 top.
 
 =====================================  ==========================================
 Item                                   Value
 =====================================  ==========================================
 Window tracks                          763, y 142.416 to 219.216 um, the same
                                        tracks over every partition
-Open from the west to the east edge    703, x 0 to 650.430 um
-Cut by the top's supply                59, in both side margins and all three
-                                       channels
-Cut by a signal wire                   1, y 210.576 um, at x 321.344 to
-                                       321.580 um (channel u_chan1-u_chan2)
+Open from the west to the east edge    763, x 0 to 650.430 um
+Cut                                    none
 =====================================  ==========================================
 
-The top's M6 supply grid does not run over the partitions. It is left as
+The top's M6 supply grid does not run over the partitions, and is left as
 short VDD and VSS pieces under the M7 straps in each side margin and
-channel, 0.544 um long (1.464 um in the west margin) from x 1.512,
-163.272, 325.272, 487.272 and 647.168 um. They lie on the top's own
-5.4 um M6 grid, not on the partition's supply straps, so 59 windows meet
-them. These windows are open over each partition only, and the chip
-cannot reach them. The window at y 210.576 um is open from the west edge
-to x 321.344 um and from x 321.580 um to the east edge, so it serves no
-bus across the top. The bus track report of the top (``make
-report-tracks``) lists every cut window with what cuts it, and fails
-until all 763 run from edge to edge.
+channel, on the top's own 5.4 um grid. In the routed top of release 1.0
+(run t25) those pieces cut 59 windows in every margin and channel, and a
+wire of net43 cut one more in the channel between u_chan1 and u_chan2,
+so only 703 windows ran from edge to edge. Release 1.1 takes the 75
+pieces that meet a window off the margins and channels, with their 150 V5
+and V6 via arrays, and routes net43 again with the windows blocked. The
+M5 straps of the margins and channels stay joined to M7 through the M6
+pieces above and below the windows. The bus track report of the top
+(``make report-tracks``) lists every cut window with what cuts it, and
+fails unless all 763 run from edge to edge.
 
 The windows are judged on the kit's minimum M6 spacing of 32 nm, as the
-partition's are. The kit asks for 72 nm next to metal wider than 33 nm, and
-on that rule 73 windows would be cut instead of 60, 8 of them over every
-partition next to the partition's own supply pins. That count was made
-once while the abstract was written, and no check of the project repeats it.
+partition's are. The kit asks for 72 nm next to metal wider than 33 nm.
+On that rule 8 windows over every partition lie too close to the
+partition's own supply pins, a count made once on the partition's views,
+which release 1.1 keeps. No check of the project repeats it.
 
 3 Clocks
 ========
@@ -722,11 +731,10 @@ soft-output macros beside the south gap, and at the top in the mouths of
 the RAM channels under ``u_chan1`` and ``u_chan2``. The mutant checks of both levels passed in run s05 on each level's own
 bench: the partition's bench caught 29 of 30 mutants and 18 of 20 in
 control logic, and the top's 27 of 30 and 14 of 20. Finding R23 of the design review (section 2) needs a dropout signal that
-the detector does not have, and has no fix in this design. Finding R24 was
-found by the partition's bench after the RTL was frozen. Its run is kept
-out of the sign-off bench and is reproduced by ``make test-misses``. At the
-top, 60 of the 763 M6 windows are cut by the top's own shapes, so 703
-serve chip buses across the top (section 2.4).
+the detector does not have, and has no fix in this design. Finding R24,
+found by the partition's bench after the RTL was frozen, is fixed in
+release 1.1, whose partition bench runs it. ``make test-misses`` still
+shows it on the frozen RTL of release 1.0.
 
 Some checks passed on part of the layout only, as listed in the following
 table. The chip's own checks must cover the rest.
