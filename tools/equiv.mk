@@ -97,4 +97,12 @@ test-equiv:
 	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv: pass, the changed gate was found"; \
 	else echo "test-equiv: FAIL, exit $$status on the mutant"; exit 1; fi
 
-.PHONY: equiv-chan equiv-top equiv-eco-chan test-equiv
+# The v1.0 partition against the patched RTL must end in exit 1: the job
+# of the ECO then tells the fix from its absence. It takes about 8 minutes.
+test-equiv-eco: build/sova_chan/final.v
+	$(call equiv_job,$(EQUIV_LEVEL_ECO),$(EQUIV_ROOT)/eco_v1,--netlist build/sova_chan/final.v)
+	( $(call equiv_run,$(EQUIV_ROOT)/eco_v1) ); \
+	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-eco: pass, v1.0 differs from the patched RTL"; \
+	else echo "test-equiv-eco: FAIL, exit $$status on the v1.0 netlist"; exit 1; fi
+
+.PHONY: equiv-chan equiv-top equiv-eco-chan test-equiv test-equiv-eco
