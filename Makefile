@@ -354,7 +354,7 @@ SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS   = $(CHAN)_$(ECO) $(TOP)_$(ECO)
 
-SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-reports eco-checks
+SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-eco test-reports test-handoff eco-checks
 
 .PHONY: signoff signoff-checks $(addprefix signoff-run-,$(CHAN) $(TOP) $(SIGNOFF_RUNS))
 
