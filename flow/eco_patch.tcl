@@ -2,49 +2,8 @@
 # eco_patch.tcl  Functional ECO on a routed database
 # =============================================================================
 
-source flow/load_corners.tcl
-set start        $::env(ECO_START)
-set netlist      $::env(ECO_NETLIST)
-set reports      $build/reports
-file mkdir $reports
-
-read_db $start/eco.odb
-set block [ord::get_db_block]
-set db    [ord::get_db]
-set ::clock_tree_built 1
-foreach file $sdc_files {
-    read_sdc $file
-}
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE)
-set_cut_resistances
-
-foreach pattern {clock_tap_* clock_delay_* clock_feed_*} {
-    set cells [get_cells -quiet $pattern]
-    if {[llength $cells]} {
-        set_dont_touch $cells
-    }
-}
-
-proc slacks {} {
-    list [sta::worst_slack -max -scene ss] [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]
-}
-
-proc read_parasitics {spef} {
-    global sdc_files
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
-    set ::clock_tree_built 1
-    foreach file $sdc_files {
-        read_sdc $file
-    }
-    set_propagated_clock [all_clocks]
-}
-
-define_process_corner -ext_model_index 0 X
-lassign [split $signal_layers -] bottom_layer top_layer
-read_parasitics $start/final.spef
+source flow/eco_load.tcl
+set netlist $::env(ECO_NETLIST)
 lassign [slacks] setup hold
 puts [format "eco patch: start, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
 
@@ -307,12 +266,6 @@ proc route_again {} {
 set rerouted [drop_wires $touched]
 route_again
 
-proc extract_and_read {} {
-    global platform build
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/eco_extracted.spef
-    read_parasitics $build/eco_extracted.spef
-}
 extract_and_read
 lassign [slacks] setup hold
 puts [format "eco patch: patched, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]

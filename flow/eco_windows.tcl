@@ -2,43 +2,7 @@
 # eco_windows.tcl  Bus windows kept open across the routed top
 # =============================================================================
 
-source flow/load_corners.tcl
-set start   $::env(ECO_START)
-set reports $build/reports
-file mkdir $reports
-
-read_db $start/eco.odb
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set ::clock_tree_built 1
-foreach file $sdc_files {
-    read_sdc $file
-}
-set_propagated_clock [all_clocks]
-set_cut_resistances
-define_process_corner -ext_model_index 0 X
-
-proc slacks {} {
-    list [sta::worst_slack -max -scene ss] [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]
-}
-
-proc extract_and_read {} {
-    global platform build sdc_files
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/eco_extracted.spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $build/eco_extracted.spef
-    }
-    set ::clock_tree_built 1
-    foreach file $sdc_files {
-        read_sdc $file
-    }
-    set_propagated_clock [all_clocks]
-}
-
-foreach corner {ss ff} {
-    read_spef -corner $corner $start/final.spef
-}
+source flow/eco_load.tcl
 lassign [slacks] setup hold
 puts [format "eco windows: start, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
 

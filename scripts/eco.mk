@@ -45,7 +45,7 @@ build/$(ECO_CHAN)/synth.v: build/$(ECO_CHAN)/synth.inputs
 	@grep -E '^cells|^area|^worst slack' build/$(ECO_CHAN)/synth/synth.log
 
 build/$(ECO_CHAN)/eco.inputs: build/$(CHAN)/eco.odb build/$(CHAN)/final.spef build/$(ECO_CHAN)/synth.v FORCE
-	$(call inputs,$@,$(filter-out FORCE,$^) $(CHAN_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/eco_patch.tcl flow/clock_groups.tcl flow/clock_taps.tcl $(wildcard tools/hooks/eco_netlist.tcl tools/hooks/eco_repair.tcl),$(DONT_USE))
+	$(call inputs,$@,$(filter-out FORCE,$^) $(CHAN_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/eco_load.tcl flow/eco_patch.tcl flow/clock_groups.tcl flow/clock_taps.tcl $(wildcard tools/hooks/eco_netlist.tcl tools/hooks/eco_repair.tcl),$(DONT_USE))
 
 build/$(ECO_CHAN)/eco.odb: build/$(ECO_CHAN)/eco.inputs
 	LEVEL=$(CHAN) BUILD_DIR=build/$(ECO_CHAN) ECO_START=build/$(CHAN) ECO_NETLIST=build/$(ECO_CHAN)/synth.v \
@@ -107,7 +107,7 @@ eco-chan-views: $(ECO_CHAN_VIEWS) $(ECO_VIEWS)/$(CHAN)/abstract
 # ECO's partition views, and its GDS takes the ECO's partition GDS.
 
 build/$(ECO_TOP)/eco.inputs: build/$(TOP)/eco.odb build/$(TOP)/final.spef $(ECO_CHAN_VIEWS) FORCE
-	$(call inputs,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(TOP).cfg.tcl flow/$(CHAN).cfg.tcl flow/eco_windows.tcl scripts/bus_windows.tcl)
+	$(call inputs,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(TOP).cfg.tcl flow/$(CHAN).cfg.tcl flow/eco_load.tcl flow/eco_windows.tcl scripts/bus_windows.tcl)
 
 build/$(ECO_TOP)/eco.odb: build/$(ECO_TOP)/eco.inputs $(ECO_VIEWS)/$(CHAN)/abstract
 	LEVEL=$(TOP) BUILD_DIR=build/$(ECO_TOP) VIEWS_DIR=$(ECO_VIEWS) ECO_START=build/$(TOP) \
