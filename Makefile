@@ -361,8 +361,9 @@ SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-eco test-repo
 signoff:
 	$(MAKE) -k STRICT=1 signoff-checks $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
+# The hand-off's manifests name the run, signoff unless RUN_NAME is given.
 signoff-checks: all eco
-	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS)
+	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS) RUN_NAME=$(or $(RUN_NAME),signoff)
 
 $(addprefix signoff-run-,$(CHAN) $(TOP) $(SIGNOFF_RUNS)): signoff-run-%: all eco
 	@mkdir -p $(SIGNOFF_DIR)
