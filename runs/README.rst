@@ -73,6 +73,10 @@ c26    chan   routed      +39.1   0         +4.3 FF   43        0     11,501   s
 t25    top    routed      +39.1   0         +9.0 FF   115       0     7,361    see t25, on c26 views
 s05    chan   sign-off    +37.1   0         +4.5 FF   43        0     11,501   see s05, chan, clean clone
 s05    top    sign-off    +46.0   0         +4.3 FF   115       0     7,361    see s05, top, SIGNOFF PASS
+e01    chan   ECO         +39.1   0         +4.3 FF   -         0     11,501   see e01, run_stop on c26
+e01    top    ECO         +39.1   0         +9.0 FF   -         0     7,361    see e01, windows on t25
+s06    chan   sign-off    +35.2   0         +4.5 FF   -         0     11,501   see s06, 1.1 record run
+s06    top    sign-off    +46.0   0         +5.7 FF   -         0     7,361    see s06, 1.1 record run
 =====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
 
 2 Latest placement
