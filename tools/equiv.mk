@@ -89,6 +89,16 @@ equiv-eco-chan: build/sova_chan_$(ECO)/final.v
 	$(call equiv_job,$(EQUIV_LEVEL_ECO),$(EQUIV_ROOT)/$(EQUIV_LEVEL_ECO))
 	$(call equiv_run,$(EQUIV_ROOT)/$(EQUIV_LEVEL_ECO))
 
+# Release 1.2 changes metal only, so its netlists are proved against the
+# same RTL as 1.1's partition and the top's.
+equiv-bus-chan: build/sova_chan_$(BUS)/final.v
+	$(call equiv_job,$(EQUIV_LEVEL_ECO),$(EQUIV_ROOT)/sova_chan_$(BUS),--netlist build/sova_chan_$(BUS)/final.v)
+	$(call equiv_run,$(EQUIV_ROOT)/sova_chan_$(BUS))
+
+equiv-bus-top: build/sova_top_$(BUS)/final.v
+	$(call equiv_job,sova_top,$(EQUIV_ROOT)/sova_top_$(BUS),--netlist build/sova_top_$(BUS)/final.v)
+	$(call equiv_run,$(EQUIV_ROOT)/sova_top_$(BUS))
+
 # The mutant must end in exit 1, a difference found. Any other exit fails
 # the test, because a refusal or no answer shows nothing about the check.
 test-equiv:
@@ -105,4 +115,4 @@ test-equiv-eco: build/sova_chan/final.v
 	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-eco: pass, v1.0 differs from the patched RTL"; \
 	else echo "test-equiv-eco: FAIL, exit $$status on the v1.0 netlist"; exit 1; fi
 
-.PHONY: equiv-chan equiv-top equiv-eco-chan test-equiv test-equiv-eco
+.PHONY: equiv-chan equiv-top equiv-eco-chan equiv-bus-chan equiv-bus-top test-equiv test-equiv-eco
