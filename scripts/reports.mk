@@ -46,7 +46,7 @@ report-vt:         $(addprefix report-vt-,$(REPORT_LEVELS))
 report-util:       $(addprefix report-util-,$(REPORT_LEVELS))
 report-macro-hold: $(addprefix report-macro-hold-,$(REPORT_LEVELS))
 report-channels:   report-channels-sova_top
-report-tracks:     report-tracks-sova_top
+report-tracks:     $(addprefix report-tracks-,$(REPORT_LEVELS))
 
 report-hold-%:
 	$(call report,$*,report_hold.tcl,hold_buffers,HOLD_LIMIT=$(HOLD_LIMIT))
@@ -72,7 +72,7 @@ report-macro-hold-%:
 	$(call report,$*,report_macro_hold.tcl,macro_hold_func,$(call macro_hold_env,func))
 	$(call report,$*,report_macro_hold.tcl,macro_hold_shift,$(call macro_hold_env,shift))
 
-reports: report-hold report-vt report-util report-channels report-tracks report-macro-hold report-flat
+reports: report-hold report-vt report-util report-channels report-tracks report-macro-hold report-loops report-flat
 
 # =============================================================================
 # Flat timing across the hierarchy
@@ -167,11 +167,17 @@ test-reports:
 	$(call expect,util_sparse,FAIL,^FAIL  placement utilization,LEVEL=sova_chan DB=$(REPORT_CASES)/util_sparse.def $(PNR_RUN) scripts/report_util.tcl)
 	$(call expect,channels_good,pass,^pass  every channel,LEVEL=sova_top DB=$(REPORT_CASES)/top_good.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_channels.tcl)
 	$(call expect,channels_moved,FAIL,^partition +u_chan1 +u_chan2 +18.00 .*FAIL,LEVEL=sova_top DB=$(REPORT_CASES)/top_moved.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_channels.tcl)
-	$(call expect,tracks_good,pass,^u_chan1 +2287 +1 +937 +763,LEVEL=sova_top DB=$(REPORT_CASES)/top_good.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)
-	$(call expect,tracks_wired,FAIL,^u_chan1 +2287 +1 +934 +763 +[0-9]+  pass,LEVEL=sova_top DB=$(REPORT_CASES)/top_wired.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)
+	$(call expect,tracks_good,pass,^u_chan1 +2287 +937 +937 +763,LEVEL=sova_top DB=$(REPORT_CASES)/top_good.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)
+	$(call expect,tracks_wired,FAIL,^u_chan1 +2287 +937 +934 +763 +[0-9]+  pass,LEVEL=sova_top DB=$(REPORT_CASES)/top_wired.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)
 	$(call expect,tracks_wired_run,FAIL,^ +120.016  channel u_chan0-u_chan1$(comma) .*wire of bus0$$,LEVEL=sova_top DB=$(REPORT_CASES)/top_wired.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)
 	$(call expect,tracks_margin,FAIL,^ +120.400  west margin +strap of VDD$$,LEVEL=sova_top DB=$(REPORT_CASES)/top_margin.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)
-	$(call expect,tracks_blocked,FAIL,^u_chan1 +2287 +1 +467 +763 .*FAIL,LEVEL=sova_top DB=$(REPORT_CASES)/top_blocked.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)
+	$(call expect,tracks_blocked,FAIL,^u_chan1 +2287 +937 +466 +763 .*FAIL,LEVEL=sova_top DB=$(REPORT_CASES)/top_blocked.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)
+	$(call expect,tracks_near,FAIL,^ +140.048  channel u_chan0-u_chan1 +strap of VDD$$,LEVEL=sova_top DB=$(REPORT_CASES)/top_near.def $(CASE_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)
+	$(call expect,tracks_chan_good,pass,^pass  20 of 20 windows keep the spacing rule,LEVEL=sova_chan DB=$(REPORT_CASES)/chan_windows.def $(PNR_RUN) scripts/report_tracks.tcl)
+	$(call expect,tracks_chan_near,FAIL,^ +1.744 +48 +72  strap of VDD$$,LEVEL=sova_chan DB=$(REPORT_CASES)/chan_near.def $(PNR_RUN) scripts/report_tracks.tcl)
+	$(call expect,abstract_chan_good,pass,^pass  every open window keeps the rule in the written abstract,LEVEL=sova_chan DB=$(REPORT_CASES)/chan_windows.def LEF_IN=$(REPORT_CASES)/chan_windows.lef LEF_OUT=$(REPORTS_TEST)/chan_windows.lef $(PNR_RUN) scripts/abstract_windows.tcl)
+	$(call expect,abstract_chan_near,FAIL,^FAIL  every open window keeps the rule in the written abstract$(comma) 2 broken,LEVEL=sova_chan DB=$(REPORT_CASES)/chan_near.def LEF_IN=$(REPORT_CASES)/chan_windows.lef LEF_OUT=$(REPORTS_TEST)/chan_near.lef $(PNR_RUN) scripts/abstract_windows.tcl)
+	$(call expect,abstract_top_near,pass,^abstract: 937 M6 window tracks$(comma) 930 open from die edge to die edge,LEVEL=sova_top DB=$(REPORT_CASES)/top_near.def $(CASE_VIEWS) LEF_IN=$(REPORT_CASES)/top_abstract.lef LEF_OUT=$(REPORTS_TEST)/top_near.lef $(PNR_RUN) scripts/abstract_windows.tcl)
 	$(call expect,macro_hold_late_clock,FAIL,^engine_ram .*FAIL,LEVEL=sova_chan DB=$(REPORT_CASES)/macro_hold.def HOLD_SDC=$(REPORT_CASES)/macro_hold.sdc SPEF=estimate $(PNR_RUN) scripts/report_macro_hold.tcl)
 	$(call expect,macro_hold_sample,FAIL,^smp inputs .*FAIL,LEVEL=sova_chan DB=$(REPORT_CASES)/macro_hold.def HOLD_SDC=$(REPORT_CASES)/macro_hold.sdc SPEF=estimate $(PNR_RUN) scripts/report_macro_hold.tcl)
 	$(call expect,spef_units,FAIL,^FAIL  u_chan0: \*C_UNIT,python3 scripts/report_spef_merge.py $(REPORT_CASES)/flat_top.spef $(REPORTS_TEST)/units.spef u_chan0=$(REPORT_CASES)/flat_chan_units.spef)
@@ -179,3 +185,28 @@ test-reports:
 	$(call expect,flat_late_partition_by_path,FAIL,^core_clk +2 +[0-9.]+ +[0-9.]+  FAIL,$(FLAT_CASE) FLAT_TOP_SPEF=$(REPORT_CASES)/flat_top.spef FLAT_CHAN_SPEF=$(REPORT_CASES)/flat_chan.spef $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/report_flat.tcl)
 	$(call expect,flat_late_partition_open_timer,FAIL,^core_clk +2 +[0-9.]+ +[0-9.]+  FAIL,$(FLAT_CASE) FLAT_SPEF=$(REPORTS_TEST)/flat.spef $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/report_flat.tcl)
 	$(call expect,flat_late_partition,FAIL,^core_clk +2 +[0-9.]+ +[0-9.]+  FAIL,$(FLAT_CASE) FLAT_SPEF=$(REPORTS_TEST)/flat.spef $(FLAT_RUN) scripts/report_flat.tcl)
+
+# =============================================================================
+# Routed slack of the named paths
+# =============================================================================
+# Setup at SS of each level's named paths on the routed database and its
+# SPEF, with the level's worst held to the flow's routed figure. An ECO's
+# top is timed with the ECO's partition views.
+
+LOOPS_TEST := $(REPORTS_TEST)/loops
+loops_env   = $(if $(and $(REPORT_SUFFIX),$(filter sova_top,$(1))),VIEWS_DIR=$(or $(VIEWS_DIR),$(ECO_VIEWS)))
+
+.PHONY: report-loops test-report-loops
+report-loops: $(addprefix report-loops-,$(REPORT_LEVELS))
+
+report-loops-%:
+	$(call report,$*,report_loops.tcl,routed_loops,$(call loops_env,$*))
+
+# These run on the routed partition, so they stay out of test-reports.
+test-report-loops:
+	@mkdir -p $(REPORTS_TEST)
+	@printf 'worst slack max 999.0\n' > $(LOOPS_TEST)_wns.rpt
+	$(call expect,loops_good,pass,^loop report: every named path found,LEVEL=sova_chan DB=$(CHAN_REPORT_DB) $(PNR_RUN) scripts/report_loops.tcl)
+	$(call expect,loops_no_match,FAIL,^traceback loop +- +-to matches nothing +FAIL$$,LEVEL=sova_chan DB=$(CHAN_REPORT_DB) NAMED_PATHS='{traceback loop} {-to [get_pins *.u_smux.state*/D]}' $(PNR_RUN) scripts/report_loops.tcl)
+	$(call expect,loops_no_path,FAIL,^RLU into ACS +- +no path found +FAIL$$,LEVEL=sova_chan DB=$(CHAN_REPORT_DB) NAMED_PATHS='{RLU into ACS} {-from [get_cells *.u_rlu.position*] -to [get_pins *.u_acsu.metric*/D]}' $(PNR_RUN) scripts/report_loops.tcl)
+	$(call expect,loops_flow_differs,FAIL,^level worst +[0-9.-]+ .*FAIL$$,LEVEL=sova_chan DB=$(CHAN_REPORT_DB) WNS_REPORT=$(LOOPS_TEST)_wns.rpt $(PNR_RUN) scripts/report_loops.tcl)
