@@ -6,6 +6,7 @@
 # replaced only when it differs.
 
 ECO ?= run_stop
+BUS ?= bus_windows
 include tools/tools.mk
 
 SHELL        := /bin/bash
@@ -334,38 +335,39 @@ test-misses: eco-sources
 include scripts/reports.mk
 include scripts/tables.mk
 include scripts/eco.mk
+include scripts/eco_bus.mk
 include scripts/handoff.mk
 
 # =============================================================================
 # Sign-off
 # =============================================================================
 
-# Every level to GDS, then the release's ECO at both levels, every own check
-# on the ECO's databases and the sign-off command on both ECO
-# configurations, the partition first. A listed miss fails here, and the
-# target fails when any step does, after all of them have run. A release
-# passes SIGNOFF_FLAGS=--release, which compares the figures with
+# Every level to GDS, then the 1.1 ECO and the 1.2 metal ECO on it at both
+# levels, every own check on the 1.2 databases and the sign-off command on
+# both 1.2 configurations, the partition first. A listed miss fails here,
+# and the target fails when any step does, after all of them have run. A
+# release passes SIGNOFF_FLAGS=--release, which compares the figures with
 # runs/signoff.csv, so a run with --record must renew that file first. The
 # runs are static pattern rules, because make skips plain pattern rules for
-# phony targets. The v1.0 configurations run with signoff-run-sova_chan and
-# signoff-run-sova_top.
+# phony targets. The earlier configurations run with signoff-run-NAME.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS   = $(CHAN)_$(ECO) $(TOP)_$(ECO)
+SIGNOFF_RUNS   = $(CHAN)_$(BUS) $(TOP)_$(BUS)
+SIGNOFF_EARLIER = $(CHAN) $(TOP) $(CHAN)_$(ECO) $(TOP)_$(ECO)
 
-SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-eco test-reports test-handoff eco-checks
+SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-eco test-reports test-report-loops test-bus-rule test-handoff bus-checks
 
-.PHONY: signoff signoff-checks $(addprefix signoff-run-,$(CHAN) $(TOP) $(SIGNOFF_RUNS))
+.PHONY: signoff signoff-checks $(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS))
 
 signoff:
 	$(MAKE) -k STRICT=1 signoff-checks $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # The hand-off's manifests name the run, signoff unless RUN_NAME is given.
-signoff-checks: all eco
+signoff-checks: all eco bus
 	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS) RUN_NAME=$(or $(RUN_NAME),signoff)
 
-$(addprefix signoff-run-,$(CHAN) $(TOP) $(SIGNOFF_RUNS)): signoff-run-%: all eco
+$(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS)): signoff-run-%: all eco bus
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
 	tail -1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'
