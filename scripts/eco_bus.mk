@@ -158,7 +158,13 @@ bus-clocks: $(foreach level,$(BUS_LEVELS),$(foreach corner,ss ff,build/$(level)/
 bus-reports: $(BUS_BUILDS)
 	VIEWS_DIR=$(BUS_LEVELS_DIR) $(MAKE) -k reports REPORT_SUFFIX=_$(BUS)
 
-bus-checks: bus-scan eco-xcheck bus-slack bus-clocks bus-reports equiv-bus-chan equiv-bus-top
+# The 1.2 top's sign-off table starts from v1.0, because the 1.2 top's DEF
+# is the 1.1 top's, which this check holds.
+.PHONY: bus-top-same
+bus-top-same: build/$(BUS_TOP)/final.def
+	cmp build/$(ECO_TOP)/final.def build/$(BUS_TOP)/final.def && echo "bus-top-same: the 1.2 top's DEF is the 1.1 top's"
+
+bus-checks: bus-scan eco-xcheck bus-slack bus-clocks bus-reports bus-top-same equiv-bus-chan equiv-bus-top
 
 # =============================================================================
 # The rule on the 1.1 databases
@@ -170,4 +176,5 @@ bus-checks: bus-scan eco-xcheck bus-slack bus-clocks bus-reports equiv-bus-chan 
 .PHONY: test-bus-rule
 test-bus-rule: $(ECO_BUILDS)
 	$(call expect,rule_chan_1.1,FAIL,^FAIL  755 of 763 windows keep the spacing rule,LEVEL=$(CHAN) DB=build/$(ECO_CHAN)/eco.odb $(PNR_RUN) scripts/report_tracks.tcl)
+	$(call expect,top_same_v1.0,FAIL,differ: ,cmp build/$(TOP)/final.def build/$(BUS_TOP)/final.def)
 	$(call expect,rule_top_1.1,FAIL,^FAIL  733 of 763 windows open from die edge to die edge,LEVEL=$(TOP) DB=build/$(ECO_TOP)/eco.odb VIEWS_DIR=$(ECO_VIEWS) $(PNR_RUN) scripts/report_tracks.tcl)

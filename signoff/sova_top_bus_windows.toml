@@ -158,16 +158,18 @@ reason = "a counted resync restarts the count at a unit's first word, so the beg
 # =============================================================================
 # ECO
 # =============================================================================
-# The top keeps every cell, its tree, pins and placement from the routed
-# 1.1 top. Its own M6 supply pieces that break the M6 spacing table on a
-# bus window in the margins and channels come off with their V5 and V6
-# vias; no signal wire needed to move.
+# The top keeps every cell, its tree, pins and placement. The stage takes
+# off the top's own M6 that breaks the M6 spacing table on a bus window in
+# the margins and channels; on the 1.2 windows it found none, and the 1.2
+# top's DEF is that of the routed 1.1 top byte for byte (make bus-top-same).
+# The command refuses a start that is the final layout itself, so the
+# table starts from the routed v1.0 top, as 1.1's does.
 
 [frozen]
-start  = "build/sova_top_run_stop/final.def"
+start  = "build/sova_top/final.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V7", "V8"]
-reason = "release 1.2 clears the bus windows of the routed 1.1 top by the M6 spacing table; M6 loses strap pieces and V5 and V6 the vias under and over them"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 1.2 leaves the routed 1.1 top as it is and only moves the partitions' bus windows; against v1.0, M1 to M7 carry 1.1's rerouted nets and the M6 straps and V5 and V6 vias that 1.1 took off"
 
 [[goal]]
 figure = "cells_added"
