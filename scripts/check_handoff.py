@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -155,13 +156,6 @@ def layer_width(name):
     return round(float(re.search(r'^\s*WIDTH\s+([\d.]+)\s*;', tech_layer(name), re.M).group(1)) * 1000)
 
 
-def layer_spacing(name):
-    tech = os.path.join(os.environ['PLATFORM_DIR'], 'lef', 'asap7_tech_1x_201209.lef')
-    with open(tech) as text:
-        layer = re.search(r'\nLAYER %s\n(.*?)\nEND %s' % (name, name), text.read(), re.S).group(1)
-    return round(float(re.search(r'^\s*SPACING\s+([\d.]+)\s*;', layer, re.M).group(1)) * 1000)
-
-
 def lef_obstructions(path):
     # size and obstructions by layer, in nm
     obstructions = {}
@@ -181,6 +175,35 @@ def lef_obstructions(path):
     return width, height, obstructions
 
 
+def lef_layer_shapes(path, layer):
+    # size and [(rect, owner)] of the pins and obstructions on one layer, in nm
+    with open(path) as text:
+        content = text.read()
+    width, height = (round(float(v) * 1000) for v in re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', content).groups())
+    found = []
+    owner = current = None
+    for line in content.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == 'PIN' and len(words) == 2:
+            owner = f"pin {words[1]}"
+        elif words[0] == 'OBS':
+            owner = 'obstruction'
+        elif words[0] == 'LAYER':
+            current = words[1]
+            if current == layer and words[2:] != [';']:
+                sys.exit(f"check handoff: {path} gives {layer} with '{' '.join(words[2:])}', which is not read")
+        elif words[0] == 'END':
+            current = None
+        elif current == layer and owner:
+            match = re.fullmatch(r'\s*RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*', line)
+            if not match:
+                sys.exit(f"check handoff: {path} holds '{line.strip()}' on {layer}, which is not read")
+            found.append((tuple(round(float(v) * 1000) for v in match.groups()), owner))
+    return width, height, found
+
+
 def check_lef(folder, level, blockages, bus=None):
     # bus names a layer whose windows are checked on their own
     width, height, obstructions = lef_obstructions(os.path.join(folder, f"{level}.lef"))
@@ -188,36 +211,14 @@ def check_lef(folder, level, blockages, bus=None):
     report(metals == [f"M{index}" for index in range(1, len(metals) + 1)],
            f"{level} abstract obstructs {', '.join(metals)}")
     for name in metals:
-        rects = sorted(obstructions[name], key=lambda rect: rect[1])
-        if name == bus:
+        if name == bus or name in blockages:
             continue
-        if name not in blockages:
-            report(rects == [(0, 0, width, height)], f"{level} {name} blocked over the whole die, {len(rects)} shapes")
-            continue
-        full_width = all(rect[0] == 0 and rect[2] == width for rect in rects)
-        edges = [0] + [edge for rect in rects for edge in (rect[1], rect[3])] + [height]
-        windows = [(low, high) for low, high in zip(edges[0::2], edges[1::2]) if high > low]
-        # A window is the kept track and the layer's spacing on both sides,
-        # cut at the die edge. Kept tracks on neighbouring pitches share one
-        # window.
-        spacing = layer_spacing(name)
-        tracks = sorted((rect[1], rect[3]) for rect in blockages[name])
-        wanted = []
-        for low, high in tracks:
-            low, high = max(0, low - spacing), min(height, high + spacing)
-            if wanted and low <= wanted[-1][1]:
-                wanted[-1] = (wanted[-1][0], max(wanted[-1][1], high))
-            else:
-                wanted.append((low, high))
-        wrong = len(set(windows) - set(wanted))
-        closed = len(set(wanted) - set(windows))
-        report(full_width and windows == wanted,
-               f"{level} {name} windows {len(windows)} of {len(wanted)} for {len(tracks)} kept tracks with {spacing} nm "
-               f"on both sides, {wrong} of another size or place, {closed} closed")
+        rects = obstructions[name]
+        report(rects == [(0, 0, width, height)], f"{level} {name} blocked over the whole die, {len(rects)} shapes")
 
 
 # =============================================================================
-# Bus windows of a level that holds partitions
+# Shapes of the bus layer in the database
 # =============================================================================
 
 def merge(spans):
@@ -374,8 +375,8 @@ def path_shapes(tokens, layer, width, vias, special):
     return shapes
 
 
-def def_layer_shapes(path, layer):
-    # {(xMin, yMin, xMax, yMax): owner} of the level's own shapes on the layer
+def def_layer_shapes(path, layer, blockages=True):
+    # [((xMin, yMin, xMax, yMax), owner)] of the level's own shapes on the layer
     width = layer_width(layer)
     vias = via_rects(path, layer)
     names = {name for name, (rects, metals) in vias.items() if rects}
@@ -404,8 +405,17 @@ def def_layer_shapes(path, layer):
                 sys.exit(f"check handoff: pin {name} stands in {place.group(3)}, only N is read")
             x, y = int(place.group(1)), int(place.group(2))
             found.extend(((x + int(r[0]), y + int(r[1]), x + int(r[2]), y + int(r[3])), f"pin {name}") for r in rects)
-    for rect in def_blockages(path).get(layer, []):
-        found.append((rect, 'top obstruction'))
+    for statement in def_statements(path, 'FILLS'):
+        if re.match(r'- LAYER %s ' % layer, statement):
+            if 'POLYGON' in statement:
+                sys.exit(f"check handoff: a fill polygon on {layer} is not read")
+            found.extend((tuple(int(v) for v in rect), 'fill') for rect in
+                         re.findall(r'RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', statement))
+        elif statement.startswith('- VIA ') and statement.split()[2] in names:
+            sys.exit(f"check handoff: fill via {statement.split()[2]} on {layer} is not read")
+    if blockages:
+        for rect in def_blockages(path).get(layer, []):
+            found.append((rect, 'top obstruction'))
     return found
 
 
@@ -415,75 +425,288 @@ def partition_bus(handoff, name):
     return max((layer for layer in view if re.fullmatch(r'M\d+', layer)), key=lambda layer: len(view[layer]))
 
 
-def check_windows(folder, level, handoff, database, placements, bus):
-    die_width, die_height, obstructions = lef_obstructions(os.path.join(folder, f"{level}.lef"))
+# =============================================================================
+# Spacing rule of the bus layer
+# =============================================================================
 
-    # The partition's windows are the gaps between its full-width obstructions.
-    views = {}
-    for name in sorted(set(placement[1] for placement in placements)):
-        width, height, view = lef_obstructions(os.path.join(handoff, name, f"{name}.lef"))
-        edges = [0] + [edge for rect in sorted(view[bus], key=lambda rect: rect[1]) for edge in (rect[1], rect[3])] + [height]
-        views[name] = (width, height, [(low, high) for low, high in zip(edges[0::2], edges[1::2]) if high > low])
-    band = layer_width(bus) // 2 + layer_spacing(bus)
+def nanometres(microns):
+    return round(float(microns) * 1000)
 
-    # window track -> partitions (x span) whose view leaves it open
-    windows = {}
-    turned = [placement[0] for placement in placements if placement[4] != 'N']
-    report(not turned, f"{level} {len(placements)} partitions placed in N" + (f", not {turned}" if turned else ""))
-    for instance, master, x, y, orient in placements:
-        width, height, openings = views[master]
-        for track in def_tracks(database, bus):
-            if any(y + low <= track - band and track + band <= y + high for low, high in openings):
-                windows.setdefault(track, []).append((instance, x, x + width))
-    report(bool(windows), f"{level} {len(windows)} {bus} window tracks in the partitions' views")
 
-    # Open spans of each window track in the level's abstract
-    rects = obstructions.get(bus, [])
-    def lef_open(track):
-        return free_spans(0, die_width, [(r[0], r[2]) for r in rects if r[1] < track + band and r[3] > track - band])
-    opened = {track: lef_open(track) for track in windows}
+def spacing_rule(name):
+    # width, minimum spacing and the parallel-run table of the layer, in nm
+    layer = tech_layer(name)
+    body = re.sub(r'#[^\n]*', '', re.sub(r'"[^"]*"', '""', layer))
+    rule = {'width': None, 'minimum': None, 'lengths': [0], 'widths': [0], 'table': [[0]]}
+    tables = 0
+    for statement in body.split(';'):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] == 'WIDTH' and len(words) == 2:
+            rule['width'] = nanometres(words[1])
+        elif words[0] == 'SPACING':
+            if len(words) != 2 or rule['minimum'] is not None:
+                sys.exit(f"check handoff: {name} has 'SPACING {' '.join(words[1:])}', which the window rule does not read")
+            rule['minimum'] = nanometres(words[1])
+        elif words[0] == 'SPACINGTABLE':
+            if words[1:2] != ['PARALLELRUNLENGTH'] or tables:
+                sys.exit(f"check handoff: {name} has a SPACINGTABLE {' '.join(words[1:2])}, which the window rule does not read")
+            tables += 1
+            text = ' '.join(words[2:])
+            lengths, *rows = text.split('WIDTH')
+            rule['lengths'] = [nanometres(v) for v in lengths.split()]
+            rule['widths'] = [nanometres(row.split()[0]) for row in rows]
+            rule['table'] = [[nanometres(v) for v in row.split()[1:]] for row in rows]
+            if any(len(row) != len(rule['lengths']) for row in rule['table']):
+                sys.exit(f"check handoff: {name} spacing table rows do not match its {len(rule['lengths'])} run lengths")
+    if rule['width'] is None or rule['minimum'] is None:
+        sys.exit(f"check handoff: {name} gives no width or no minimum spacing")
 
-    shut = [(track, instance) for track, spans in windows.items() for instance, x0, x1 in spans
-            if not any(low <= x0 and x1 <= high for low, high in opened[track])]
-    report(not shut, f"{level} every window open over its partition in the abstract"
-           + (f", {len(shut)} closed, first at y {shut[0][0] / 1000:.3f} um over {shut[0][1]}" if shut else ""))
+    # End-of-line and corner rules are left out: the window rule asks only
+    # the spacing by width and parallel run. Any other spacing property
+    # would change that, so it stops the check.
+    rule['left_out'] = []
+    for prop, text in re.findall(r'PROPERTY\s+(\S+)\s+"([^"]*)"', layer):
+        if not re.search(r'SPACING|KEEPOUT', prop):
+            continue
+        statements = [s.split() for s in text.split(';') if s.strip()]
+        if prop in ('LEF58_CORNERSPACING', 'LEF58_EOLKEEPOUT') or \
+           prop == 'LEF58_SPACING' and all(words[2:3] == ['ENDOFLINE'] for words in statements):
+            rule['left_out'].append(prop)
+        else:
+            sys.exit(f"check handoff: {name} has property {prop}, which the window rule does not read")
+    rule['reach'] = max([rule['minimum']] + [value for row in rule['table'] for value in row])
+    return rule
 
-    # Nothing else may be open: between the windows' bands the obstructions
-    # must cover the die.
-    bands = merge([(track - band, track + band) for track in windows])
-    gaps = free_spans(0, die_height, bands)
-    leaks = []
-    for low, high in gaps:
-        cuts = sorted({low, high} | {edge for r in rects for edge in (r[1], r[3]) if low < edge < high})
-        for bottom, top in zip(cuts, cuts[1:]):
-            spans = free_spans(0, die_width, [(r[0], r[2]) for r in rects if r[1] <= bottom and r[3] >= top])
-            if spans:
-                leaks.append((bottom, top))
-    report(not leaks, f"{level} {bus} blocked outside the windows"
+
+def rule_spacing(rule, width, run):
+    # the table's entry for the last width and run length exceeded
+    width = max(width, rule['width'])
+    row = max([index for index, limit in enumerate(rule['widths']) if width > limit], default=0)
+    column = max([index for index, limit in enumerate(rule['lengths']) if run > limit], default=0)
+    return max(rule['minimum'], rule['table'][row][column])
+
+
+# =============================================================================
+# Window geometry
+# =============================================================================
+
+def group_boxes(rects):
+    # bounding box of the group of rects, touching or overlapping, that holds each
+    parent = list(range(len(rects)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    active = []
+    for index in sorted(range(len(rects)), key=lambda index: rects[index][1]):
+        x0, y0, x1, y1 = rects[index]
+        active = [other for other in active if rects[other][3] >= y0]
+        for other in active:
+            if rects[other][0] <= x1 and x0 <= rects[other][2]:
+                parent[root(other)] = root(index)
+        active.append(index)
+    boxes = {}
+    for index, rect in enumerate(rects):
+        box = boxes.get(root(index), rect)
+        boxes[root(index)] = (min(box[0], rect[0]), min(box[1], rect[1]), max(box[2], rect[2]), max(box[3], rect[3]))
+    return [boxes[root(index)] for index in range(len(rects))]
+
+
+def wire_edges(rule):
+    # a chip wire of the minimum width centred on a track at 0
+    return -(rule['width'] // 2), rule['width'] - rule['width'] // 2
+
+
+def fitting_tracks(tracks, rects, height, rule):
+    # tracks on which a chip wire fits across the whole level with the
+    # minimum spacing to every rect
+    low, high = wire_edges(rule)
+    closed = []
+    for y0, y1 in sorted((rect[1] - high - rule['minimum'], rect[3] - low + rule['minimum']) for rect in rects):
+        if closed and y0 < closed[-1][1]:
+            closed[-1][1] = max(closed[-1][1], y1)
+        else:
+            closed.append([y0, y1])
+    starts = [span[0] for span in closed]
+    found = []
+    for track in tracks:
+        if track + low < 0 or track + high > height:
+            continue
+        index = bisect.bisect_left(starts, track) - 1
+        if index < 0 or track >= closed[index][1]:
+            found.append(track)
+    return found
+
+
+def judge_windows(windows, shapes, rule):
+    # window -> (shortfall, owner, rect, width, distance, spacing) of the shape
+    # furthest inside its spacing, and the nearest thin and wide distances
+    low, high = wire_edges(rule)
+    boxes = group_boxes([rect for rect, owner in shapes])
+    breaks = {}
+    nearest = {}
+    for (rect, owner), box in zip(shapes, boxes):
+        width = max(rule['width'], min(box[2] - box[0], box[3] - box[1]))
+        spacing = rule_spacing(rule, width, box[2] - box[0])
+        start = bisect.bisect_left(windows, rect[1] - high - rule['reach'])
+        end = bisect.bisect_right(windows, rect[3] - low + rule['reach'])
+        for track in windows[start:end]:
+            distance = max(rect[1] - (track + high), (track + low) - rect[3])
+            kind = 'wide' if spacing > rule['minimum'] else 'thin'
+            nearest.setdefault(track, {})
+            nearest[track][kind] = min(nearest[track].get(kind, distance), distance)
+            shortfall = spacing - distance
+            if shortfall > 0 and shortfall > breaks.get(track, (0,))[0]:
+                breaks[track] = (shortfall, owner, rect, width, distance, spacing)
+    return breaks, nearest
+
+
+def uncovered(spans, first, second):
+    # pieces (y0, y1, x0, x1, owner) of the first shapes' area within the y
+    # spans that the second shapes leave open
+    pieces = []
+    queues = [sorted(first, key=lambda shape: shape[0][1]), sorted(second, key=lambda shape: shape[0][1])]
+    active = [[], []]
+    positions = [0, 0]
+    for low, high in sorted(spans):
+        for side in (0, 1):
+            queue = queues[side]
+            while positions[side] < len(queue) and queue[positions[side]][0][1] < high:
+                active[side].append(queue[positions[side]])
+                positions[side] += 1
+            active[side] = [shape for shape in active[side] if shape[0][3] > low]
+        inside = [[shape for shape in active[side] if shape[0][1] < high] for side in (0, 1)]
+        edges = sorted({low, high} | {min(max(edge, low), high) for side in (0, 1)
+                                      for rect, owner in inside[side] for edge in (rect[1], rect[3])})
+        for bottom, top in zip(edges, edges[1:]):
+            covering = [[shape for shape in inside[side] if shape[0][1] <= bottom and shape[0][3] >= top]
+                        for side in (0, 1)]
+            closed = [(rect[0], rect[2]) for rect, owner in covering[1]]
+            for start, end in merge((rect[0], rect[2]) for rect, owner in covering[0]):
+                for x0, x1 in free_spans(start, end, closed):
+                    owner = next(owner for rect, owner in covering[0] if rect[0] < x1 and rect[2] > x0)
+                    pieces.append((bottom, top, x0, x1, owner))
+    return pieces
+
+
+def tracks_near(windows, pieces, band):
+    # windows whose keep band meets a piece, with the first piece
+    found = {}
+    for piece in pieces:
+        start = bisect.bisect_right(windows, piece[0] - band)
+        end = bisect.bisect_left(windows, piece[1] + band)
+        for track in windows[start:end]:
+            found.setdefault(track, piece)
+    return found
+
+
+# =============================================================================
+# Bus windows
+# =============================================================================
+# A window is a track of the bus layer on which a chip wire of the minimum
+# width, across the whole level, keeps the technology's spacing table from
+# every shape of the level's abstract. The abstract leaves each window's
+# keep band open (half the wire and the table's largest spacing on both
+# sides), shows the level's real shapes inside it and blocks the rest.
+
+def check_rule(level, bus, rule, windows, band_tracks, die, shapes, real):
+    width, height = die
+    low, high = wire_edges(rule)
+    band = high + rule['reach']
+    if rule['left_out']:
+        print(f"      {bus} rules left out of the window rule: {', '.join(rule['left_out'])}")
+
+    breaks, nearest = judge_windows(windows, shapes, rule)
+    first = min(breaks) if breaks else None
+    text = f"{level} {bus} window rule kept on {len(windows) - len(breaks)} of {len(windows)} windows, {len(breaks)} break it"
+    if first is not None:
+        shortfall, owner, rect, shape_width, distance, spacing = breaks[first]
+        where = f"at {distance} nm" if distance >= 0 else "over the wire"
+        text += (f", first at y {first / 1000:.3f} um: {owner} {shape_width} nm wide {where}, {spacing} nm needed"
+                 f" (x {rect[0] / 1000:.3f} to {rect[2] / 1000:.3f} um)")
+    report(bool(windows) and not breaks, text)
+    limits = sum(1 for track in windows if track not in breaks
+                 and nearest.get(track, {}).get('thin') == rule['minimum'] and nearest[track].get('wide') == rule['reach'])
+    print(f"      {limits} windows keep the rule at its limits, thin metal at {rule['minimum']} nm "
+          f"and wide metal at {rule['reach']} nm")
+
+    bands = merge([(max(0, track - band), min(height, track + band)) for track in band_tracks])
+    leaks = uncovered(free_spans(0, height, bands), [((0, 0, width, height), 'die')], shapes)
+    report(not leaks, f"{level} {bus} blocked outside the windows' {band} nm keep bands"
            + (f", open from y {leaks[0][0] / 1000:.3f} to {leaks[0][1] / 1000:.3f} um and {len(leaks) - 1} more" if leaks else ""))
 
-    # The abstract must open exactly what the routed shapes leave free.
-    shapes = [(shape, owner) for shape, owner in def_layer_shapes(database, bus)
-              if shape[3] > min(windows) - band and shape[1] < max(windows) + band]
-    over = []
-    under = []
-    for track in sorted(windows):
-        closing = [(shape, owner) for shape, owner in shapes if shape[1] < track + band and shape[3] > track - band]
-        free = free_spans(0, die_width, [(shape[0], shape[2]) for shape, owner in closing])
-        for shape, owner in closing:
-            if any(low < shape[2] and shape[0] < high for low, high in opened[track]):
-                over.append((track, owner))
-                break
-        if free != opened[track] and not any(t == track for t, _ in over):
-            under.append(track)
-    report(not over, f"{level} no window opened over the level's own {bus} shapes"
-           + (f", {len(over)} tracks, first at y {over[0][0] / 1000:.3f} um over the {over[0][1]}" if over else ""))
-    report(not under, f"{level} no window closed where the level's shapes leave it free"
-           + (f", {len(under)} tracks, first at y {under[0] / 1000:.3f} um" if under else ""))
+    # Inside the keep bands the abstract must show exactly the level's metal.
+    over = tracks_near(band_tracks, uncovered(bands, real, shapes), band)
+    under = tracks_near(band_tracks, uncovered(bands, shapes, real), band)
+    text = f"{level} no window opened over the level's own {bus} shapes"
+    if over:
+        track = min(over)
+        text += f", {len(over)} tracks, first at y {track / 1000:.3f} um over the {over[track][4]}"
+    report(not over, text)
+    text = f"{level} no window closed where the level's shapes leave it free"
+    if under:
+        track = min(under)
+        piece = under[track]
+        text += (f", {len(under)} tracks, first at y {track / 1000:.3f} um by the {piece[4]}"
+                 f" from x {piece[2] / 1000:.3f} to {piece[3] / 1000:.3f} um")
+    report(not under, text)
 
-    through = sum(1 for track in windows if opened[track] == [(0, die_width)])
-    print(f"      {through} of {len(windows)} windows run from die edge to die edge, "
-          f"{len(windows) - through} are cut by the level's shapes")
+
+def check_kept_windows(folder, level, database, bus, blockages):
+    # The database keeps each window as an obstruction of the minimum width
+    # across the die. Any other obstruction is shown as it is.
+    rule = spacing_rule(bus)
+    width, height, shapes = lef_layer_shapes(os.path.join(folder, f"{level}.lef"), bus)
+    markers = [rect for rect in blockages if rect[3] - rect[1] == rule['width'] and rect[0] <= 0 and rect[2] >= width]
+    kept = sorted((rect[1] + rect[3]) // 2 for rect in markers)
+    found = fitting_tracks(def_tracks(database, bus), [rect for rect, owner in shapes], height, rule)
+    closed = sorted(set(kept) - set(found))
+    others = len(set(found) - set(kept))
+    report(not closed, f"{level} {bus} windows found on {len(found)} tracks for {len(kept)} kept tracks, "
+           f"{len(closed)} closed" + (f", first at y {closed[0] / 1000:.3f} um" if closed else ""))
+    if others:
+        print(f"      {others} tracks besides the kept ones are free as well")
+    real = def_layer_shapes(database, bus, blockages=False)
+    real.extend((rect, 'obstruction') for rect in blockages if rect not in markers)
+    check_rule(level, bus, rule, found, kept, (width, height), shapes, real)
+
+
+def check_windows(folder, level, handoff, database, placements, bus):
+    rule = spacing_rule(bus)
+    die_width, die_height, shapes = lef_layer_shapes(os.path.join(folder, f"{level}.lef"), bus)
+    views = {name: lef_layer_shapes(os.path.join(handoff, name, f"{name}.lef"), bus)
+             for name in sorted(set(placement[1] for placement in placements))}
+
+    # Windows of the partitions' views, on the top's tracks
+    turned = [placement[0] for placement in placements if placement[4] != 'N']
+    report(not turned, f"{level} {len(placements)} partitions placed in N" + (f", not {turned}" if turned else ""))
+    tracks = def_tracks(database, bus)
+    windows = set()
+    real = def_layer_shapes(database, bus)
+    for instance, master, x, y, orient in placements:
+        width, height, view = views[master]
+        inside = fitting_tracks([track - y for track in tracks], [rect for rect, owner in view], height, rule)
+        windows |= {track + y for track in inside}
+        real.extend(((r[0] + x, r[1] + y, r[2] + x, r[3] + y), f"{owner} of {instance}") for r, owner in view)
+    windows = sorted(windows)
+    report(bool(windows), f"{level} {len(windows)} {bus} window tracks in the partitions' views")
+
+    through = fitting_tracks(windows, [rect for rect, owner in shapes], die_height, rule)
+    closed = sorted(set(windows) - set(through))
+    text = f"{level} every window open from die edge to die edge in the abstract, {len(through)} of {len(windows)}"
+    if closed:
+        low, high = wire_edges(rule)
+        track = closed[0]
+        owner = next((owner for rect, owner in shapes
+                      if rect[1] < track + high + rule['minimum'] and rect[3] > track + low - rule['minimum']), 'die edge')
+        text += f", first closed at y {track / 1000:.3f} um by the {owner}"
+    report(not closed, text)
+    check_rule(level, bus, rule, windows, windows, (die_width, die_height), shapes, real)
 
 
 # =============================================================================
@@ -542,12 +765,15 @@ def main():
         check_liberty(folder, level, examples.get(level, ''))
         check_view_sdc(options.build, level)
         placements = def_placements(database, [name for name in options.levels if name != level])
+        blockages = def_blockages(database)
         if placements:
             bus = partition_bus(options.handoff, placements[0][1])
-            check_lef(folder, level, def_blockages(database), bus)
+            check_lef(folder, level, blockages, bus)
             check_windows(folder, level, options.handoff, database, placements, bus)
         else:
-            check_lef(folder, level, def_blockages(database))
+            check_lef(folder, level, blockages)
+            for bus, rects in sorted(blockages.items()):
+                check_kept_windows(folder, level, database, bus, rects)
         check_netlist(folder, level, database)
     print(f"check handoff: {len(failures)} failed")
     sys.exit(1 if failures else 0)

@@ -13,17 +13,18 @@ RUN_NAME        ?=
 CHAN_RUN_NAME   ?= $(RUN_NAME)
 TOP_RUN_NAME    ?= $(RUN_NAME)
 
-# The hand-off takes each level from HANDOFF_BUILD/LEVEL. Release 1.1
-# hands off the ECO's databases, through the folder of level links that
-# the ECO keeps; HANDOFF_BUILD=build hands off v1.0.
-HANDOFF_BUILD   ?= $(ECO_LEVELS_DIR)
+# The hand-off takes each level from HANDOFF_BUILD/LEVEL. Release 1.2
+# hands off the metal ECO's databases, through the folder of level links
+# that the ECO keeps; HANDOFF_BUILD=$(ECO_LEVELS_DIR) hands off 1.1 and
+# HANDOFF_BUILD=build v1.0.
+HANDOFF_BUILD   ?= $(BUS_LEVELS_DIR)
 HB              := $(HANDOFF_BUILD)
 
 TOP_VIEWS        = $(addprefix $(HB)/$(TOP)/abstract/$(TOP),.lef _ss.lib _ff.lib _tt.lib)
 
 # The top's abstract opens the partitions' M6 bus windows wherever the
 # top's own shapes leave them free. The partition's abstract is copied.
-WINDOW_SCRIPTS   := scripts/abstract_windows.tcl scripts/bus_windows.tcl scripts/report_load.tcl
+WINDOW_SCRIPTS   := scripts/abstract_windows.tcl scripts/bus_windows.tcl scripts/window_rule.tcl scripts/report_load.tcl
 abstract_$(CHAN)  = cp $< $@
 abstract_$(TOP)   = LEVEL=$(TOP) VIEWS_DIR=$(HB) DB=$(HB)/$(TOP)/eco.odb LEF_IN=$< LEF_OUT=$@ \
                     $(PNR_RUN) scripts/abstract_windows.tcl > $(HANDOFF)/$(TOP)_windows.log 2>&1 \
@@ -122,8 +123,10 @@ check-handoff: handoff
 # =============================================================================
 # Bad-input tests
 # =============================================================================
-# Each case is the partition's hand-off with one file broken, and the large
-# files linked, so the check must fail on the named rule.
+# Each case is the partition's or the top's hand-off with one file broken,
+# and the large files linked, or the kit's technology LEF with a spacing
+# construct that the window rule does not read, so the check must fail on
+# the named rule.
 
 HANDOFF_TEST := build/tests/handoff
 HANDOFF_GOOD := $(abspath $(HANDOFF)/$(CHAN))
@@ -156,17 +159,24 @@ define handoff_top_case
 endef
 
 handoff_top_check = python3 scripts/check_handoff.py --build $(HANDOFF_TEST)/$(1)/build $(HANDOFF_TEST)/$(1) $(CHAN) $(TOP)
-handoff_lef   = awk '/^  OBS/ {obs = 1} obs && /LAYER M6 ;/ {bus = 1} bus && /RECT/ {++rect} \
-                     rect == 5 && /RECT/ {split($$0, low); next} \
-                     rect == 6 && /RECT/ && !closed {print "     RECT  " low[2] " " low[3] " " $$4 " " $$5 " ;"; closed = 1; next} {print}'
 
 test-handoff: handoff
 	$(call handoff_case,unchanged,$(CHAN)/$(CHAN).func.sdc,$(HANDOFF_GOOD)/$(CHAN).func.sdc,cat)
-	$(call expect,handoff_unchanged,pass,^check handoff: 0 failed,$(call handoff_check,unchanged))
+	$(call expect,handoff_unchanged,pass,^      [1-9][0-9]* windows keep the rule at its limits$(comma) thin metal at 32 nm and wide metal at 72 nm,$(call handoff_check,unchanged))
 	$(call handoff_case,ff_from_ss,$(CHAN)/$(CHAN)_ff.lib,$(HANDOFF_GOOD)/$(CHAN)_ss.lib,cat)
 	$(call expect,handoff_ff_from_ss,FAIL,^FAIL  $(CHAN) FF/SS of every arc from 1.00,$(call handoff_check,ff_from_ss))
-	$(call handoff_case,closed_window,$(CHAN)/$(CHAN).lef,$(HANDOFF_GOOD)/$(CHAN).lef,$(handoff_lef))
-	$(call expect,handoff_closed_window,FAIL,^FAIL  $(CHAN) M6 windows [0-9]+ of [0-9]+ for 763 kept tracks,$(call handoff_check,closed_window))
+	$(call handoff_case,closed_window,$(CHAN)/$(CHAN).lef,$(HANDOFF_GOOD)/$(CHAN).lef,awk -f $(HANDOFF_CASES)/chan_closed_window.awk)
+	$(call expect,handoff_closed_window,FAIL,^FAIL  $(CHAN) M6 windows found on [0-9]+ tracks for 763 kept tracks$(comma) 1 closed,$(call handoff_check,closed_window))
+	$(call handoff_case,wide_obstruction,$(CHAN)/$(CHAN).lef,$(HANDOFF_GOOD)/$(CHAN).lef,awk -f $(HANDOFF_CASES)/chan_wide_obstruction.awk)
+	$(call expect,handoff_wide_obstruction,FAIL,^FAIL  $(CHAN) M6 window rule kept on [0-9]+ of [0-9]+ windows$(comma) 1 break it$(comma) first at y [0-9.]+ um: obstruction [0-9]+ nm wide at 32 nm$(comma) 72 nm needed,$(call handoff_check,wide_obstruction))
+	$(call handoff_case,joined_rail,$(CHAN)/$(CHAN).lef,$(HANDOFF_GOOD)/$(CHAN).lef,awk -f $(HANDOFF_CASES)/chan_joined_rail.awk)
+	$(call expect,handoff_joined_rail,FAIL,^FAIL  $(CHAN) M6 window rule kept on [0-9]+ of [0-9]+ windows$(comma) 1 break it$(comma) first at y [0-9.]+ um: obstruction [0-9]+ nm wide at 32 nm$(comma) 72 nm needed \(x 10.000 to 11.000 um\),$(call handoff_check,joined_rail))
+	$(call handoff_case,strap_pin,$(CHAN)/$(CHAN).lef,$(HANDOFF_GOOD)/$(CHAN).lef,awk -f $(HANDOFF_CASES)/chan_strap_pin.awk)
+	$(call expect,handoff_strap_pin,FAIL,^FAIL  $(CHAN) M6 window rule kept on [0-9]+ of [0-9]+ windows$(comma) 1 break it$(comma) first at y [0-9.]+ um: pin VDD [0-9]+ nm wide at 68 nm$(comma) 72 nm needed,$(call handoff_check,strap_pin))
+	@rm -rf $(HANDOFF_TEST)/two_widths_kit && mkdir -p $(HANDOFF_TEST)/two_widths_kit/lef
+	@sed '/^LAYER M6$$/,/^END M6$$/ s/PARALLELRUNLENGTH 0.0/TWOWIDTHS/' $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    > $(HANDOFF_TEST)/two_widths_kit/lef/asap7_tech_1x_201209.lef
+	$(call expect,handoff_two_widths,FAIL,M6 has a SPACINGTABLE TWOWIDTHS$(comma) which the window rule does not read,PLATFORM_DIR=$(abspath $(HANDOFF_TEST))/two_widths_kit $(call handoff_check,unchanged))
 	$(call handoff_case,lost_instance,$(CHAN)/$(CHAN).v,$(HANDOFF_GOOD)/$(CHAN).v,awk '!lost && /^ BUFx2_ASAP7_75t_L / {lost = 1; next} {print}')
 	$(call expect,handoff_lost_instance,FAIL,^FAIL  $(CHAN) netlist [0-9]+ instances against,$(call handoff_check,lost_instance))
 	$(call handoff_case,edited_sdc,$(CHAN)/$(CHAN).func.sdc,$(HANDOFF_GOOD)/$(CHAN).func.sdc,sed '1a set_load 20 [all_outputs]')
@@ -179,10 +189,12 @@ test-handoff: handoff
 	$(call handoff_top_case,top_windows,$(HANDOFF_TOP)/$(TOP).lef,cat)
 	$(call expect,handoff_top_windows,pass,^check handoff: 0 failed,$(call handoff_top_check,top_windows))
 	$(call handoff_top_case,top_blocked,$(HB)/$(TOP)/abstract/$(TOP).lef,cat)
-	$(call expect,handoff_top_blocked,FAIL,^FAIL  $(TOP) every window open over its partition in the abstract$(comma) [0-9]+ closed,$(call handoff_top_check,top_blocked))
+	$(call expect,handoff_top_blocked,FAIL,^FAIL  $(TOP) every window open from die edge to die edge in the abstract$(comma) 0 of [0-9]+,$(call handoff_top_check,top_blocked))
 	$(call handoff_top_case,top_open_strap,$(HANDOFF_TOP)/$(TOP).lef,cat,build)
 	$(call expect,handoff_top_open_strap,FAIL,^FAIL  $(TOP) no window opened over the level.s own M6 shapes$(comma) [0-9]+ tracks$(comma) first at y [0-9.]+ um over the strap of VDD,$(call handoff_top_check,top_open_strap))
 	$(call handoff_top_case,top_open_below,$(HANDOFF_TOP)/$(TOP).lef,awk -f $(HANDOFF_CASES)/top_open_below.awk)
-	$(call expect,handoff_top_open_below,FAIL,^FAIL  $(TOP) M6 blocked outside the windows$(comma) open from y,$(call handoff_top_check,top_open_below))
+	$(call expect,handoff_top_open_below,FAIL,^FAIL  $(TOP) M6 blocked outside the windows. [0-9]+ nm keep bands$(comma) open from y,$(call handoff_top_check,top_open_below))
 	$(call handoff_top_case,top_closed_channel,$(HANDOFF_TOP)/$(TOP).lef,awk -f $(HANDOFF_CASES)/top_closed_channel.awk)
 	$(call expect,handoff_top_closed_channel,FAIL,^FAIL  $(TOP) no window closed where the level.s shapes leave it free$(comma) [0-9]+ tracks,$(call handoff_top_check,top_closed_channel))
+	$(call handoff_top_case,top_wide_channel,$(HANDOFF_TOP)/$(TOP).lef,awk -f $(HANDOFF_CASES)/top_wide_channel.awk)
+	$(call expect,handoff_top_wide_channel,FAIL,^FAIL  $(TOP) M6 window rule kept on [0-9]+ of [0-9]+ windows$(comma) 1 break it$(comma) first at y [0-9.]+ um: obstruction [0-9]+ nm wide at 32 nm$(comma) 72 nm needed,$(call handoff_top_check,top_wide_channel))

@@ -4,5 +4,5 @@
 
 /^  OBS/ { obs = 1 }
 obs && /^    LAYER / { bus = ($2 == "M6") }
-bus && /RECT/ && ++rect == 1 { $5 = $5 - 10; print "     " $0; next }
+bus && $1 == "RECT" && $3 == 0 { $5 = $5 - 10; print "     " $0; next }
 { print }
