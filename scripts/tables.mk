@@ -20,7 +20,7 @@ need_run         = @test -n "$(call table_run,$(1))" || { echo "FAIL  no run nam
 
 .PHONY: tables test-tables
 
-tables: $(foreach level,$(TABLE_LEVELS),table-clocks-$(level) table-hold-$(level) table-pins-$(level))
+tables: $(foreach level,$(TABLE_LEVELS),table-clocks-$(level) table-hold-$(level) table-pins-$(level)) table-windows
 
 # =============================================================================
 # Scheduled groups
@@ -71,8 +71,30 @@ table-pins-%:
 	if [ $$status -eq 0 ]; then cp $(TABLE_DIR)/pins_$*.txt $(TABLE_OUT)/pins_$*.txt; else exit 1; fi
 
 # =============================================================================
+# Bus windows
+# =============================================================================
+# The window tracks are read from the DEFs of both levels that WINDOW_BUILD
+# links, by default those of the bus window ECO (make table-windows
+# RUN_NAME=...). WINDOW_BUILD=$(ECO_LEVELS_DIR) reads release 1.1.
+
+WINDOW_BUILD    ?= $(BUS_LEVELS_DIR)
+WINDOW_RUN_NAME ?= $(RUN_NAME)
+
+.PHONY: table-windows
+
+table-windows:
+	@test -n "$(WINDOW_RUN_NAME)" || { echo "FAIL  no run name for the bus windows: set RUN_NAME or WINDOW_RUN_NAME"; exit 1; }
+	@mkdir -p $(TABLE_OUT)
+	python3 scripts/window_table.py --run '$(WINDOW_RUN_NAME)' --out $(TABLE_OUT)/windows_sova_chan.rst \
+	    $(WINDOW_BUILD)/sova_chan/final.def $(WINDOW_BUILD)/sova_top/final.def
+
+# =============================================================================
 # Bad-input tests
 # =============================================================================
+
+# $(call window_case,partition case,top case[,run name])
+window_case = python3 scripts/window_table.py --run $(or $(3),case) --out $(REPORTS_TEST)/windows.rst \
+              $(TABLE_CASES)/windows_$(1).def $(TABLE_CASES)/windows_$(2).def
 
 test-tables:
 	$(call expect,pins_chan_good,pass,^pass  every signal pin inside,LEVEL=sova_chan DB=$(TABLE_CASES)/chan_good.def $(PNR_RUN) scripts/pin_order.tcl)
@@ -84,3 +106,21 @@ test-tables:
 	$(call expect,table_clock_good,pass,^clock groups of sova_chan: 6 members$(comma) 0 missing,python3 scripts/handoff_tables.py clocks --level sova_chan --run case --key 'clock_routed_{level}_{corner}' --out $(REPORTS_TEST)/clocks.rst $(TABLE_CASES)/clock_ss.rows $(TABLE_CASES)/clock_ff.rows)
 	$(call expect,table_clock_cut,FAIL,^FAIL  .*stopped before its last row,python3 scripts/handoff_tables.py clocks --level sova_chan --run case --key 'clock_routed_{level}_{corner}' --out $(REPORTS_TEST)/clocks.rst $(TABLE_CASES)/clock_ss.rows $(TABLE_CASES)/clock_ff_cut.rows)
 	$(call expect,table_clock_miss,FAIL,^FAIL  clock_routed_sova_chan_ff misses,python3 scripts/handoff_tables.py clocks --level sova_chan --run case --key 'clock_routed_{level}_{corner}' --out $(REPORTS_TEST)/clocks.rst $(TABLE_CASES)/clock_ss.rows $(TABLE_CASES)/clock_ff_miss.rows)
+	$(call expect,windows_good,pass,^pass  4 M6 windows on 12 tracks of sova_chan \(at least 4\),rm -f $(REPORTS_TEST)/windows.rst; $(call window_case,chan_good,top_good))
+	$(call expect,windows_good_table,pass,^1-4 +0\.784 +0\.976 +1\.168 +1\.360$$,grep -E '^1-4 ' $(REPORTS_TEST)/windows.rst)
+	$(call expect,windows_few,FAIL,^FAIL  sova_chan keeps 3 M6 windows on 12 tracks$(comma) at least 4,$(call window_case,chan_few,top_good))
+	$(call expect,windows_off_track,FAIL,^FAIL  M6 window obstructions not centred on an M6 track: 1$(comma) at y 0\.248 um$$,$(call window_case,chan_offtrack,top_good))
+	$(call expect,windows_wide,FAIL,^FAIL  M6 window obstructions not 0\.032 um high: 1$(comma) first on line 26 \(0\.064 um\),$(call window_case,chan_wide,top_good))
+	$(call expect,windows_short,FAIL,^FAIL  M6 window obstructions short of the die.s 0\.000 to 2\.400 um: 1$(comma) first on line 26 \(x 0\.000 to 1\.800 um\),$(call window_case,chan_short,top_good))
+	$(call expect,windows_pitch,FAIL,^FAIL  sova_chan M6 tracks step by 0\.096 um,$(call window_case,chan_pitch,top_good))
+	$(call expect,windows_no_tracks,FAIL,^FAIL  .*windows_chan_notracks\.def has no horizontal M6 tracks,$(call window_case,chan_notracks,top_good))
+	$(call expect,windows_chan_garbled,FAIL,^FAIL  .*windows_chan_garbled\.def:24: .* cannot be read$$,$(call window_case,chan_garbled,top_good))
+	$(call expect,windows_count,FAIL,^FAIL  .*windows_chan_count\.def:30: BLOCKAGES holds 6 statements where its header gives 7,$(call window_case,chan_count,top_good))
+	$(call expect,windows_cut,FAIL,^FAIL  .*windows_chan_cut\.def ends inside BLOCKAGES,$(call window_case,chan_cut,top_good))
+	$(call expect,windows_apart,FAIL,^FAIL  the partitions of sova_top stand at different y origins: .*u_chan2 0\.704,$(call window_case,chan_good,top_apart))
+	$(call expect,windows_flipped,FAIL,^FAIL  u_chan1 \(sova_chan\) is placed FN,$(call window_case,chan_good,top_flipped))
+	$(call expect,windows_off_grid,FAIL,^FAIL  windows off the M6 tracks of sova_top with the partitions at y 0\.600 um: 4,$(call window_case,chan_good,top_offgrid))
+	$(call expect,windows_top_garbled,FAIL,^FAIL  .*windows_top_garbled\.def:15: .* cannot be read$$,$(call window_case,chan_good,top_garbled))
+	$(call expect,windows_none,FAIL,^FAIL  sova_top holds no instance of sova_chan,$(call window_case,chan_good,top_none))
+	$(call expect,windows_no_lef,FAIL,^FAIL  .*asap7_tech_1x_201209\.lef: No such file,PLATFORM_DIR=$(TABLE_CASES) $(call window_case,chan_good,top_good))
+	$(call expect,windows_no_run,FAIL,^FAIL  no run name,$(call window_case,chan_good,top_good,''))
