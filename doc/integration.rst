@@ -28,16 +28,20 @@ per-macro figures give, and are estimates. The ports and protocols are
 specified in the interface specification, and the floorplan, budgets and
 clock plan in the design specification. Neither is repeated here.
 
-Release 1.1 is handed off. It is release 1.0 with two changes made as an
+Release 1.2 is handed off. It is release 1.1 with the partition's M6 bus
+windows moved onto tracks that keep the kit's M6 spacing table (section
+2.4), a metal ECO on the routed 1.1 databases of run e01 (``make bus``,
+run e02). Eight window obstructions of the partition move and no metal,
+cell or net changes at either level. Release 1.1 is release 1.0 with an
 ECO on the routed databases of runs c26 and t25 (``make eco``, run e01).
 Inside the partition, finding R24 is fixed by one gate added and one
 removed in the scheduler, and no other cell moved. At the top, the M6
 supply pieces and one signal wire that cut the partitions' bus windows in
-the margins and channels are taken off (section 2.4), and no cell moved.
-Outlines, pins, ports, clock trees, port budgets and scan chains are those
-of release 1.0, and so are the timing figures below: the ECO's partition
-and top give setup +39.1 ps at SS and hold +4.3 and +9.0 ps at FF, as c26
-and t25 do. The hand-off views of section 10 are written from the ECO's
+the margins and channels are taken off, and no cell moved. Outlines, pins,
+ports, clock trees, port budgets and scan chains are those of release
+1.0, and so are the timing figures below: the partition and top of 1.1
+and 1.2 give setup +39.1 ps at SS and hold +4.3 and +9.0 ps at FF, as c26
+and t25 do. The hand-off views of section 10 are written from the 1.2
 databases.
 
 1 Outline
@@ -122,64 +126,81 @@ test_mode                                                        88.8
 
 The partition's abstract blocks M1 to M5 over its whole area, and M6 but
 for 763 horizontal windows across its full width, so that buses can cross
-the row of partitions on M6. A window is 96 nm high, which is one 32 nm
-wire with 32 nm of spacing on each side, and it is centred on an M6 track.
-Neighbouring windows merge into one opening, and the bus track report of
-run t25 counts 273 openings in the view of each partition. The partition
-row stands on the 64 nm M6 pitch, which puts each window on a top track
-(y = 107.664 + 0.064 k um at the top).
+the row of partitions on M6. Each window is centred on an M6 track and
+keeps the M6 spacing table from the partition's metal, and the abstract
+leaves a band 88 nm either side of it open, with the partition's own
+minimum-width wires in the band shown at their real size (section 2.4).
+The partition row stands on the 64 nm M6 pitch, which puts each window on
+a top track (y = 107.664 + 0.064 k um at the top).
 
-The windows are spread over the M6 tracks that the partition's supply
-straps leave free (1,889 of 2,287 in run c26). The 855 of those that lie
-over the macro rows are left to the partition, because M6 is its only
-horizontal layer there, and no window lies within 2.7 um of the
-partition's south or north edge, where the top's wires reach the edge pins
-(design specification, sections 8.1 and 12).
+The windows of the grid were spread over the M6 tracks that the
+partition's supply straps leave free by the minimum spacing (1,889 of
+2,287 in run c26), and release 1.2 moved 8 of them off the straps' 72 nm
+reach. The 855 free tracks that lie over the macro rows are left to the
+partition, because M6 is its only horizontal layer there, and no window
+lies within 2.7 um of the partition's south or north edge, where the
+top's wires reach the edge pins (design specification, sections 8.1 and
+12).
 
-In the routed top of run t25, all 763 windows over every partition are
-free of the top's shapes.
+In the routed top of run e02, all 763 windows over every partition keep
+the rule from the top's shapes.
 
 2.4 M6 bus windows at the top
 -----------------------------
 
-The top's hand-off abstract blocks M1 to M5 and M7 over its whole die, and
-M6 but for the partitions' windows wherever the top's own M6 shapes
-(supply straps and their via pads, pins, routed wires and obstructions)
-leave them free. An open window has the height of the partition's window,
-96 nm centred on its track. A chip bus reaches a window only on M6 at the
-west or east die edge, on the window's track, and stays on that track
-across the top. The top's M6 tracks lie at y = 0.016 + 0.064 k um, so the
-top must be placed on the chip's M6 pitch. The windows of release 1.1 are
-given in the following table, from the bus track report and the hand-off
-abstract of the 1.1 top.
+A third of the partition's M6 tracks, 763 of 2,287, is kept for chip buses
+that cross the row of partitions. A window is an M6 track on which a chip
+wire of the minimum width (32 nm), centred on the track and running the
+whole way across the level, keeps from every M6 shape of the level the
+spacing of the technology LEF's M6 spacing table for the wider of the two
+and their parallel run, and never less than the minimum. On the kit's
+table that is 32 nm from shapes up to 32 nm wide and 72 nm from wider
+ones, so a window lies at least 72 nm from every supply strap, via array
+and pin of the partition and the top. The bus-track report (``make
+report-tracks``) and the hand-off check apply this rule at both levels,
+with the values read from the technology.
+
+Each level's abstract blocks M6 but for a band 88 nm either side of each
+window (the table's largest spacing and half the wire). Inside the bands
+it shows the level's own M6 shapes at their real size, which are
+minimum-width wires and via pads on the neighbouring tracks, 32 nm from a
+chip wire on the window. The slabs that block the rest begin 72 nm from
+it. A chip router that reads the abstract therefore sees the spacing that
+the real metal needs. The top's abstract also blocks M1 to M5 and M7 over
+its whole die. A chip bus reaches a window only on M6 at the west or east
+die edge, on the window's track, and stays on that track across the top.
+The top's M6 tracks lie at y = 0.016 + 0.064 k um, so the top must be
+placed on the chip's M6 pitch. The windows of release 1.2 are given in the
+following table, from the bus-track reports of run e02.
 
 =====================================  ==========================================
 Item                                   Value
 =====================================  ==========================================
-Window tracks                          763, y 142.416 to 219.216 um, the same
-                                       tracks over every partition
-Open from the west to the east edge    763, x 0 to 650.430 um
+Windows over every partition           763 of 2,287 tracks, the same tracks
+                                       over every partition, y 142.416 to
+                                       219.216 um at the top
+Open from the west to the east edge    770, x 0 to 650.430 um (the 763 and 7
+                                       tracks between two windows on which
+                                       the partition has no metal either)
 Cut                                    none
 =====================================  ==========================================
 
-The top's M6 supply grid does not run over the partitions, and is left as
-short VDD and VSS pieces under the M7 straps in each side margin and
-channel, on the top's own 5.4 um grid. In the routed top of release 1.0
-(run t25) those pieces cut 59 windows in every margin and channel, and a
-wire of net43 cut one more in the channel between u_chan1 and u_chan2,
-so only 703 windows ran from edge to edge. Release 1.1 takes the 75
-pieces that meet a window off the margins and channels, with their 150 V5
-and V6 via arrays, and routes net43 again with the windows blocked. The
-M5 straps of the margins and channels stay joined to M7 through the M6
-pieces above and below the windows. The bus track report of the top
-(``make report-tracks``) lists every cut window with what cuts it, and
-fails unless all 763 run from edge to edge.
+Release 1.1 judged the windows on the minimum spacing alone. On the rule,
+8 of its windows lay 36 to 68 nm from the partition's own M6 straps, and
+its abstract blocked M6 with slabs 32 nm from every window, which a chip
+router takes as wide metal, so 733 of its 763 windows crossed the top on
+the rule. Release 1.2 moves those 8 windows onto tracks that carry no
+metal within the rule's reach, and the abstracts show the real metal in
+the bands. The top's own M6 in the margins and channels (short VDD and
+VSS pieces under the M7 straps, on the top's own 5.4 um grid) already
+keeps the rule on the 1.2 windows, after release 1.1 took 75 pieces and
+their 150 V5 and V6 via arrays off.
 
-The windows are judged on the kit's minimum M6 spacing of 32 nm, as the
-partition's are. The kit asks for 72 nm next to metal wider than 33 nm.
-On that rule 8 windows over every partition lie too close to the
-partition's own supply pins, a count made once on the partition's views,
-which release 1.1 keeps. No check of the project repeats it.
+The window tracks of release 1.2 are listed in the following table,
+generated by ``scripts/window_table.py`` (``make table-windows``) from
+the routed databases of run e02.
+
+.. include:: tables/windows_sova_chan.rst
 
 3 Clocks
 ========
@@ -621,8 +642,9 @@ as well, which gives the partitions' register files the same derate.
 
 The hand-off target ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/``, where LEVEL is ``sova_chan`` or ``sova_top``, and
-each file takes the level's name. A manifest in each folder names the runs
-of the routed databases (c26 and t25) and the checksum of every file. The
+each file takes the level's name. A manifest in each folder names the run
+of the routed databases (e02 for release 1.2) and the checksum of every
+file. The
 views are listed in the following table with the data each rests on.
 
 ============  ======================  ============================================
@@ -633,9 +655,10 @@ GDS           ``LEVEL.gds``           the routed DEF merged with the kit's cell
                                       The top's GDS includes the partition's
                                       layout
 LEF abstract  ``LEVEL.lef``           the routed database. The partition's blocks
-                                      M1 to M5 and M6 but for the bus windows
-                                      (2.3), and the top's blocks M1 to M7 but
-                                      for the windows it leaves free (2.4)
+                                      M1 to M5 and M6 but for the bus windows'
+                                      bands (2.3), and the top's blocks M1 to M7
+                                      but for the same bands across the die
+                                      (2.4)
 Liberty       ``LEVEL_ss.lib``,       the routed database and its extraction,
               ``_ff.lib``,            timed with the level's constraints without
               ``_tt.lib``             ``set_driving_cell``, one corner a session.
