@@ -2,18 +2,7 @@
 # bus_windows_chan.tcl  Partition bus windows moved onto the spacing rule
 # =============================================================================
 
-source flow/eco_load.tcl
-lassign [slacks] setup hold
-puts [format "bus windows: start, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
-
-proc cell_states {} {
-    set states {}
-    foreach inst [$::block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    }
-    return $states
-}
-set start_cells [cell_states]
+source flow/bus_windows_load.tcl
 
 # =============================================================================
 # Shapes and the rule
@@ -21,12 +10,6 @@ set start_cells [cell_states]
 
 # The partition reads its own settings as the level of its windows.
 set block_masters [list $design]
-proc read_shapes {} {
-    uplevel #0 {
-        source scripts/bus_windows.tcl
-        source scripts/window_rule.tcl
-    }
-}
 read_shapes
 set wanted [expr {int(ceil([llength $tracks] / double($bus_share)))}]
 
@@ -198,45 +181,13 @@ if {[dict size $windows] < $wanted} {
     puts "bus windows: FAIL, [dict size $windows] windows, $wanted wanted"
 }
 
-set changed {}
-set end_cells [cell_states]
-dict for {name state} $start_cells {
-    if {![dict exists $end_cells $name] || [dict get $end_cells $name] ne $state} {
-        lappend changed $name
-    }
-}
-dict for {name state} $end_cells {
-    if {![dict exists $start_cells $name]} {
-        lappend changed $name
-    }
-}
+set changed [changed_cells]
 puts "bus windows: [llength $changed] cells added, removed, moved or resized"
 if {[llength $changed]} {
     incr failures
     puts "bus windows: FAIL, cells changed: [lrange $changed 0 9]"
 }
-set violations 0
-catch {set violations [exec grep -c "violation type" $reports/route_drc.rpt]}
+set violations [router_violations]
 puts "bus windows: [dict size $windows] windows keep the rule, $failures failures, [llength $moved_nets] nets rerouted, router violations $violations"
 
-# =============================================================================
-# Timing
-# =============================================================================
-
-# Metal only: a slack miss is reported and fails the stage, since repair
-# would add or resize cells.
-extract_and_read
-lassign [slacks] setup hold
-puts [format "bus windows: routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup < 0 || $hold < 0} {
-    incr failures
-    puts "bus windows: FAIL, slack missed after the reroute"
-}
-
-write_db $build/eco.odb
-write_def $build/final.def
-write_verilog $build/final.v
-puts "bus windows: written"
-if {$failures} {
-    exit 1
-}
+finish_stage $failures

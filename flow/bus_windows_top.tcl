@@ -2,25 +2,7 @@
 # bus_windows_top.tcl  Top metal cleared off the bus windows by rule
 # =============================================================================
 
-source flow/eco_load.tcl
-lassign [slacks] setup hold
-puts [format "bus windows: start, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
-
-proc cell_states {} {
-    set states {}
-    foreach inst [$::block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    }
-    return $states
-}
-set start_cells [cell_states]
-
-proc read_shapes {} {
-    uplevel #0 {
-        source scripts/bus_windows.tcl
-        source scripts/window_rule.tcl
-    }
-}
+source flow/bus_windows_load.tcl
 read_shapes
 
 proc outside_partitions {x0 x1} {
@@ -175,38 +157,12 @@ dict for {y closing} $broken {
         puts [format "bus windows: FAIL, window at %.3f um broken by %s" [expr {$y / 1000.0}] [lindex $closure 4]]
     }
 }
-set changed {}
-set end_cells [cell_states]
-dict for {name state} $start_cells {
-    if {![dict exists $end_cells $name] || [dict get $end_cells $name] ne $state} {
-        lappend changed $name
-    }
-}
-dict for {name state} $end_cells {
-    if {![dict exists $start_cells $name]} {
-        lappend changed $name
-    }
-}
+set changed [changed_cells]
 if {[llength $changed]} {
     incr failures
     puts "bus windows: FAIL, cells changed: [lrange $changed 0 9]"
 }
-set violations 0
-catch {set violations [exec grep -c "violation type" $reports/route_drc.rpt]}
+set violations [router_violations]
 puts "bus windows: [llength $window_tracks] windows, [dict size $broken] broken by the top's shapes, [llength $changed] cells changed, [llength $moved_nets] nets rerouted, router violations $violations"
 
-extract_and_read
-lassign [slacks] setup hold
-puts [format "bus windows: routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup < 0 || $hold < 0} {
-    incr failures
-    puts "bus windows: FAIL, slack missed after the reroute"
-}
-
-write_db $build/eco.odb
-write_def $build/final.def
-write_verilog $build/final.v
-puts "bus windows: written"
-if {$failures} {
-    exit 1
-}
+finish_stage $failures
