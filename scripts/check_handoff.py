@@ -39,6 +39,8 @@ def check_manifest(folder, level):
         lines = text.read().splitlines()
     run = next((line.split()[1] for line in lines if line.startswith('Run ') and len(line.split()) > 1), '')
     report(bool(run), f"{level} manifest names run '{run}'")
+    release = next((line.split()[1] for line in lines if line.startswith('Release ') and len(line.split()) > 1), '')
+    report(bool(release), f"{level} manifest names release '{release}'")
 
     header = next(index for index, line in enumerate(lines) if line.startswith('File '))
     listed = {}

@@ -11,12 +11,13 @@ HANDOFF_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 # know (make handoff CHAN_RUN_NAME=c22 TOP_RUN_NAME=t18).
 RUN_NAME        ?=
 CHAN_RUN_NAME   ?= $(RUN_NAME)
+HANDOFF_RELEASE ?= 1.2
 TOP_RUN_NAME    ?= $(RUN_NAME)
 
 # The hand-off takes each level from HANDOFF_BUILD/LEVEL. Release 1.2
 # hands off the metal ECO's databases, through the folder of level links
-# that the ECO keeps; HANDOFF_BUILD=$(ECO_LEVELS_DIR) hands off 1.1 and
-# HANDOFF_BUILD=build v1.0.
+# that the ECO keeps; HANDOFF_BUILD=$(ECO_LEVELS_DIR) HANDOFF_RELEASE=1.1
+# hands off 1.1 and HANDOFF_BUILD=build HANDOFF_RELEASE=1.0 v1.0.
 HANDOFF_BUILD   ?= $(BUS_LEVELS_DIR)
 HB              := $(HANDOFF_BUILD)
 
@@ -93,7 +94,7 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(3) scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py $$< $$@
 
 $(HANDOFF)/$(1)/manifest.txt: $(call handoff_views,$(1)) $(HB)/$(1)/eco.odb scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --level $(1) --run "$(2)" --database $(HB)/$(1)/eco.odb \
+	python3 scripts/handoff_manifest.py --level $(1) --release "$(HANDOFF_RELEASE)" --run "$(2)" --database $(HB)/$(1)/eco.odb \
 	    --rules $(HANDOFF_RULES) --out $$@ \
 	    $(HANDOFF)/$(1)/$(1).gds=$(HB)/$(1)/final.gds \
 	    $(HANDOFF)/$(1)/$(1).lef=$(lef_source_$(1)) \
@@ -184,8 +185,9 @@ test-handoff: handoff
 	$(call handoff_case,driving_cell,build/$(CHAN)/abstract/view.sdc,$(HB)/$(CHAN)/abstract/view.sdc,sed '1i set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]')
 	$(call expect,handoff_driving_cell,FAIL,^FAIL  $(CHAN) timing view SDC holds no set_driving_cell,$(call handoff_check,driving_cell))
 	@mkdir -p $(HANDOFF_TEST) && printf 'DensityModel 0\nDensityModel 1\n' > $(HANDOFF_TEST)/two_sets.rules
-	$(call expect,handoff_two_rc_sets,FAIL,hold 2 RC sets,python3 scripts/handoff_manifest.py --level $(CHAN) --run test --database $(HB)/$(CHAN)/eco.odb --rules $(HANDOFF_TEST)/two_sets.rules --out $(HANDOFF_TEST)/manifest.txt x=y)
-	$(call expect,handoff_no_run,FAIL,name the run,python3 scripts/handoff_manifest.py --level $(CHAN) --run "" --database $(HB)/$(CHAN)/eco.odb --rules $(HANDOFF_RULES) --out $(HANDOFF_TEST)/manifest.txt x=y)
+	$(call expect,handoff_two_rc_sets,FAIL,hold 2 RC sets,python3 scripts/handoff_manifest.py --level $(CHAN) --release test --run test --database $(HB)/$(CHAN)/eco.odb --rules $(HANDOFF_TEST)/two_sets.rules --out $(HANDOFF_TEST)/manifest.txt x=y)
+	$(call expect,handoff_no_run,FAIL,name the run,python3 scripts/handoff_manifest.py --level $(CHAN) --release test --run "" --database $(HB)/$(CHAN)/eco.odb --rules $(HANDOFF_RULES) --out $(HANDOFF_TEST)/manifest.txt x=y)
+	$(call expect,handoff_no_release,FAIL,name the release,python3 scripts/handoff_manifest.py --level $(CHAN) --release "" --run test --database $(HB)/$(CHAN)/eco.odb --rules $(HANDOFF_RULES) --out $(HANDOFF_TEST)/manifest.txt x=y)
 	$(call handoff_top_case,top_windows,$(HANDOFF_TOP)/$(TOP).lef,cat)
 	$(call expect,handoff_top_windows,pass,^check handoff: 0 failed,$(call handoff_top_check,top_windows))
 	$(call handoff_top_case,top_blocked,$(HB)/$(TOP)/abstract/$(TOP).lef,cat)

@@ -53,6 +53,7 @@ def describe(level, name, corners):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--level', required=True)
+    parser.add_argument('--release', required=True)
     parser.add_argument('--run', required=True)
     parser.add_argument('--database', required=True)
     parser.add_argument('--rules', required=True)
@@ -62,6 +63,8 @@ def main():
 
     if not options.run:
         sys.exit(f"handoff manifest: name the run of {options.database}")
+    if not options.release:
+        sys.exit(f"handoff manifest: name the release of {options.database}")
     sets = rc_sets(options.rules)
     if sets != 1:
         sys.exit(f"handoff manifest: the extraction rules hold {sets} RC sets, so the flow must write a SPEF for each")
@@ -84,6 +87,7 @@ def main():
 
     with open(options.out + '.tmp', 'w') as out:
         out.write(f"{options.level} hand-off views\n\n")
+        out.write(f"Release   {options.release}\n")
         out.write(f"Run       {options.run}\n")
         out.write(f"Database  {options.database}  sha256 {database}\n\n")
         out.write(line.format('File', 'View', 'Corner', 'Source', 'sha256') + '\n')
