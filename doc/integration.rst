@@ -730,7 +730,9 @@ M6 bus windows          762 of 763 free over each       t18   763 of 763 free ov
 The limits are those of the design specification: 1.5% for the top's drop,
 20 ps for a scheduled tap, 0 for slack and 120 ps for skew across levels.
 Every data port has kept its buffer since runs c25 and t24, and every
-window has been free since run t22.
+window has been free since run t22. Those window counts are on the
+minimum M6 spacing; on the spacing table, section 2.4 gives the counts of
+releases 1.1 and 1.2.
 
 The items that stay open are listed in the following table.
 

@@ -603,9 +603,12 @@ scan_*, test_mode                                       between engine pairs
 
 The partition routes on M2 to M6. One third of the M6 tracks (763 of
 2,287 at a 0.064 um pitch) is blocked across the full width, so that the
-top can run chip buses across the row of partitions on them. The abstract
-leaves exactly those tracks open. The blocked tracks are spread over the
-tracks that the M6 supply straps leave free, except those over the engine
+top can run chip buses across the row of partitions on them. A kept track
+must keep the kit's M6 spacing table from every M6 shape of the level for
+a chip wire of the minimum width on it (72 nm from metal wider than 32 nm,
+so from the supply straps). The abstract leaves those tracks open. The
+blocked tracks are spread over the tracks that the M6 supply straps leave
+free, except those over the engine
 pairs and the crossing pair. Over a row of macros M6 is the only
 horizontal layer that the partition has, because the macros block M1 to
 M4, so every track there is left to the partition. A track counts as over
@@ -818,12 +821,13 @@ Parasitics                 ``<level>.spef`` (one RC set for every corner)
 Constraints                ``<level>.func.sdc``, ``<level>.shift.sdc``
 =========================  ==============================================
 
-The abstract blocks M1 to M5 over the whole partition and M6 but for the
-bus tracks. Each kept track opens a window one wire and its spacing on
-both sides wide, because the partition's own wires keep their spacing
-from the bus track, and kept tracks on neighbouring pitches share one
-opening (273 openings for the 763 tracks), and the partition row stands on the 64 nm M6 pitch at the top, so
-that the windows lie on the top's tracks. No window lies within 2.7 um of
+The abstract blocks M1 to M5 over the whole partition and M6 but for a
+band round each bus track as wide as the M6 spacing table's largest
+spacing on both sides of a minimum-width wire. Inside the band it shows
+the partition's own M6 shapes at their real size, so that a chip router
+sees thin wires at the minimum spacing and wide metal at the table's.
+The partition row stands on the 64 nm M6 pitch at the top, so that the
+windows lie on the top's tracks. No window lies within 2.7 um of
 the partition's south or north edge, because the top's wires to the
 partition's edge pins use M6 there and closed the window nearest the edge
 in runs t18 and t20. The top's global routing takes all of M6's capacity
