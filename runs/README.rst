@@ -81,6 +81,8 @@ s07    chan   sign-off    +35.2   0         +4.5 FF   -         0     11,501   s
 s07    top    sign-off    +46.0   0         +5.7 FF   -         0     7,361    see s07, SIGNOFF PASS
 e02    chan   ECO         +39.1   0         +4.3 FF   -         0     11,501   see e02, bus_windows on e01
 e02    top    ECO         +39.1   0         +9.0 FF   -         0     7,361    see e02, DEF as e01's
+s08    chan   sign-off    +35.2   0         +4.5 FF   -         0     11,501   see s08, clean clone, release
+s08    top    sign-off    +46.0   0         +5.7 FF   -         0     7,361    see s08, SIGNOFF PASS
 =====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
 
 2 Latest placement
