@@ -76,3 +76,21 @@ The lock check reads ``N/A`` in the clone, because it lies outside the
 folder that holds the locked limits. The whole runs of the same
 configurations in the working build passed it (SIGNOFF PASS, 30 and 31
 checks).
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of commit d7b170e, alone on a 15-core
+machine with an empty home folder, passed all 30 steps in 4,550 s
+(76 minutes). The steps that take longest are the top's route to GDS
+(511 s), the hand-off views and their tests (502 s), the 1.1 ECO with
+its GDS at both levels (436 s), the partition's route to GDS (423 s),
+the 1.2 ECO with its GDS at both levels (413 s), the own reports
+(408 s), the early sign-off runs (338 s and 218 s, in the foreground),
+the engine bench (329 s) and the scan flush (281 s). None of the CI's
+checks reads the v1.0 or 1.1 GDS, and the early sign-off runs and the
+corners of the views run one after the other, so streaming only the 1.2
+GDS in CI, running the early sign-off runs in the background beside the
+route, and building the view corners with parallel jobs would shorten
+the run without dropping a check. That is not done yet, and the run
+stays over 30 minutes.
