@@ -156,8 +156,9 @@ ENGINES is 4 or 5, and 64 words (a slot) when ENGINES is 2 or 3. A block is
 four windows or eight slots. A unit always begins at sample time 0, 128,
 256 or 384 (or every 64) of a block. When the unit that the rx side must
 start is not free, all sample times of that unit are dropped. A unit that is
-only partly written when the segment ends (off-spacing sync, rx reset or run
-stop) is dropped too.
+only partly written when the segment ends at an off-spacing sync or a run
+stop is dropped too. The units that an rx reset discards (section 1.2),
+partly written or complete, are not counted as dropped.
 
 A segment is an unbroken run of sample times of a track. A segment ends at
 a dropped unit, at an rx reset, at a run stop and at a realignment. Every
@@ -173,7 +174,8 @@ no window is delivered twice. Detection resumes as a new segment at the
 first unit after the last one received, and only the sample times between
 the two are reported as lost. When ENGINES is 2 or 3, a window whose first
 half was received counts as received. Block numbers are compared by their
-32-bit difference, so that they may wrap through 0.
+32-bit difference, so that they may wrap through 0. A run stop forgets the
+last unit received, so a new run may start at any block number.
 
 Dropped sample times reach the top as det beats with ``det_lost`` set, for
 every block of which at least one unit was received. A block of which no
