@@ -222,9 +222,12 @@ block at the partition's output, which is why one later block is not
 enough.
 A partition is excused for a block while all its eight tracks are disabled
 in ``TRACK_EN``, while its rx reset is seen, or when the leading partition
-has delivered a beat of a block at least 4 numbers later. Each excuse sets
-the partition's bit in ``STATUS.EXCUSED``, which stays set until it is
-written with 1. An excused partition's missing windows are erased.
+has delivered a beat of a block at least 4 numbers later. A partition that
+has delivered a block is not excused for it, so after a jump of 4 or more
+numbers the bits set in ``STATUS.EXCUSED`` depend on the order in which the
+partitions' beats arrive. Each excuse sets the partition's bit in
+``STATUS.EXCUSED``, which stays set until it is written with 1. An excused
+partition's missing windows are erased.
 
 The first block of a run is the block of the first beat that the top
 receives after the run starts. Beats of blocks earlier than the oldest
@@ -236,10 +239,12 @@ oldest block held, the top stops taking its beats until a block leaves.
 
 A block whose erasures could not all be corrected, or whose row or column
 syndromes are not all zero after the last pass, leaves with ``bm_error`` set
-on every word and its data as it stands after correction. A lost block (one
-of which no partition delivered a beat, between the first block of the run
-and a later one that was delivered) leaves as 105 words of zero with
-``bm_error`` set, without decoding.
+on every word and its data as it stands after correction. Bytes of a window
+that never arrived are undefined in such a block. A lost block (one of which
+no partition delivered a beat, between the first block of the run and a
+later one that was delivered) leaves as 105 words of zero with ``bm_error``
+set, without decoding. A block for which every partition is excused before
+the top takes a beat of it also leaves as a lost block.
 
 When ``CTRL.RUN`` is cleared, the partitions end their segments and report
 the rest of the block in progress as lost. Once every partition is idle,
@@ -291,6 +296,9 @@ Address  Name           Type  Reset       Contents
 =======  =============  ====  ==========  ====================================
 
 The counters wrap at 2^32 and are cleared only by ``core_rst_n``.
+``BLOCKS_OUT`` and ``BLOCKS_ERROR`` count a block when its last word is
+taken, and ``BLOCKS_LOST`` when the top finds the block lost, before it
+leaves.
 ``STATUS.ACTIVE`` is 1 while a run is in progress in the top.
 
 6.2 When a write takes effect
