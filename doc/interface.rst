@@ -55,15 +55,18 @@ rx_rst_n(p)      ``smp(p)_ready`` falls before the first rx edge after
                  3.3) and reports the rest of the current block as lost. The
                  top excuses partition p (section 4.3) until the partition
                  delivers a block again. Nothing else changes.
-core_rst_n       Every core-domain register returns to its reset value,
-                 including the register file (table 6.1). ``smp_ready``
-                 falls before the first rx edge after assertion. The core
-                 reset reaches the rest through its synchronizer and a
-                 three-stage reset tree, so ``bm_valid`` falls within 8 core
-                 cycles and ``cfg_ack`` within 3 reg cycles of assertion,
-                 and both stay 0 while it is held. Both
-                 halves of every crossing are reset. Blocks held in the
-                 interleave buffer are discarded without output.
+core_rst_n       ``core_rst_n`` must be held for at least three
+                 ``core_clk`` cycles. Every core-domain register returns to
+                 its reset value, including the register file (table 6.1).
+                 ``smp_ready`` falls before the first rx edge after
+                 assertion. The core reset reaches the rest through its
+                 synchronizer and a three-stage reset tree, so ``bm_valid``
+                 falls within 8 core cycles and ``cfg_ack`` within 3 reg
+                 cycles of assertion, and both stay 0 while it is held. An
+                 access whose ``cfg_req`` is still 1 when the core reset
+                 ends is served again after it. Both halves of every
+                 crossing are reset. Blocks held in the interleave buffer
+                 are discarded without output.
 reg_rst_n        The reg-side handshake returns to idle and ``cfg_ack`` is 0.
                  Register contents are kept. An access in flight is
                  abandoned: a write whose request had already reached the
