@@ -75,8 +75,11 @@ reg_rst_n        The reg-side handshake returns to idle and ``cfg_ack`` is 0.
 ===============  ==============================================================
 
 After a reset is released the port behind it accepts a transfer in the first
-cycle in which its ready or acknowledge rule allows it. An access in the
-first cycle after a reset ends must behave like any other.
+cycle in which its ready or acknowledge rule allows it. Once every asserted
+reset is released and any unit that the core side was reading at an rx reset
+has been read to its end, ``smp(p)_ready`` rises within 12 ``rx_clk(p)``
+cycles plus 10 ``core_clk`` cycles. An access in the first cycle after a
+reset ends must behave like any other.
 
 2 Top-level ports
 =================
@@ -197,6 +200,13 @@ A word is transferred on a rising edge of ``core_clk`` at which
 ``bm_ready`` is 0, ``bm_data``, ``bm_last`` and ``bm_error`` hold. A block
 is exactly 105 words. ``bm_last`` is 1 on the 105th. ``bm_error`` has the
 same value on all 105 words of a block.
+
+With ENGINES at 4, ``bm_ready`` at 1 and every partition streaming on into
+the next block, the last word of a block is transferred within 128 sample
+times plus 2,500 ``core_clk`` cycles (2.9 us at 250 MHz) after the last
+partition takes the block's last sample time. The 128 sample times are the
+next block's first window, from whose end the block's last window is traced
+back.
 
 4.2 Block contents
 ------------------
