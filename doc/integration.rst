@@ -488,9 +488,10 @@ request and acknowledge levels cross between ``reg_clk`` and ``core_clk``
 through two-stage synchronizers, and the address, write data and read data
 cross as qualified data held by the handshake. These crossings are bounded
 to one core period. The port's budgets are 4000 ps each way (section 4.1).
-The number of ``reg_clk`` cycles from ``cfg_req`` to ``cfg_ack`` has not
-yet been measured. The register map is in section 6 of the interface
-specification.
+``cfg_ack`` rises by the later of 8 ``reg_clk`` cycles after the rise of
+``cfg_req`` and 12 cycles after the release of ``reg_rst_n`` or
+``core_rst_n``, and falls within 8 cycles of the fall of ``cfg_req``. The
+register map is in section 6 of the interface specification.
 
 Every data port of the top, the register port's included, drives a port
 buffer of its own in run t25 (floorplan and scan check), so each input
