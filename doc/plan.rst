@@ -383,10 +383,12 @@ rows first, then columns, so that rows 56 to 63 are also row codewords.
 
 A byte is an erasure when the least reliability of its eight bits is below
 ``ERASE_THRESH``, when any of its sample times was lost, when its track is
-disabled in ``TRACK_EN``, or when its partition was excused. Decoding is
-erasure-only, in three passes: rows, columns, rows. In a pass each codeword
-with at least one and at most n - k erasures is corrected and the flags of
-its erased bytes are cleared. The values come from the Forney algorithm over
+disabled in ``TRACK_EN``, or when its window never arrived. A window that
+arrives after its partition was excused for the block is discarded, so its
+bytes stay erased. Decoding is erasure-only, in three passes: rows, columns,
+rows. In a pass each codeword with at least one and at most n - k erasures
+is corrected and the flags of its erased bytes are cleared. The values
+come from the Forney algorithm over
 all n - k syndromes of the codeword as it stands: with the erased locators
 X_l, the erasure locator L(x) = (1 + X_1 x) ... (1 + X_e x), the syndrome
 polynomial S(x) = S_0 + S_1 x + ... + S_(n-k-1) x^(n-k-1) and the
