@@ -5,9 +5,16 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl_root=${RTL_ROOT:-$root}
 work=${WORK:-$root/build/top/unit}
-lib=${LIB_DIRS:-"$root/rtl/lib $root/rtl/mem"}
+lib=${LIB_DIRS:-"$rtl_root/rtl/lib $rtl_root/rtl/mem"}
 mkdir -p "$work"
+
+if [ ! -d "$rtl_root/rtl/top" ]; then
+  echo "no RTL in $rtl_root/rtl/top"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # Library sources
 sources=""
@@ -20,7 +27,7 @@ python3 "$root/tests/top/gen_cases.py" "$work/cases"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module tb_top -Mdir "$work/obj" -o tb_top -I"$root/tb" \
   "$root/tests/top/tb_top.sv" "$root/tests/top/tb_chan.sv" "$root/tests/top/tb_ecc.sv" "$root/tests/models/icg_cell.v" \
-  $(ls "$root"/rtl/top/*.v | grep -v 'sova_ecc\|sova_gf') $sources > "$work/build.log" 2>&1 \
+  $(ls "$rtl_root"/rtl/top/*.v | grep -v 'sova_ecc\|sova_gf') $sources > "$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; exit 1; }
 
 passed=0
