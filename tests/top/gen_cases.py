@@ -14,6 +14,12 @@ TRACKS = 32
 ROWS = 64
 FIRST_BLOCK = 0x00012340
 THRESH = 2
+MAX_RUNS = 4
+# last block of the first run in the runs that start again further back
+LAST_OF_RUN = 0x401
+SWEEP = ["back_3", "back_4", "back_5", "back_32", "back_0x300",
+         "start_0x7ffffff0", "start_0x80000000", "start_0x80000001",
+         "start_0xfffffffc", "start_0xfffffffd"]
 
 # --------------------------------------------------------------------------
 # Block content
@@ -111,6 +117,8 @@ def flag_words(block, track_en, thresh, silent_parts):
 
 def scenario(name, rng):
     """Returns blocks (None = lost), per partition window lists, and controls."""
+    numbers = None
+    runs = None
     track_en = 0xFFFFFFFF
     thresh = THRESH
     rx_reset = 0
@@ -156,14 +164,29 @@ def scenario(name, rng):
         close = 1
         rerun = 1
         pre_close = 2
+    elif name == "reset_head" or name.startswith("start_"):
+        start = 0x80000010 if name == "reset_head" else int(name[6:], 0)
+        blocks = [make_block(rng) for _ in range(2)]
+        numbers = [start, (start + 1) & 0xFFFFFFFF]
+    elif name == "rerun_head" or name.startswith("back_"):
+        back = 0x301 if name == "rerun_head" else int(name[5:], 0)
+        start = (LAST_OF_RUN - back) & 0xFFFFFFFF
+        blocks = [make_block(rng) for _ in range(4)]
+        numbers = [LAST_OF_RUN - 1, LAST_OF_RUN, start, (start + 1) & 0xFFFFFFFF]
+        runs = [0, 0, 1, 1]
     else:
         raise SystemExit("unknown scenario " + name)
+
+    if numbers is None:
+        numbers = [FIRST_BLOCK + index for index in range(len(blocks))]
+    if runs is None:
+        runs = [0] * len(blocks)
 
     windows = {p: [] for p in range(4)}
     for index, block in enumerate(blocks):
         if block is None:
             continue
-        number = FIRST_BLOCK + index
+        number = numbers[index]
         for p in range(4):
             if p in silent:
                 continue
@@ -171,18 +194,19 @@ def scenario(name, rng):
                 for t in range(8):
                     track = 8 * p + t
                     lost = (track, window) in block["lost"]
-                    windows[p].append((number, window, t, int(lost),
+                    windows[p].append((number, window, t, int(lost), runs[index],
                                        beats(block, track, window)))
     drops = sum(1 for p in range(4) for w in windows[p] if w[3])
+    run_ends = [sum(1 for r in runs if r <= run) for run in range(runs[-1])]
     controls = {"track_en": track_en, "thresh": thresh, "rx_reset": rx_reset, "close": close,
                 "rerun": rerun, "pre_close": len(blocks) if pre_close is None else pre_close,
-                "drops": drops}
-    return blocks, windows, silent, partial, controls
+                "drops": drops, "runs": runs[-1] + 1, "run_ends": run_ends}
+    return blocks, numbers, windows, silent, partial, controls
 
 
 def write_case(root, name, seed):
     rng = random.Random(seed)
-    blocks, windows, silent, partial, controls = scenario(name, rng)
+    blocks, numbers, windows, silent, partial, controls = scenario(name, rng)
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     silent_tracks = {t for t in range(32) if t // 8 in silent}
@@ -191,8 +215,8 @@ def write_case(root, name, seed):
         with open(os.path.join(folder, "det_p%d.hex" % p), "w") as det, \
              open(os.path.join(folder, "win_p%d.hex" % p), "w") as win:
             win.write("%d\n" % len(windows[p]))
-            for number, window, t, lost, lines in windows[p]:
-                win.write("%08x %x %x %x\n" % (number, window, t, lost))
+            for number, window, t, lost, run, lines in windows[p]:
+                win.write("%08x %x %x %x %x\n" % (number, window, t, lost, run))
                 for line in lines:
                     det.write("%016x\n" % line)
 
@@ -225,6 +249,10 @@ def write_case(root, name, seed):
             err.write("%x\n" % error)
             errors += error
 
+    with open(os.path.join(folder, "numbers.hex"), "w") as listing:
+        for number in numbers:
+            listing.write("%08x\n" % number)
+
     with open(os.path.join(folder, "meta.hex"), "w") as meta:
         for value in (len(blocks), FIRST_BLOCK, 0x38C00408, 1, 2, controls["thresh"],
                       controls["track_en"]):
@@ -239,7 +267,9 @@ def write_case(root, name, seed):
     with open(os.path.join(folder, "ctrl.hex"), "w") as ctrl:
         for value in (controls["rx_reset"], controls["close"], controls["rerun"],
                       controls["pre_close"], len(blocks), errors, lost_count,
-                      controls["drops"], excused, excused_mask):
+                      controls["drops"], excused, excused_mask, controls["runs"]):
+            ctrl.write("%08x\n" % value)
+        for value in (controls["run_ends"] + [0] * MAX_RUNS)[:MAX_RUNS - 1]:
             ctrl.write("%08x\n" % value)
 
 
@@ -250,7 +280,8 @@ def out_masks_partial(windows, silent_tracks):
 
 def main():
     root = sys.argv[1]
-    names = sys.argv[2:] or ["clean", "flags", "lost", "silent", "rxreset", "closing", "long", "gap", "settings"]
+    names = sys.argv[2:] or ["clean", "flags", "lost", "silent", "rxreset", "closing", "long", "gap", "settings",
+                             "reset_head", "rerun_head"] + SWEEP
     for index, name in enumerate(names):
         write_case(root, name, 1000 + index)
 

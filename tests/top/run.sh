@@ -61,5 +61,13 @@ run closing +case=$cases/closing +stall=30
 run long +case=$cases/long +stall=50 +hold=60000
 run nostall +case=$cases/long +stall=0
 run resets +case=$cases/clean +stall=10 +resets
+
+# First block of a run, after a reset and after a run that ended further on
+run reset_head +case=$cases/reset_head +stall=30
+run rerun_head +case=$cases/rerun_head +stall=30
+for start in back_3 back_4 back_5 back_32 back_0x300 start_0x7ffffff0 start_0x80000000 \
+             start_0x80000001 start_0xfffffffc start_0xfffffffd; do
+  run $start +case=$cases/$start +stall=30
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

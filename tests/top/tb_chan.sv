@@ -40,6 +40,7 @@ module sova_chan (
   reg [1:0]  win_window [0:MAX_WINDOWS-1];
   reg [2:0]  win_track [0:MAX_WINDOWS-1];
   reg        win_lost [0:MAX_WINDOWS-1];
+  reg [1:0]  win_run [0:MAX_WINDOWS-1];
   reg [63:0] beat [0:8*MAX_WINDOWS-1];
   integer    windows;
   integer    next;
@@ -49,12 +50,18 @@ module sova_chan (
   integer    gap_max;
   integer    seed;
   reg        playing;
+  reg        run_before;
+  reg [3:0]  run_count;
 
   reg    ready;
 
+  // A window of a later run waits until ctl_run has risen again.
+  wire [4:0] runs_begun = run_count + (ctl_run && !run_before);
+  wire       run_ended  = next < windows && win_run[next] >= runs_begun;
+
   assign smp_ready = ready;
   assign scan_out = 10'd0;
-  assign sts_idle = !playing && (next >= windows || !ctl_run);
+  assign sts_idle = !playing && (next >= windows || !ctl_run || run_ended);
 
   // the partition number is the digit after the instance name u_chan
   function integer part_index(input string path);
@@ -76,6 +83,7 @@ module sova_chan (
     integer window;
     integer track;
     integer lost;
+    integer run;
     part = part_index($sformatf("%m"));
     windows = 0;
     if (!$value$plusargs("case=%s", folder))
@@ -89,11 +97,12 @@ module sova_chan (
       $fatal(1, "cannot open %s", name);
     code = $fscanf(fd, "%d", count);
     for (i = 0; i < count; i = i + 1) begin
-      code = $fscanf(fd, "%h %h %h %h", block, window, track, lost);
+      code = $fscanf(fd, "%h %h %h %h %h", block, window, track, lost, run);
       win_block[i] = block;
       win_window[i] = window[1:0];
       win_track[i] = track[2:0];
       win_lost[i] = lost[0];
+      win_run[i] = run[1:0];
     end
     $fclose(fd);
     windows = count;
@@ -106,6 +115,11 @@ module sova_chan (
     ready <= !core_rst;
     sts_rx_rst <= !rx_rst_n;
     sts_drop <= 1'b0;
+    run_before <= ctl_run && !core_rst;
+    if (core_rst)
+      run_count <= 4'd0;
+    else if (ctl_run && !run_before)
+      run_count <= run_count + 4'd1;
     if (core_rst) begin
       next <= 0;
       playing <= 1'b0;
@@ -116,7 +130,7 @@ module sova_chan (
       det_valid <= 1'b0;
       if (gap != 0) begin
         gap <= gap - 1;
-      end else if (ctl_run && rx_rst_n && next < windows) begin
+      end else if (ctl_run && rx_rst_n && next < windows && !run_ended) begin
         playing <= 1'b1;
         beat_index <= 0;
         det_valid <= 1'b1;

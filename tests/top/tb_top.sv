@@ -36,8 +36,9 @@ module tb_top;
   reg [127:0] expect_data [0:105*MAX_BLOCKS-1];
   reg [127:0] expect_mask [0:105*MAX_BLOCKS-1];
   reg [3:0]   expect_error [0:MAX_BLOCKS-1];
+  reg [31:0]  expect_number [0:MAX_BLOCKS-1];
   reg [31:0]  meta [0:6];
-  reg [31:0]  ctrl [0:9];
+  reg [31:0]  ctrl [0:13];
   string      folder;
   integer     passed = 0;
   integer     failed = 0;
@@ -111,6 +112,14 @@ module tb_top;
   reg         stalled = 1'b0;
   reg [130:0] stalled_word;
 
+  // error words and wrong bytes of the block that leaves, and of the first
+  // block that left wrong
+  integer     error_words = 0;
+  integer     wrong_bytes = 0;
+  integer     first_bad = -1;
+  integer     first_bad_errors = 0;
+  integer     first_bad_bytes = 0;
+
   integer hold_cycles;
   reg     holding = 1'b0;
 
@@ -134,6 +143,13 @@ module tb_top;
     stalled <= bm_valid && !bm_ready;
     stalled_word <= {bm_valid, bm_last, bm_error, bm_data};
     if (bm_valid && bm_ready) begin
+      if (bm_error)
+        error_words = error_words + 1;
+      if (block < MAX_BLOCKS)
+        for (integer i = 0; i < 16; i = i + 1)
+          if (expect_mask[105 * block + word][8*i +: 8] != 8'd0 &&
+              bm_data[8*i +: 8] != expect_data[105 * block + word][8*i +: 8])
+            wrong_bytes = wrong_bytes + 1;
       if (block >= MAX_BLOCKS || ((bm_data ^ expect_data[105 * block + word]) & expect_mask[105 * block + word]) != 0
           || bm_last != (word == 104) || bm_error != expect_error[block][0]) begin
         if (block_bad < 4)
@@ -141,11 +157,19 @@ module tb_top;
         block_bad = block_bad + 1;
       end
       if (word == 104) begin
-        if (block_bad == 0)
+        if (block_bad == 0) begin
           blocks_good = blocks_good + 1;
-        else
+        end else begin
           blocks_bad = blocks_bad + 1;
+          if (first_bad < 0) begin
+            first_bad = block;
+            first_bad_errors = error_words;
+            first_bad_bytes = wrong_bytes;
+          end
+        end
         block_bad = 0;
+        error_words = 0;
+        wrong_bytes = 0;
         word = 0;
         block = block + 1;
       end else begin
@@ -161,6 +185,17 @@ module tb_top;
       @(posedge core_clk);
       cycles = cycles + 1;
     end
+  endtask
+
+  task automatic wait_idle;
+    integer cycles;
+    cycles = 0;
+    while (!(&{dut.u_chan0.sts_idle, dut.u_chan1.sts_idle,
+               dut.u_chan2.sts_idle, dut.u_chan3.sts_idle}) && cycles < 100000) begin
+      @(posedge core_clk);
+      cycles = cycles + 1;
+    end
+    repeat (200) @(posedge core_clk);
   endtask
 
   // --------------------------------------------------------------------------
@@ -262,6 +297,9 @@ module tb_top;
     block_bad = 0;
     blocks_good = 0;
     blocks_bad = 0;
+    error_words = 0;
+    wrong_bytes = 0;
+    first_bad = -1;
     repeat (3) @(posedge reg_clk);
     reg_expect(8'h00, 32'h00000000, "CTRL after core reset");
     reg_expect(8'h01, 32'hFFFFFFFF, "TRACK_EN after core reset");
@@ -295,6 +333,7 @@ module tb_top;
     $readmemh({folder, "/bm_err.hex"}, expect_error);
     $readmemh({folder, "/meta.hex"}, meta);
     $readmemh({folder, "/ctrl.hex"}, ctrl);
+    $readmemh({folder, "/numbers.hex"}, expect_number);
     blocks = ctrl[4];
 
     // Resets
@@ -309,6 +348,22 @@ module tb_top;
     register_checks();
     if ($test$plusargs("resets"))
       reset_checks();
+
+    // Earlier runs, each stopped and closed once its blocks have left
+    for (integer run = 0; run + 1 < ctrl[10]; run = run + 1) begin
+      reg_write(8'h00, 32'h00000001);
+      wait_blocks(ctrl[11 + run], 400000);
+      check(block == ctrl[11 + run], $sformatf("%0d blocks out at the end of run %0d, expected %0d",
+                                               block, run, ctrl[11 + run]));
+      wait_idle();
+      reg_write(8'h00, 32'h00000000);
+      cycles = 0;
+      do begin
+        reg_read(8'h06, value);
+        cycles = cycles + 1;
+      end while (value[9:8] != 2'b00 && cycles < 2000);
+      check(value[9:8] == 2'b00, $sformatf("run %0d closed before the next starts", run));
+    end
 
     // Run
     reg_write(8'h00, 32'h00000001);
@@ -329,13 +384,7 @@ module tb_top;
     check(block == ctrl[3], $sformatf("%0d blocks out before the stop, expected %0d", block, ctrl[3]));
 
     // Stop
-    cycles = 0;
-    while (!(&{dut.u_chan0.sts_idle, dut.u_chan1.sts_idle,
-               dut.u_chan2.sts_idle, dut.u_chan3.sts_idle}) && cycles < 100000) begin
-      @(posedge core_clk);
-      cycles = cycles + 1;
-    end
-    repeat (200) @(posedge core_clk);
+    wait_idle();
     if (ctrl[1] == 0)
       check(block == blocks, "every block out without a stop");
     reg_write(8'h00, 32'h00000000);
@@ -370,7 +419,9 @@ module tb_top;
 
     // Results
     check(block == blocks, $sformatf("%0d blocks out, expected %0d", block, blocks));
-    check(blocks_bad == 0, $sformatf("%0d blocks with wrong words", blocks_bad));
+    check(blocks_bad == 0, (first_bad < 0) ? "blocks with wrong words" :
+          $sformatf("%0d blocks with wrong words, first block %0d (%h): bm_error on %0d of 105 words, %0d of 1680 bytes not as written",
+                    blocks_bad, first_bad, expect_number[first_bad], first_bad_errors, first_bad_bytes));
     check(unknown_bad == 0, $sformatf("%0d cycles with an unknown control output", unknown_bad));
     check(hold_bad == 0, $sformatf("%0d cycles where a stalled word changed", hold_bad));
     check(dut.u_ecc.flag_errors == 0, "flag words at decode");
