@@ -34,6 +34,9 @@ module tb_xing;
   end
 
   initial begin
+    if ($value$plusargs("rx_phase=%d", rx_phase) && (rx_phase % 2 == 0)) begin
+      $fatal(1, "rx_phase %0d must be odd", rx_phase);
+    end
     #(rx_phase);
     forever begin
       #(rx_period / 2) rx_clk = ~rx_clk;
@@ -99,6 +102,52 @@ module tb_xing;
     .rx_running  (rx_running),
     .drop_pulse  (drop_pulse)
   );
+
+  // ==========================================================================
+  // late rx_req path
+  // ==========================================================================
+
+  // With +rx_req_delay the first stage of u_rx_req_sync is forced from a
+  // copy of rx_req that is sampled on core_clk after a transport delay. This
+  // stands for a routed rx_req path that arrives later than the full_toggle
+  // and drop_gray paths, and leaves rx_req as the rx half sees it. The delay
+  // stays below the 952 ps set_max_delay of the rx to core paths, and is
+  // even, so that the late copy never changes on a core edge.
+  localparam PATH_BOUND = 952;
+
+  integer rx_req_delay = -1;
+  reg     rx_req_late  = 1'b0;
+  reg     rx_req_first = 1'b0;
+  time    core_edge    = 0;
+
+  initial begin
+    if ($value$plusargs("rx_req_delay=%d", rx_req_delay)) begin
+      if ((rx_req_delay < 0) || (rx_req_delay >= PATH_BOUND) || (rx_req_delay % 2 != 0)) begin
+        $fatal(1, "rx_req_delay %0d ps must be even and below %0d ps", rx_req_delay, PATH_BOUND);
+      end
+      $display("rx_req %0d ps late into u_rx_req_sync", rx_req_delay);
+      force dut.u_rst.u_rx_req_sync.meta = rx_req_first;
+    end
+  end
+
+  always @(dut.u_rst.rx_req) begin
+    if (rx_req_delay >= 0) begin
+      rx_req_late <= #(rx_req_delay) dut.u_rst.rx_req;
+    end
+  end
+
+  // The second stage is compared with a copy, because a read of a forced
+  // variable from the bench does not show the forced value in Verilator.
+  reg rx_req_second = 1'b0;
+
+  always @(posedge core_clk) begin
+    if ((rx_req_delay >= 0) && (dut.u_rst.rx_req_core !== rx_req_second)) begin
+      fail("u_rx_req_sync does not follow the late rx_req");
+    end
+    rx_req_first  <= rx_req_late;
+    rx_req_second <= rx_req_first;
+    core_edge = $time;
+  end
 
   integer errors = 0;
 
@@ -288,6 +337,13 @@ module tb_xing;
   reg        phantom_watch = 1'b0;
   reg        core_rst_before = 1'b1;
 
+  // From an rx reset until the rx side has finished a unit again, no unit
+  // may be offered and no drop pulse may appear.
+  reg     reset_watch  = 1'b0;
+  reg     offer_before = 1'b0;
+  integer late_offers  = 0;
+  integer late_drops   = 0;
+
   localparam IDLE  = 0;
   localparam READ1 = 1;
   localparam HOLD  = 2;
@@ -339,6 +395,20 @@ module tb_xing;
     if (!core_rst && $isunknown({unit_valid, rx_in_reset, rx_running, drop_pulse})) begin
       fail("unknown core control output after reset");
     end
+
+    // rx reset watch
+    if (reset_watch && (completes > 0)) begin
+      reset_watch = 1'b0;
+    end
+    if (reset_watch && unit_valid && !offer_before) begin
+      late_offers = late_offers + 1;
+      fail($sformatf("unit block %0d slot %0d first %0d offered after the rx reset, before any unit was written", unit_block, unit_slot, unit_first));
+    end
+    if (reset_watch && drop_pulse) begin
+      late_drops = late_drops + 1;
+      fail("drop pulse after the rx reset, before any unit was written");
+    end
+    offer_before = unit_valid;
 
     // only a core reset may take back a unit before unit_done
     if (!unit_valid && !core_rst_before && ((state == READ1) || (state == HOLD) || (state == READ2))) begin

@@ -5,6 +5,20 @@
   integer unit_time;
   integer case_count = 0;
   reg     fast_core;
+  string  case_name;
+
+  task automatic finish_run();
+    if (ready_checked == 0) begin
+      fail("smp_ready was never checked under reset");
+    end
+    $display("%0d cases, %0d rx edges checked under reset", case_count, ready_checked);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
 
   task automatic rx_cycles(input integer count);
     repeat (count) @(posedge rx_clk);
@@ -168,6 +182,101 @@
   endtask
 
   // ==========================================================================
+  // rx reset with an empty ring
+  // ==========================================================================
+
+  // Block 101 streams until three units are returned (returned) or until two
+  // units are dropped, the ring is drained and all toggles are 0 (drops).
+  // rx_rst_n is then asserted for 12 ns while the rx side writes a unit.
+  task automatic rx_reset_empty_case(input string kind);
+    string  name;
+    integer guard;
+    integer edge_offset;
+    time    asserted;
+    reg     reached;
+
+    name = $sformatf("rx reset, %s, rx phase %0d ps", kind, rx_phase);
+    if (UNIT != 128) begin
+      fail($sformatf("%s: needs ENGINES 4", name));
+    end
+
+    phase_start();
+    count_drops = 1'b1;
+    sched_hold  = 0;
+    sched_stall = (kind == "drops");
+    traffic_start(511);
+
+    // ring state at the reset
+    reached = 1'b0;
+    guard   = 0;
+    while (!reached && (guard < 20000)) begin
+      rx_cycles(1);
+      guard = guard + 1;
+      if ((kind == "drops") && (dut.u_rx.drop_count == 3'd2)) begin
+        sched_stall = 1'b0;
+      end
+      if (dut.u_rx.writing && (dut.u_rx.count[6:0] > 7'd20) && !unit_valid && (state == IDLE) &&
+          (dut.u_core.full_core == dut.u_core.free_toggle) && (dut.u_rx.free_rx == dut.u_core.free_toggle)) begin
+        if (kind == "returned") begin
+          reached = (delivered == 3) && (dut.u_rx.wr_ptr == 2'd1) && (dut.u_rx.count[8:7] == 2'd3) &&
+                    dut.u_rx.full_toggle[1] && dut.u_core.free_toggle[1] && (dut.u_core.rd_ptr == 2'd1);
+        end else begin
+          reached = (drops == 2) && (dut.u_core.drop_seen == 3'd2) && !sched_stall &&
+                    (dut.u_rx.full_toggle == 4'd0) && (dut.u_core.free_toggle == 4'd0);
+        end
+      end
+    end
+    if (!reached) begin
+      fail($sformatf("%s: ring state before the reset never reached", name));
+    end
+
+    // reset away from every clock edge, front end stopped
+    @(negedge rx_clk);
+    #(37);
+    model_reset();
+    phase_start();
+    reset_pending = 1'b1;
+    reset_watch   = 1'b1;
+    fe_on         = 1'b0;
+    rx_rst_n      = 1'b0;
+    asserted      = $time;
+    @(posedge rx_clk);
+    edge_offset = $time - core_edge;
+    #(12000 - ($time - asserted));
+    rx_rst_n = 1'b1;
+
+    // handshake, then a quiet spell
+    guard = 0;
+    while (reset_pending && (guard < 10000)) begin
+      core_cycles(1);
+      guard = guard + 1;
+    end
+    if (reset_pending) begin
+      fail($sformatf("%s: rx_in_reset never rose", name));
+    end
+    guard = 0;
+    while ((rx_in_reset || !smp_ready) && (guard < 10000)) begin
+      core_cycles(1);
+      guard = guard + 1;
+    end
+    if (rx_in_reset || !smp_ready) begin
+      fail($sformatf("%s: crossing still in reset", name));
+    end
+    core_cycles(200);
+
+    // new units after the reset
+    fe_on = 1'b1;
+    rx_cycles(3 * 512);
+    if (reset_watch) begin
+      fail($sformatf("%s: no unit finished after the reset", name));
+    end
+    reset_watch = 1'b0;
+    quiesce(name, fast_core);
+    $display("%s: first rx edge in reset %0d ps after a core edge, %0d units offered and %0d drop pulses after the reset",
+             name, edge_offset, late_offers, late_drops);
+  endtask
+
+  // ==========================================================================
   // scenarios
   // ==========================================================================
 
@@ -189,6 +298,15 @@
     end
     if (!smp_ready) begin
       fail("smp_ready never rose after power-up reset");
+    end
+
+    if ($value$plusargs("case=%s", case_name)) begin
+      if ((case_name == "returned") || (case_name == "drops")) begin
+        rx_reset_empty_case(case_name);
+      end else begin
+        fail($sformatf("unknown case %s", case_name));
+      end
+      finish_run();
     end
 
     // units in order with the core keeping up
@@ -273,14 +391,5 @@
       end
     end
 
-    if (ready_checked == 0) begin
-      fail("smp_ready was never checked under reset");
-    end
-    $display("%0d cases, %0d rx edges checked under reset", case_count, ready_checked);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL: %0d errors", errors);
-    end
-    $finish;
+    finish_run();
   end
