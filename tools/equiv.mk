@@ -47,6 +47,25 @@ EQUIV_REF_sova_chan_$(ECO)       = $(EQUIV_REF_sova_chan)
 EQUIV_MACROS_sova_chan_$(ECO)    = $(EQUIV_MACROS_sova_chan)
 EQUIV_LIBS_sova_chan_$(ECO)      = $(EQUIV_LIBS_sova_chan)
 
+# The release 1.3 ECO's levels against the RTL patched for it
+EQUIV_MODULE_sova_chan_$(FIX)    = sova_chan
+EQUIV_NETLIST_sova_chan_$(FIX)  ?= build/sova_chan_$(FIX)/final.v
+EQUIV_HINTS_sova_chan_$(FIX)    ?= build/sova_chan_$(FIX)/synth/stages
+EQUIV_CLOCKS_sova_chan_$(FIX)    = $(EQUIV_CLOCKS_sova_chan)
+EQUIV_RTL_sova_chan_$(FIX)       = $(FIX_CHAN_RTL)
+EQUIV_REF_sova_chan_$(FIX)       = $(EQUIV_REF_sova_chan)
+EQUIV_MACROS_sova_chan_$(FIX)    = $(EQUIV_MACROS_sova_chan)
+EQUIV_LIBS_sova_chan_$(FIX)      = $(EQUIV_LIBS_sova_chan)
+
+EQUIV_MODULE_sova_top_$(FIX)     = sova_top
+EQUIV_NETLIST_sova_top_$(FIX)   ?= build/sova_top_$(FIX)/final.v
+EQUIV_HINTS_sova_top_$(FIX)     ?= build/sova_top_$(FIX)/synth/stages
+EQUIV_CLOCKS_sova_top_$(FIX)     = $(EQUIV_CLOCKS_sova_top)
+EQUIV_RTL_sova_top_$(FIX)        = $(FIX_TOP_RTL)
+EQUIV_REF_sova_top_$(FIX)        = $(EQUIV_REF_sova_top)
+EQUIV_MACROS_sova_top_$(FIX)     = $(EQUIV_MACROS_sova_top)
+EQUIV_LIBS_sova_top_$(FIX)       = $(EQUIV_LIBS_sova_top)
+
 equiv_module = $(or $(EQUIV_MODULE_$(1)),$(1))
 
 # =============================================================================
@@ -115,4 +134,22 @@ test-equiv-eco: build/sova_chan/final.v
 	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-eco: pass, v1.0 differs from the patched RTL"; \
 	else echo "test-equiv-eco: FAIL, exit $$status on the v1.0 netlist"; exit 1; fi
 
-.PHONY: equiv-chan equiv-top equiv-eco-chan equiv-bus-chan equiv-bus-top test-equiv test-equiv-eco
+equiv-fix-chan: build/sova_chan_$(FIX)/final.v
+	$(call equiv_job,sova_chan_$(FIX),$(EQUIV_ROOT)/sova_chan_$(FIX))
+	$(call equiv_run,$(EQUIV_ROOT)/sova_chan_$(FIX))
+
+equiv-fix-top: build/sova_top_$(FIX)/final.v
+	$(call equiv_job,sova_top_$(FIX),$(EQUIV_ROOT)/sova_top_$(FIX))
+	$(call equiv_run,$(EQUIV_ROOT)/sova_top_$(FIX))
+
+# Each 1.2 netlist against the RTL patched for 1.3 must end in exit 1, so
+# that the ECO's jobs tell the fix from its absence.
+test-equiv-fix-sova_chan test-equiv-fix-sova_top: test-equiv-fix-%: build/%_$(BUS)/final.v
+	$(call equiv_job,$*_$(FIX),$(EQUIV_ROOT)/fix_v12_$*,--netlist build/$*_$(BUS)/final.v)
+	( $(call equiv_run,$(EQUIV_ROOT)/fix_v12_$*) ); \
+	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-fix-$*: pass, 1.2 differs from the RTL patched for 1.3"; \
+	else echo "test-equiv-fix-$*: FAIL, exit $$status on the 1.2 netlist"; exit 1; fi
+
+test-equiv-fix: test-equiv-fix-sova_chan test-equiv-fix-sova_top
+
+.PHONY: equiv-chan equiv-top equiv-eco-chan equiv-bus-chan equiv-bus-top equiv-fix-chan equiv-fix-top test-equiv test-equiv-eco test-equiv-fix
