@@ -25,9 +25,20 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    patches = sorted(glob.glob(f"eco/{args.eco}/*.patch"))
-    if not patches:
-        sys.exit(f"eco_sources: no patch in eco/{args.eco}")
+    # An ECO made on an earlier one names it in its base file, and the
+    # earlier ECO's patches go first.
+    chain = [args.eco]
+    while os.path.exists(f"eco/{chain[0]}/base"):
+        base = open(f"eco/{chain[0]}/base").read().strip()
+        if base in chain or not os.path.isdir(f"eco/{base}"):
+            sys.exit(f"eco_sources: eco/{chain[0]}/base names {base!r}, which is no earlier ECO")
+        chain.insert(0, base)
+    patches = []
+    for eco in chain:
+        own = sorted(glob.glob(f"eco/{eco}/*.patch"))
+        if not own:
+            sys.exit(f"eco_sources: no patch in eco/{eco}")
+        patches += own
 
     # The copy is made beside the old one and swapped in whole, so that a
     # build that reads the old copy never sees a half-patched tree.
