@@ -8,6 +8,52 @@
 # a trial that is then undone, and only its new gates and the gate pins it
 # moves are kept as the patch, which the stage applies itself.
 
+# ECO_SCOPE names the instances whose RTL the patch changes (u_blkctl, for
+# example). A change whose logic reaches no register inside them then
+# stays as routed, because a compare that gives up on a net rebuilds logic
+# that the patch never touched. The ECO's equivalence job proves the rest.
+proc eco_in_scope {name scope} {
+    foreach prefix $scope {
+        if {[string match "${prefix}.*" $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc eco_reaches_scope {inst scope} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+        return [eco_in_scope [$inst getName] $scope]
+    }
+    set seen [dict create $inst 1]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set cell [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set next [$load getInst]
+                if {[dict exists $seen $next]} continue
+                dict set seen $next 1
+                set master [$next getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    if {[eco_in_scope [$next getName] $scope]} {
+                        return 1
+                    }
+                    continue
+                }
+                lappend queue $next
+            }
+        }
+    }
+    return 0
+}
+
 proc eco_logic_patch {netlist top} {
     set block [ord::get_db_block]
     set before_nets {}
@@ -66,6 +112,27 @@ proc eco_logic_patch {netlist top} {
                 lappend moves [list $name $pin [$net getName]]
             }
         }
+    }
+    if {[info exists ::env(ECO_SCOPE)]} {
+        set scope $::env(ECO_SCOPE)
+        set kept {}
+        foreach cell $cells {
+            if {[eco_reaches_scope [$block findInst [lindex $cell 0]] $scope]} {
+                lappend kept $cell
+            } else {
+                puts "eco patch: left out [lindex $cell 0] ([lindex $cell 1]), it reaches no register of $scope"
+            }
+        }
+        set cells $kept
+        set kept {}
+        foreach move $moves {
+            if {[eco_reaches_scope [$block findInst [lindex $move 0]] $scope]} {
+                lappend kept $move
+            } else {
+                puts "eco patch: left out the move of [lindex $move 0]/[lindex $move 1], it reaches no register of $scope"
+            }
+        }
+        set moves $kept
     }
     end_trial -undo
     return [list $cells $moves]
