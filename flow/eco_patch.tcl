@@ -147,11 +147,13 @@ proc unloaded {inst} {
     return 1
 }
 
-set removed {}
+# A gate can be a candidate more than once, and a destroyed one has no
+# name to ask for, so the removed gates are known by their handles.
+set destroyed {}
 while {[llength $dead_candidates]} {
     set inst [lindex $dead_candidates 0]
     set dead_candidates [lrange $dead_candidates 1 end]
-    if {[lsearch -exact $removed [$inst getName]] >= 0} continue
+    if {[dict exists $destroyed $inst]} continue
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch] || ![unloaded $inst]} continue
     foreach iterm [$inst getITerms] {
@@ -166,7 +168,6 @@ while {[llength $dead_candidates]} {
             }
         }
     }
-    lappend removed [$inst getName]
     puts "eco patch: removed [$inst getName] ([$master getName]), no load left"
     set outputs {}
     foreach iterm [$inst getITerms] {
@@ -174,6 +175,7 @@ while {[llength $dead_candidates]} {
             lappend outputs [$iterm getNet]
         }
     }
+    dict set destroyed $inst 1
     odb::dbInst_destroy $inst
     foreach net $outputs {
         odb::dbNet_destroy $net
