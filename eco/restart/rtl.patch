@@ -5,9 +5,10 @@ together, while last_diff is a register behind them. At the partition's
 first claim of a run it still held the difference from the last run's
 position (0 after a reset), and ahead[p] took it for a cycle with
 last_valid already 1. A step of 4 or more reached lead, and leader_far
-excused the other partitions for the head block. ahead[p] now keeps its
-value in the cycle after a claim, until last_diff comes from the new
-position; at a first claim that value is 0.
+excused the other partitions for the head block. ahead[p] now stays 0 in
+the cycle after a claim when it was 0, which a first claim always finds,
+until last_diff comes from the new position. Each register keeps its
+kind, so the ECO needs gates alone.
 
 Crossing. The rx side cleared its full toggles and drop count on rx_hold,
 at the same rx edge at which it raised rx_req, and the core side was safe
@@ -18,20 +19,19 @@ so no order of arrival offers a unit or a drop pulse.
 
 --- a/rtl/top/sova_blkctl.v
 +++ b/rtl/top/sova_blkctl.v
-@@ -213,9 +213,15 @@
+@@ -213,9 +213,14 @@
        for (pp = 0; pp < 4; pp = pp + 1)
          track_off[pp] <= ~|track_en[8*pp +: 8];
  
 +      // A claim writes last_block and last_valid together, and last_diff
-+      // follows a cycle later. Until then it holds the difference from the
-+      // partition's position before the claim (from the last run, or 0
-+      // after a reset, at its first claim), so ahead keeps its value.
++      // follows a cycle later. At a partition's first claim of a run it
++      // still holds the difference from the last run's position, so ahead
++      // stays 0 for that cycle.
        for (pp = 0; pp < 4; pp = pp + 1) begin
          last_diff[pp] <= last_block[pp] - head_block;
 -        if (!last_valid[pp] || last_diff[pp][31])
-+        if (claim_state == CLAIM_DECIDE && claim_part == pp)
-+          ahead[pp] <= ahead[pp];
-+        else if (!last_valid[pp] || last_diff[pp][31])
++        if (!last_valid[pp] || last_diff[pp][31] ||
++            (claim_state == CLAIM_DECIDE && claim_part == pp && ahead[pp] == 5'd0))
            ahead[pp] <= 5'd0;
          else if (|last_diff[pp][30:5])
            ahead[pp] <= 5'd31;
