@@ -7,6 +7,7 @@
 
 ECO ?= run_stop
 BUS ?= bus_windows
+FIX ?= restart
 include tools/tools.mk
 
 SHELL        := /bin/bash
@@ -289,20 +290,22 @@ test: test-model test-xing test-engine test-chan test-ecc test-top
 test-model:
 	python3 tests/model/test_model.py
 
-test-xing:
-	$(MAKE) -C tests/xing all
+# The partition, crossing and top unit tests run on the RTL of the
+# release, patched for its ECOs.
+test-xing: fix-sources
+	$(MAKE) -C tests/xing all RTL_ROOT=$(abspath $(FIX_SRC))
 
 test-engine:
 	tests/engine/run.sh
 
-test-chan:
-	tests/chan/run.sh
+test-chan: fix-sources
+	CHAN_SOURCES="$(foreach dir,chan lib mem,$(abspath $(FIX_SRC))/rtl/$(dir)/*.v) $(abspath tests/models/icg_cell.v)" tests/chan/run.sh
 
 test-ecc:
 	tests/ecc/run.sh
 
-test-top:
-	tests/top/run.sh
+test-top: fix-sources
+	RTL_ROOT=$(abspath $(FIX_SRC)) tests/top/run.sh
 
 cases:
 	python3 model/gen_cases.py
@@ -328,7 +331,7 @@ test-scan: build/$(CHAN)/place.odb build/$(TOP)/place.odb
 test-xcheck:
 	tests/xcheck/run.sh
 
-test-misses: eco-sources
+test-misses: eco-sources fix-sources
 	tests/misses/run.sh
 
 .PHONY: test-scan test-xcheck test-misses
@@ -336,27 +339,29 @@ include scripts/reports.mk
 include scripts/tables.mk
 include scripts/eco.mk
 include scripts/eco_bus.mk
+include scripts/eco_restart.mk
 include scripts/handoff.mk
 
 # =============================================================================
 # Sign-off
 # =============================================================================
 
-# Every level to GDS, then the 1.1 ECO and the 1.2 metal ECO on it at both
-# levels, every own check on the 1.2 databases and the sign-off command on
-# both 1.2 configurations, the partition first. A listed miss fails here,
-# and the target fails when any step does, after all of them have run. A
-# release passes SIGNOFF_FLAGS=--release, which compares the figures with
-# runs/signoff.csv, so a run with --record must renew that file first. The
+# Every level to GDS, then the 1.1 ECO, the 1.2 metal ECO on it and the
+# 1.3 ECO on that at both levels, every own check on the 1.3 databases and
+# the sign-off command on both 1.3 configurations, the partition first. A
+# listed miss fails here, and the target fails when any step does, after
+# all of them have run. A release passes SIGNOFF_FLAGS=--release, which
+# compares the figures with runs/signoff.csv, so a change that moves them
+# by more than 2% needs a run with --record to renew that file first. The
 # runs are static pattern rules, because make skips plain pattern rules for
 # phony targets. The earlier configurations run with signoff-run-NAME.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS   = $(CHAN)_$(BUS) $(TOP)_$(BUS)
-SIGNOFF_EARLIER = $(CHAN) $(TOP) $(CHAN)_$(ECO) $(TOP)_$(ECO)
+SIGNOFF_RUNS   = $(CHAN)_$(FIX) $(TOP)_$(FIX)
+SIGNOFF_EARLIER = $(CHAN) $(TOP) $(CHAN)_$(ECO) $(TOP)_$(ECO) $(CHAN)_$(BUS) $(TOP)_$(BUS)
 
-SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-eco test-reports test-report-loops test-bus-rule test-handoff bus-checks
+SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-fix test-reports test-report-loops test-bus-rule test-handoff fix-checks
 
 .PHONY: signoff signoff-checks $(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS))
 
@@ -364,10 +369,10 @@ signoff:
 	$(MAKE) -k STRICT=1 signoff-checks $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # The hand-off's manifests name the run, signoff unless RUN_NAME is given.
-signoff-checks: all eco bus
+signoff-checks: all eco bus fix
 	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS) RUN_NAME=$(or $(RUN_NAME),signoff)
 
-$(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS)): signoff-run-%: all eco bus
+$(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS)): signoff-run-%: all eco bus fix
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
 	tail -1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'

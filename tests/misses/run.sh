@@ -81,5 +81,37 @@ else
   failed=$((failed + 1))
 fi
 
+# Release 1.3 fixes the first block of a run at the top and the unit
+# offered after an rx reset in the crossing. On the 1.2 RTL the unit tests'
+# cases of both must fail as recorded; test-top and test-xing run them on
+# the RTL of eco/restart.
+rtl12=$root/build/eco/run_stop
+if [ -d "$rtl12/rtl" ]; then
+  top_log="$out/top_1.2.log"
+  WORK="$out/top_1.2" RTL_ROOT="$rtl12" "$root/tests/top/run.sh" > "$top_log" 2>&1
+  listed="back_0x300 back_32 back_4 back_5 rerun_head reset_head start_0x80000001 start_0xfffffffc"
+  failing=$(grep -E '^[a-z0-9_]+: [0-9]+ passed, [1-9][0-9]* failed$' "$top_log" | cut -d: -f1 | sort | xargs)
+  if [ "$failing" = "$listed" ] && grep -q 'bm_error on 105 of 105 words' "$top_log"; then
+    echo "MISS  first block of a run on the 1.2 RTL fails as listed: $(grep -m1 'bm_error on 105 of 105 words' "$top_log" | sed 's/^ *//')"
+  else
+    echo "FAIL  first block of a run on the 1.2 RTL: failing cases '$failing', listed '$listed' ($top_log)"
+    failed=$((failed + 1))
+  fi
+
+  xing_log="$out/xing_1.2.log"
+  make -s -C "$root/tests/xing" BUILD="$out/xing_1.2" RTL_ROOT="$rtl12" rx-reset > "$xing_log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q 'offered after the rx reset' "$xing_log" && grep -q 'drop pulse after the rx reset' "$xing_log" \
+     && [ "$(grep -c '^FAIL engines 4 rx reset' "$xing_log")" -eq 4 ]; then
+    echo "MISS  unit after an rx reset on the 1.2 RTL fails as listed: $(grep -m1 '^FAIL engines 4 rx reset returned' "$xing_log")"
+  else
+    echo "FAIL  unit after an rx reset on the 1.2 RTL does not fail as listed ($xing_log)"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL  no 1.2 sources at $rtl12 (make eco-sources)"
+  failed=$((failed + 1))
+fi
+
 [ "$failed" -eq 0 ] && echo "listed misses: every one fails as recorded" || echo "listed misses: $failed not as recorded"
 [ "$failed" -eq 0 ]
