@@ -97,20 +97,44 @@ proc patch_net {name} {
     return $net
 }
 
+# A new gate may drive a net of the start under the same name, whose old
+# driver the new netlist no longer has. The old driver lets go of the net,
+# and is removed below once nothing else loads it.
 set added {}
 set index 0
+set dead_candidates {}
 foreach cell $patch_cells {
     lassign $cell name master pins
     set inst [odb::dbInst_create $block [$db findMaster $master] "${eco_name}_cell$index"]
     incr index
     foreach {pin net_name} $pins {
-        [$inst findITerm $pin] connect [patch_net $net_name]
+        set iterm [$inst findITerm $pin]
+        set net [patch_net $net_name]
+        if {[$iterm isOutputSignal]} {
+            foreach port [$net getBTerms] {
+                if {[$port getIoType] ne "OUTPUT"} {
+                    puts "eco patch: FAIL, [$inst getName]/$pin would drive $net_name beside port [$port getName]"
+                    exit 1
+                }
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal] || [lsearch -exact $added [$driver getInst]] >= 0} continue
+                set old [$driver getInst]
+                if {[[$old getMaster] isSequential] || [[$old getMaster] isBlock]} {
+                    puts "eco patch: FAIL, [$inst getName]/$pin would drive $net_name beside [$old getName]"
+                    exit 1
+                }
+                $driver disconnect
+                lappend dead_candidates $old
+                puts "eco patch: $net_name taken from [$old getName]"
+            }
+        }
+        $iterm connect $net
     }
     lappend added $inst
     puts "eco patch: added [$inst getName] $master, [join $pins { }]"
 }
 
-set dead_candidates {}
 foreach move $moves {
     lassign $move name pin net_name
     set iterm [[$block findInst $name] findITerm $pin]
