@@ -169,17 +169,17 @@ reason = "a counted resync restarts the count at a unit's first word, so the beg
 [frozen]
 start  = "build/sova_chan_bus_windows/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_096355_"]
-reason = "release 1.3 is a functional ECO of the routed 1.2 partition in the crossing's reset handshake; _096355_ is the inverter that the patch leaves without a load, and the ECO stage removes it"
+except = ["_112362_", "_096302_", "_076741_", "_096355_", "_076415_"]
+reason = "release 1.3 is a functional ECO of the routed 1.2 partition in the crossing's reset handshake; the five gates listed are those whose function the patch replaces or leaves without a load, and the ECO stage removes them"
 
-# The change itself: 12 gates in, 1 out, no cell moved or resized
+# The change itself: 12 gates in, 5 out, no cell moved or resized
 [[goal]]
 figure = "cells_added"
 max = 12
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 5
 
 [[goal]]
 figure = "cells_resized"

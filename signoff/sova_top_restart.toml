@@ -165,16 +165,17 @@ reason = "a counted resync restarts the count at a unit's first word, so the beg
 [frozen]
 start  = "build/sova_top_bus_windows/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.3 is a functional ECO of the routed 1.2 top in the block control, with the 1.3 partition's views and GDS"
+except = ["_71747_", "_71762_", "_71777_", "_71792_"]
+reason = "release 1.3 is a functional ECO of the routed 1.2 top in the block control, with the 1.3 partition's views and GDS; the four gates listed are those whose function the patch replaces, and the ECO stage removes them"
 
-# The change itself: 20 gates in, none out, no cell moved or resized
+# The change itself: 20 gates in, 4 out, no cell moved or resized
 [[goal]]
 figure = "cells_added"
 max = 20
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 4
 
 [[goal]]
 figure = "cells_resized"
