@@ -54,6 +54,22 @@ proc eco_reaches_scope {inst scope} {
     return 0
 }
 
+# Cells and moves both start with an instance name and one more field,
+# which the message names.
+proc eco_scoped {items scope label} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach item $items {
+        lassign $item name detail
+        if {[eco_reaches_scope [$block findInst $name] $scope]} {
+            lappend kept $item
+        } else {
+            puts "eco patch: left out [format $label $name $detail], it reaches no register of $scope"
+        }
+    }
+    return $kept
+}
+
 proc eco_logic_patch {netlist top} {
     set block [ord::get_db_block]
     set before_nets {}
@@ -114,25 +130,8 @@ proc eco_logic_patch {netlist top} {
         }
     }
     if {[info exists ::env(ECO_SCOPE)]} {
-        set scope $::env(ECO_SCOPE)
-        set kept {}
-        foreach cell $cells {
-            if {[eco_reaches_scope [$block findInst [lindex $cell 0]] $scope]} {
-                lappend kept $cell
-            } else {
-                puts "eco patch: left out [lindex $cell 0] ([lindex $cell 1]), it reaches no register of $scope"
-            }
-        }
-        set cells $kept
-        set kept {}
-        foreach move $moves {
-            if {[eco_reaches_scope [$block findInst [lindex $move 0]] $scope]} {
-                lappend kept $move
-            } else {
-                puts "eco patch: left out the move of [lindex $move 0]/[lindex $move 1], it reaches no register of $scope"
-            }
-        }
-        set moves $kept
+        set cells [eco_scoped $cells $::env(ECO_SCOPE) "%s (%s)"]
+        set moves [eco_scoped $moves $::env(ECO_SCOPE) "the move of %s/%s"]
     }
     end_trial -undo
     return [list $cells $moves]
