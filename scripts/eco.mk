@@ -152,17 +152,18 @@ ECO_LEVELS  = $(ECO_CHAN) $(ECO_TOP)
 ECO_BUILDS  = build/$(ECO_CHAN)/final.spef build/$(ECO_CHAN)/final.gds $(ECO_CHAN_VIEWS) $(ECO_VIEWS)/$(CHAN)/abstract \
               build/$(ECO_TOP)/final.spef build/$(ECO_TOP)/final.gds
 
+# $(1) level folder, $(2) level, $(3) folder of the ECO's level links
 define eco_clock_rules
-build/$(1)/reports/clock_routed_%.rpt: build/$(1)/final.spef $(ECO_VIEWS)/$(CHAN)/abstract FORCE
+build/$(1)/reports/clock_routed_%.rpt: build/$(1)/final.spef $(3)/$(CHAN)/abstract FORCE
 	@mkdir -p $$(@D)
-	LEVEL=$(2) CORNER=$$* DB=build/$(1)/eco.odb SPEF=build/$(1)/final.spef VIEWS_DIR=$(ECO_VIEWS) \
+	LEVEL=$(2) CORNER=$$* DB=build/$(1)/eco.odb SPEF=build/$(1)/final.spef VIEWS_DIR=$(3) \
 	$$(PNR_RUN) scripts/clock_report.tcl > build/$(1)/clock_routed_$$*.log 2>&1; \
 	status=$$$$?; grep -vE '^(read |\[|wrote |generated-by)' build/$(1)/clock_routed_$$*.log > $$@.new; cat $$@.new; \
 	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else $$(call open_item,clock_routed_$(1)_$$*); fi
 endef
 
-$(eval $(call eco_clock_rules,$(ECO_CHAN),$(CHAN)))
-$(eval $(call eco_clock_rules,$(ECO_TOP),$(TOP)))
+$(eval $(call eco_clock_rules,$(ECO_CHAN),$(CHAN),$(ECO_VIEWS)))
+$(eval $(call eco_clock_rules,$(ECO_TOP),$(TOP),$(ECO_VIEWS)))
 
 .PHONY: eco-checks eco-scan eco-xcheck eco-slack eco-clocks eco-reports
 

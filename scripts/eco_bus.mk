@@ -45,25 +45,32 @@ build/$(BUS_CHAN)/final.gds: build/$(BUS_CHAN)/gds.inputs
 	@cat build/$(BUS_CHAN)/stream.log
 
 # Views, one session a corner. The SS session also writes the abstract,
-# whose bus layer is then written again on the rule.
-build/$(BUS_CHAN)/abstract.inputs: build/$(BUS_CHAN)/final.spef FORCE
-	$(call inputs,$@,$< build/$(BUS_CHAN)/eco.odb $(CHAN_SDC) flow/load.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/abstract.tcl $(ABSTRACT_RULE) $(BUS_RULE))
+# whose bus layer is then written again on the rule. $(1) level folder
 
-build/$(BUS_CHAN)/abstract/view.sdc: build/$(BUS_CHAN)/abstract.inputs
-	@mkdir -p $(@D)
-	cat $(CHAN_SDC) | grep -v '^set_driving_cell' > $@
+define window_view_rules
 
-build/$(BUS_CHAN)/abstract/$(CHAN)_%.lib: build/$(BUS_CHAN)/abstract/view.sdc
-	LEVEL=$(CHAN) BUILD_DIR=build/$(BUS_CHAN) CORNER=$* ABSTRACT_STAGE=final $(PNR_RUN) flow/abstract.tcl \
-	    > build/$(BUS_CHAN)/abstract_$*.log 2>&1 || { tail -20 build/$(BUS_CHAN)/abstract_$*.log; exit 1; }
-	@grep -E '^abstract:' build/$(BUS_CHAN)/abstract_$*.log || true
-	if [ $* = ss ]; then \
-	    LEVEL=$(CHAN) DB=build/$(BUS_CHAN)/eco.odb LEF_IN=build/$(BUS_CHAN)/abstract/$(CHAN).lef LEF_OUT=build/$(BUS_CHAN)/abstract/$(CHAN).lef \
-	    $(PNR_RUN) $(firstword $(ABSTRACT_RULE)) > build/$(BUS_CHAN)/abstract_rule.log 2>&1 || { tail -20 build/$(BUS_CHAN)/abstract_rule.log; rm -f $@; exit 1; }; \
-	    grep -E '^abstract' build/$(BUS_CHAN)/abstract_rule.log; \
+build/$(1)/abstract.inputs: build/$(1)/final.spef FORCE
+	$$(call inputs,$$@,$$< build/$(1)/eco.odb $(CHAN_SDC) flow/load.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/abstract.tcl $(ABSTRACT_RULE) $(BUS_RULE))
+
+build/$(1)/abstract/view.sdc: build/$(1)/abstract.inputs
+	@mkdir -p $$(@D)
+	cat $(CHAN_SDC) | grep -v '^set_driving_cell' > $$@
+
+build/$(1)/abstract/$(CHAN)_%.lib: build/$(1)/abstract/view.sdc
+	LEVEL=$(CHAN) BUILD_DIR=build/$(1) CORNER=$$* ABSTRACT_STAGE=final $$(PNR_RUN) flow/abstract.tcl \
+	    > build/$(1)/abstract_$$*.log 2>&1 || { tail -20 build/$(1)/abstract_$$*.log; exit 1; }
+	@grep -E '^abstract:' build/$(1)/abstract_$$*.log || true
+	if [ $$* = ss ]; then \
+	    LEVEL=$(CHAN) DB=build/$(1)/eco.odb LEF_IN=build/$(1)/abstract/$(CHAN).lef LEF_OUT=build/$(1)/abstract/$(CHAN).lef \
+	    $$(PNR_RUN) $(firstword $(ABSTRACT_RULE)) > build/$(1)/abstract_rule.log 2>&1 || { tail -20 build/$(1)/abstract_rule.log; rm -f $$@; exit 1; }; \
+	    grep -E '^abstract' build/$(1)/abstract_rule.log; \
 	fi
 
-build/$(BUS_CHAN)/abstract/$(CHAN).lef: build/$(BUS_CHAN)/abstract/$(CHAN)_ss.lib
+build/$(1)/abstract/$(CHAN).lef: build/$(1)/abstract/$(CHAN)_ss.lib
+
+endef
+
+$(eval $(call window_view_rules,$(BUS_CHAN)))
 
 $(BUS_LEVELS_DIR)/$(CHAN)/abstract: $(BUS_CHAN_VIEWS)
 	@mkdir -p $(BUS_LEVELS_DIR)
@@ -132,17 +139,8 @@ BUS_LEVELS = $(BUS_CHAN) $(BUS_TOP)
 BUS_BUILDS = build/$(BUS_CHAN)/final.spef build/$(BUS_CHAN)/final.gds $(BUS_CHAN_VIEWS) $(BUS_LEVELS_DIR)/$(CHAN)/abstract \
              build/$(BUS_TOP)/final.spef build/$(BUS_TOP)/final.gds
 
-define bus_clock_rules
-build/$(1)/reports/clock_routed_%.rpt: build/$(1)/final.spef $(BUS_LEVELS_DIR)/$(CHAN)/abstract FORCE
-	@mkdir -p $$(@D)
-	LEVEL=$(2) CORNER=$$* DB=build/$(1)/eco.odb SPEF=build/$(1)/final.spef VIEWS_DIR=$(BUS_LEVELS_DIR) \
-	$$(PNR_RUN) scripts/clock_report.tcl > build/$(1)/clock_routed_$$*.log 2>&1; \
-	status=$$$$?; grep -vE '^(read |\[|wrote |generated-by)' build/$(1)/clock_routed_$$*.log > $$@.new; cat $$@.new; \
-	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else $$(call open_item,clock_routed_$(1)_$$*); fi
-endef
-
-$(eval $(call bus_clock_rules,$(BUS_CHAN),$(CHAN)))
-$(eval $(call bus_clock_rules,$(BUS_TOP),$(TOP)))
+$(eval $(call eco_clock_rules,$(BUS_CHAN),$(CHAN),$(BUS_LEVELS_DIR)))
+$(eval $(call eco_clock_rules,$(BUS_TOP),$(TOP),$(BUS_LEVELS_DIR)))
 
 .PHONY: bus-checks bus-scan bus-slack bus-clocks bus-reports
 

@@ -102,26 +102,8 @@ build/$(FIX_CHAN)/eco.odb: build/$(FIX_CHAN)/eco.inputs
 
 $(eval $(call fix_final_rules,$(FIX_CHAN),$(CHAN),$(CHAN_SDC),,$(CHAN_MACRO_LEFS),,))
 
-# Views, one session a corner. The SS session also writes the abstract,
-# whose bus layer is then written again on the spacing rule.
-build/$(FIX_CHAN)/abstract.inputs: build/$(FIX_CHAN)/final.spef FORCE
-	$(call inputs,$@,$< build/$(FIX_CHAN)/eco.odb $(CHAN_SDC) flow/load.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/abstract.tcl $(ABSTRACT_RULE) $(BUS_RULE))
-
-build/$(FIX_CHAN)/abstract/view.sdc: build/$(FIX_CHAN)/abstract.inputs
-	@mkdir -p $(@D)
-	cat $(CHAN_SDC) | grep -v '^set_driving_cell' > $@
-
-build/$(FIX_CHAN)/abstract/$(CHAN)_%.lib: build/$(FIX_CHAN)/abstract/view.sdc
-	LEVEL=$(CHAN) BUILD_DIR=build/$(FIX_CHAN) CORNER=$* ABSTRACT_STAGE=final $(PNR_RUN) flow/abstract.tcl \
-	    > build/$(FIX_CHAN)/abstract_$*.log 2>&1 || { tail -20 build/$(FIX_CHAN)/abstract_$*.log; exit 1; }
-	@grep -E '^abstract:' build/$(FIX_CHAN)/abstract_$*.log || true
-	if [ $* = ss ]; then \
-	    LEVEL=$(CHAN) DB=build/$(FIX_CHAN)/eco.odb LEF_IN=build/$(FIX_CHAN)/abstract/$(CHAN).lef LEF_OUT=build/$(FIX_CHAN)/abstract/$(CHAN).lef \
-	    $(PNR_RUN) $(firstword $(ABSTRACT_RULE)) > build/$(FIX_CHAN)/abstract_rule.log 2>&1 || { tail -20 build/$(FIX_CHAN)/abstract_rule.log; rm -f $@; exit 1; }; \
-	    grep -E '^abstract' build/$(FIX_CHAN)/abstract_rule.log; \
-	fi
-
-build/$(FIX_CHAN)/abstract/$(CHAN).lef: build/$(FIX_CHAN)/abstract/$(CHAN)_ss.lib
+# Views, one session a corner, on the window rule
+$(eval $(call window_view_rules,$(FIX_CHAN)))
 
 $(FIX_LEVELS_DIR)/$(CHAN)/abstract: $(FIX_CHAN_VIEWS)
 	@mkdir -p $(FIX_LEVELS_DIR)
@@ -172,17 +154,8 @@ FIX_LEVELS = $(FIX_CHAN) $(FIX_TOP)
 FIX_BUILDS = build/$(FIX_CHAN)/final.spef build/$(FIX_CHAN)/final.gds $(FIX_CHAN_VIEWS) $(FIX_LEVELS_DIR)/$(CHAN)/abstract \
              build/$(FIX_TOP)/final.spef build/$(FIX_TOP)/final.gds
 
-define fix_clock_rules
-build/$(1)/reports/clock_routed_%.rpt: build/$(1)/final.spef $(FIX_LEVELS_DIR)/$(CHAN)/abstract FORCE
-	@mkdir -p $$(@D)
-	LEVEL=$(2) CORNER=$$* DB=build/$(1)/eco.odb SPEF=build/$(1)/final.spef $(FIX_TOP_VIEWS) \
-	$$(PNR_RUN) scripts/clock_report.tcl > build/$(1)/clock_routed_$$*.log 2>&1; \
-	status=$$$$?; grep -vE '^(read |\[|wrote |generated-by)' build/$(1)/clock_routed_$$*.log > $$@.new; cat $$@.new; \
-	if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else $$(call open_item,clock_routed_$(1)_$$*); fi
-endef
-
-$(eval $(call fix_clock_rules,$(FIX_CHAN),$(CHAN)))
-$(eval $(call fix_clock_rules,$(FIX_TOP),$(TOP)))
+$(eval $(call eco_clock_rules,$(FIX_CHAN),$(CHAN),$(FIX_LEVELS_DIR)))
+$(eval $(call eco_clock_rules,$(FIX_TOP),$(TOP),$(FIX_LEVELS_DIR)))
 
 .PHONY: fix-checks fix-scan fix-xcheck fix-slack fix-clocks fix-reports
 
