@@ -279,3 +279,34 @@ minor otherwise.
        1,024 core cycles, and stops in the first cycle after an rx reset
        ends. On the frozen RTL the run still fails as recorded, and ``make
        test-misses`` keeps it for v1.0. Closed in 1.1.
+   * - R25
+     - major
+     - After a run that ended at block x, a new run whose first block is
+       x - 4 or lower, or 2^31 + 1 to 2^32 - 4 after a reset, leaves its
+       first block with ``bm_error`` and with data that is not the tape's,
+       although every window of it reached the top (interface specification,
+       sections 3.3 and 4.3).
+     - Fixed in release 1.3 by ECO restart. At a partition's first claim of
+       a run ``ahead[p]`` took for a cycle the difference from the last
+       run's position, and a step of 4 or more excused the other
+       partitions for the head block. ``ahead[p]`` now stays 0 in the cycle
+       after a first claim. The change is ``eco/restart/rtl.patch``, placed
+       and routed as a functional ECO on the routed 1.2 top (20 gates).
+     - Top unit test cases ``reset_head``, ``rerun_head`` and the start
+       sweep, which fail on the 1.2 RTL (``make test-misses``) and pass on
+       the patched RTL (``make test-top``). Closed in 1.3.
+   * - R26
+     - major
+     - After an rx reset the crossing can offer the unit that the rx side
+       was writing, with its expected tag, when the cleared full toggle
+       crosses before the rx request. Its partly written samples leave as
+       ordinary det beats, and a cleared drop count can give spurious
+       ``sts_drop`` pulses (design specification, section 4.1).
+     - Fixed in release 1.3 by ECO restart. The rx side clears its toggles
+       and drop count only while the core side is known to wait, and the
+       core side waits until its synchronized copies read 0. The change is
+       placed and routed as a functional ECO on the routed 1.2 partition
+       (12 gates in, 1 out).
+     - Crossing test ``rx-reset`` with ``rx_req`` 100 and 400 ps late over
+       20 rx phases, which fails on the 1.2 RTL (``make test-misses``) and
+       passes on the patched RTL (``make test-xing``). Closed in 1.3.
