@@ -28,20 +28,25 @@ per-macro figures give, and are estimates. The ports and protocols are
 specified in the interface specification, and the floorplan, budgets and
 clock plan in the design specification. Neither is repeated here.
 
-Release 1.2 is handed off. It is release 1.1 with the partition's M6 bus
+Release 1.3 is handed off. It is release 1.2 with a functional ECO,
+``restart``, on the routed 1.2 databases of run e02 (``make fix``, run
+e03). Inside the partition, the crossing's reset handshake no longer
+depends on the order in which its synchronizers resolve (finding R26),
+with 12 gates added and 1 removed. At the top, the first block of a run is
+no longer excused and erased after a run that ended further on (finding
+R25), with 20 gates added in the block control. No other cell moved at
+either level. Release 1.2 is release 1.1 with the partition's M6 bus
 windows moved onto tracks that keep the kit's M6 spacing table (section
 2.4), a metal ECO on the routed 1.1 databases of run e01 (``make bus``,
-run e02). Eight window obstructions of the partition move and no metal,
-cell or net changes at either level. Release 1.1 is release 1.0 with an
-ECO on the routed databases of runs c26 and t25 (``make eco``, run e01).
-Inside the partition, finding R24 is fixed by one gate added and one
-removed in the scheduler, and no other cell moved. At the top, the M6
-supply pieces and one signal wire that cut the partitions' bus windows in
-the margins and channels are taken off, and no cell moved. Outlines, pins,
-ports, clock trees, port budgets and scan chains are those of release
-1.0, and so are the timing figures below: the partition and top of 1.1
-and 1.2 give setup +39.1 ps at SS and hold +4.3 and +9.0 ps at FF, as c26
-and t25 do. The hand-off views of section 10 are written from the 1.2
+run e02). Release 1.1 is release 1.0 with an ECO on the routed databases
+of runs c26 and t25 (``make eco``, run e01), which fixes finding R24 in
+the scheduler and takes the top's M6 supply pieces and one signal wire
+off the bus windows in the margins and channels. Outlines, pins, ports,
+clock trees, port budgets and scan chains are those of release 1.0, and
+so are the timing figures below unless a 1.3 figure is given: the 1.3
+partition gives setup +37.6 ps at SS and hold +4.3 ps at FF, and the 1.3
+top +39.1 ps and +9.0 ps (run e03), against +39.1, +4.3 and +9.0 ps in
+c26 and t25. The hand-off views of section 10 are written from the 1.3
 databases.
 
 1 Outline
@@ -644,7 +649,7 @@ as well, which gives the partitions' register files the same derate.
 The hand-off target ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/``, where LEVEL is ``sova_chan`` or ``sova_top``, and
 each file takes the level's name. A manifest in each folder names the run
-of the routed databases (e02 for release 1.2) and the checksum of every
+of the routed databases (e03 for release 1.3) and the checksum of every
 file. The
 views are listed in the following table with the data each rests on.
 
@@ -760,7 +765,12 @@ control logic, and the top's 27 of 30 and 14 of 20. Finding R23 of the design re
 the detector does not have, and has no fix in this design. Finding R24,
 found by the partition's bench after the RTL was frozen, is fixed in
 release 1.1, whose partition bench runs it. ``make test-misses`` still
-shows it on the frozen RTL of release 1.0.
+shows it on the frozen RTL of release 1.0. Findings R25 (the first block
+of a run erased after a run that ended further on) and R26 (a unit offered
+after an rx reset when the cleared full toggle crosses before the rx
+request) are fixed in release 1.3. The top and crossing unit tests run
+their cases on the RTL of 1.3, and ``make test-misses`` shows them failing
+on the RTL of 1.2.
 
 Some checks passed on part of the layout only, as listed in the following
 table. The chip's own checks must cover the rest.

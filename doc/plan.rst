@@ -131,7 +131,11 @@ A reset on either side clears both halves of every toggle pair and their
 synchronizer stages through a reset handshake. The rx side holds its half in
 reset until the core side has acknowledged its own reset through a
 synchronizer, and the core side does likewise, so that no phantom full or
-free slot survives a reset on one side. ``smp_ready`` is the output of an rx
+free slot survives a reset on one side. The rx side clears its full toggles
+and its Gray drop count only while the core side is known to wait (in a
+core reset, or once the core side has echoed the rx request), and the core
+side keeps waiting until its synchronized copies of them read 0. The reset
+therefore does not depend on the order in which the synchronizers resolve. ``smp_ready`` is the output of an rx
 register that is cleared asynchronously by either reset, so it falls before
 the first rx edge after assertion. A window of 128 sample times lasts 512
 ns at 250 MHz, which is 537 core cycles.
