@@ -4,7 +4,7 @@ sova_chan,bench_stop_units_waiting,3
 sova_chan,cell_area_um2,11501.3
 sova_chan,core_area_um2,21613.2
 sova_chan,die_area_um2,22253
-sova_chan,excepted_endpoints,716
+sova_chan,excepted_endpoints,710
 sova_chan,exceptions,14
 sova_chan,hold_slack_ns,0.004519
 sova_chan,max_delays_ns,10.952
