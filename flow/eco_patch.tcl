@@ -281,6 +281,13 @@ proc drop_wires {nets} {
     return $dropped
 }
 
+# A start read from DEF holds none of the supply rules that the grid
+# script gives a database, and new gates and fill would stay unpowered.
+if {![llength [$block getGlobalConnects]]} {
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+}
+
 proc route_again {} {
     global fill_cells
     route_detailed
