@@ -291,7 +291,8 @@ minor otherwise.
        run's position, and a step of 4 or more excused the other
        partitions for the head block. ``ahead[p]`` now stays 0 in the cycle
        after a first claim. The change is ``eco/restart/rtl.patch``, placed
-       and routed as a functional ECO on the routed 1.2 top (20 gates).
+       and routed as a functional ECO on the routed 1.2 top (20 gates in,
+       4 out).
      - Top unit test cases ``reset_head``, ``rerun_head`` and the start
        sweep, which fail on the 1.2 RTL (``make test-misses``) and pass on
        the patched RTL (``make test-top``). Closed in 1.3.
@@ -306,7 +307,7 @@ minor otherwise.
        and drop count only while the core side is known to wait, and the
        core side waits until its synchronized copies read 0. The change is
        placed and routed as a functional ECO on the routed 1.2 partition
-       (12 gates in, 1 out).
+       (12 gates in, 5 out).
      - Crossing test ``rx-reset`` with ``rx_req`` 100 and 400 ps late over
        20 rx phases, which fails on the 1.2 RTL (``make test-misses``) and
        passes on the patched RTL (``make test-xing``). Closed in 1.3.

@@ -28,13 +28,16 @@ per-macro figures give, and are estimates. The ports and protocols are
 specified in the interface specification, and the floorplan, budgets and
 clock plan in the design specification. Neither is repeated here.
 
-Release 1.3 is handed off. It is release 1.2 with a functional ECO,
+Release 1.3 is the release in progress, and release 1.2 is the last one
+signed off at both levels (run s08). The partition of 1.3 has its sign-off
+run with the release bars (run s09), and the top's is still to be made.
+Release 1.3 is release 1.2 with a functional ECO,
 ``restart``, on the routed 1.2 databases of run e02 (``make fix``, run
 e03). Inside the partition, the crossing's reset handshake no longer
 depends on the order in which its synchronizers resolve (finding R26),
-with 12 gates added and 1 removed. At the top, the first block of a run is
+with 12 gates added and 5 removed. At the top, the first block of a run is
 no longer excused and erased after a run that ended further on (finding
-R25), with 20 gates added in the block control. No other cell moved at
+R25), with 20 gates added and 4 removed in the block control. No other cell moved at
 either level. Release 1.2 is release 1.1 with the partition's M6 bus
 windows moved onto tracks that keep the kit's M6 spacing table (section
 2.4), a metal ECO on the routed 1.1 databases of run e01 (``make bus``,

@@ -85,6 +85,8 @@ s08    chan   sign-off    +35.2   0         +4.5 FF   -         0     11,501   s
 s08    top    sign-off    +46.0   0         +5.7 FF   -         0     7,361    see s08, SIGNOFF PASS
 e03    chan   ECO         +37.6   0         +3.4 FF   -         0     11,502   see e03, restart on e02
 e03    top    ECO         +39.1   0         +9.0 FF   -         0     7,362    see e03, restart on e02
+s09    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s09, clean clone, release
+s09    top    sign-off    -       -         -         -         -     7,362    see s09, grid FAIL, stopped
 =====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
 
 2 Latest placement

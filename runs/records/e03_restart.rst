@@ -76,7 +76,11 @@ the old driver lets go of it and is removed. The first 1.3 netlists,
 written before that, had two drivers on three partition nets and four top
 nets, and both equivalence jobs refused them (``candidate-multi-driver``).
 The top is read from its routed 1.2 DEF onto the 1.3 partition views, as
-for 1.2. New gates are placed with every other cell locked, and only the
+for 1.2. A DEF carries no supply rules, so the first 1.3 top left every
+filler that the stage placed again, and its new gates, without VDD and
+VSS; the top's grid check of run s09 found it, and the stage now adds the
+grid script's two rules when the start has none. The figures below are
+those of the mended top, whose grid check passes. New gates are placed with every other cell locked, and only the
 touched nets are routed again. Setup and hold were met after the patch at
 both levels, so no repair ran, and no scheduled group moved by more than
 1 ps, so no tap was retuned.
