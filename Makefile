@@ -133,7 +133,7 @@ $(eval $(call level_rules,$(TOP),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_MACROS),$(TO
 define cts_rules
 
 build/$(1)/cts.inputs: build/$(1)/place.odb FORCE
-	$$(call inputs,$$@,$$< $(2) flow/read_lefs.tcl flow/$(1).cfg.tcl flow/clock_groups.tcl flow/clock_taps.tcl flow/cts.tcl flow/port_buffers.tcl,$$(DONT_USE))
+	$$(call inputs,$$@,$$< $(2) flow/read_lefs.tcl flow/$(1).cfg.tcl flow/clock_groups.tcl flow/clock_taps.tcl flow/load_corners.tcl flow/cts.tcl flow/port_buffers.tcl,$$(DONT_USE))
 
 build/$(1)/cts.odb: build/$(1)/cts.inputs
 	$$(call run,$(1),flow/cts.tcl,cts,^cts (group|tap)|^register mean|^worst|^TNS|^hold buffers)

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/bus_windows_load.tcl
+source flow/window_edits.tcl
 
 # =============================================================================
 # Shapes and the rule
@@ -147,19 +148,7 @@ foreach y $added {
 
 # The new windows' obstructions keep the router off them, so the moved nets
 # are routed again with every other wire in place.
-if {[llength $moved_nets]} {
-    global_route -start_incremental
-    foreach name $moved_nets {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    route_detailed
-} else {
-    close [open $reports/route_drc.rpt w]
-}
+reroute_nets $moved_nets
 global_connect
 
 # =============================================================================

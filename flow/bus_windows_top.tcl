@@ -3,17 +3,8 @@
 # =============================================================================
 
 source flow/bus_windows_load.tcl
+source flow/window_edits.tcl
 read_shapes
-
-proc outside_partitions {x0 x1} {
-    foreach inst $::partitions {
-        set box [$inst getBBox]
-        if {$x0 < [$box xMax] && $x1 > [$box xMin]} {
-            return 0
-        }
-    }
-    return 1
-}
 
 # window track -> owners of the top's own shapes that break the rule on it
 proc top_breakers {} {
@@ -59,42 +50,10 @@ dict for {y closing} $broken {
 # A strap piece in the margins or channels that breaks the rule on a window
 # is taken off with the vias inside it. The channel's M5 straps stay joined
 # through the M6 pieces above and below the window band.
-set removed_straps 0
-set removed_vias 0
-foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    set cut {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-            if {![outside_partitions [$box xMin] [$box xMax]]} continue
-            if {![llength [broken_tracks $window_tracks [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
-            lappend cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            odb::dbSBox_destroy $box
-            incr removed_straps
-        }
-    }
-    if {![llength $cut]} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} continue
-            set via [$box getTechVia]
-            if {$via eq "NULL"} {
-                set via [$box getBlockVia]
-            }
-            if {![llength [via_boxes $via [$box getViaXY] {}]]} continue
-            lassign [$box getViaXY] x y
-            foreach rect $cut {
-                lassign $rect x0 y0 x1 y1
-                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                    odb::dbSBox_destroy $box
-                    incr removed_vias
-                    break
-                }
-            }
-        }
-    }
+proc breaks_window {x0 y0 x1 y1} {
+    llength [broken_tracks $::window_tracks $x0 $y0 $x1 $y1]
 }
+lassign [cut_window_straps breaks_window] removed_straps removed_vias
 puts "bus windows: $removed_straps supply straps and $removed_vias vias taken off"
 
 # =============================================================================
@@ -118,27 +77,8 @@ dict for {y closing} $broken {
 set moved_nets [lsort -unique $moved_nets]
 puts "bus windows: [llength $moved_nets] nets break the rule: $moved_nets"
 
-set blockages {}
-foreach region $regions {
-    lassign $region x0 x1 name
-    if {![outside_partitions $x0 $x1]} continue
-    foreach y $window_tracks {
-        lappend blockages [odb::dbObstruction_create $block $layer $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
-    }
-}
-if {[llength $moved_nets]} {
-    global_route -start_incremental
-    foreach name $moved_nets {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    route_detailed
-} else {
-    close [open $reports/route_drc.rpt w]
-}
+set blockages [window_blockages $regions $window_tracks $half]
+reroute_nets $moved_nets
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }

@@ -2,36 +2,8 @@
 # cts.tcl  Clock trees, scheduled macro taps and post-tree repair
 # =============================================================================
 
-set level    $::env(LEVEL)
-set platform $::env(PLATFORM_DIR)
-set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
-
-source flow/$level.cfg.tcl
-set_thread_count $::env(THREADS)
-
-# =============================================================================
-# Technology and both corners
-# =============================================================================
-
-source flow/read_lefs.tcl
-
-# Hold is repaired at SS and FF together, so both corners stay loaded.
-define_corners ss ff
-foreach corner {ss ff} {
-    set kit_corner [string toupper $corner]
-    foreach vt {RVT LVT SLVT} {
-        foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
-        }
-        read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]
-    }
-    foreach master $macro_masters {
-        read_liberty -corner $corner $platform/lib/NLDM/$master.lib
-    }
-    foreach master $block_masters {
-        read_liberty -corner $corner $views/$master/abstract/${master}_$corner.lib
-    }
-}
+# The kit and the level at SS and FF: hold is repaired at both together.
+source flow/load_corners.tcl
 
 read_db $build/place.odb
 set block [ord::get_db_block]

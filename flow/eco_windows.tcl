@@ -11,16 +11,7 @@ puts [format "eco windows: start, routed setup SS %.1f ps, hold %.1f ps" $setup 
 # =============================================================================
 
 source scripts/bus_windows.tcl
-
-proc outside_partitions {x0 x1} {
-    foreach inst $::partitions {
-        set box [$inst getBBox]
-        if {$x0 < [$box xMax] && $x1 > [$box xMin]} {
-            return 0
-        }
-    }
-    return 1
-}
+source flow/window_edits.tcl
 
 proc closes_window {y0 y1} {
     foreach y $::window_tracks {
@@ -41,42 +32,7 @@ puts "eco windows: [llength $window_tracks] window tracks, [llength $partitions]
 # the partitions' own, and close the windows there. Those that cross a
 # window are taken out with their vias, and the M5 straps of the channels
 # stay joined through the M6 straps above and below the windows.
-set removed_straps 0
-set removed_vias 0
-foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    set cut {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-            if {![outside_partitions [$box xMin] [$box xMax]]} continue
-            if {![closes_window [$box yMin] [$box yMax]]} continue
-            lappend cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            odb::dbSBox_destroy $box
-            incr removed_straps
-        }
-    }
-    if {![llength $cut]} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} continue
-            set via [$box getTechVia]
-            if {$via eq "NULL"} {
-                set via [$box getBlockVia]
-            }
-            if {![llength [via_boxes $via [$box getViaXY] {}]]} continue
-            lassign [$box getViaXY] x y
-            foreach rect $cut {
-                lassign $rect x0 y0 x1 y1
-                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                    odb::dbSBox_destroy $box
-                    incr removed_vias
-                    break
-                }
-            }
-        }
-    }
-}
+lassign [cut_window_straps {apply {{x0 y0 x1 y1} {closes_window $y0 $y1}}}] removed_straps removed_vias
 puts "eco windows: $removed_straps supply straps and $removed_vias vias taken off the windows"
 
 # =============================================================================
@@ -101,28 +57,8 @@ dict for {y closing} $closures {
 set moved_nets [lsort -unique $moved_nets]
 puts "eco windows: [llength $moved_nets] nets over the windows: $moved_nets"
 
-set blockages {}
-foreach region $regions {
-    lassign $region x0 x1 name
-    if {![outside_partitions $x0 $x1]} continue
-    foreach y $window_tracks {
-        lappend blockages [odb::dbObstruction_create $block $layer $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
-    }
-}
-
-if {[llength $moved_nets]} {
-    global_route -start_incremental
-    foreach name $moved_nets {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    route_detailed
-} else {
-    close [open $reports/route_drc.rpt w]
-}
+set blockages [window_blockages $regions $window_tracks $half]
+reroute_nets $moved_nets
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }

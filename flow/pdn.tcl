@@ -6,6 +6,21 @@ source flow/load.tcl
 read_db $build/floorplan.odb
 set block [ord::get_db_block]
 
+# Both levels: supply connections and the core grid with its M1 and M2
+# rails. The level's own file adds straps, macro grids and pins.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Core grid
+# =============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
 source flow/${level}_grid.tcl
 pdngen
 

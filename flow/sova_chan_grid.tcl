@@ -2,18 +2,9 @@
 # sova_chan_grid.tcl  Partition power grid, M1 to M6
 # =============================================================================
 
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+# The supply connections and the core grid's M1 and M2 rails come from
+# the power grid stage; this file adds the level's straps.
 
-# =============================================================================
-# Core grid
-# =============================================================================
-
-define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 # Rows beside the macros end up to 5 um from the nearest M5 strap. At a
 # 5.4 um pitch their cells dropped 1.04% on VDD and 1.07% on VSS, so the
 # core pitch is 3.6 um.

@@ -5,19 +5,6 @@
 set die_w [expr {[[$block getDieArea] dx] / 1000.0}]
 set die_h [expr {[[$block getDieArea] dy] / 1000.0}]
 
-proc ports_like {patterns} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
-
 # =============================================================================
 # Pins
 # =============================================================================

@@ -2,18 +2,9 @@
 # sova_top_grid.tcl  Top power grid, M1 to M7
 # =============================================================================
 
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+# The supply connections and the core grid's M1 and M2 rails come from
+# the power grid stage; this file adds the level's straps.
 
-# =============================================================================
-# Core grid
-# =============================================================================
-
-define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.5
 

@@ -5,19 +5,6 @@
 set die_w [expr {[[$block getDieArea] dx] / 1000.0}]
 set die_h [expr {[[$block getDieArea] dy] / 1000.0}]
 
-proc ports_like {patterns} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
-
 # Each sample, rx clock and rx reset pin stands straight above the partition
 # pin that its net reaches, on the same layer and track, so that the net
 # drops through the strip above the row without a turn. Pins off a straight

@@ -107,7 +107,7 @@ eco-chan-views: $(ECO_CHAN_VIEWS) $(ECO_VIEWS)/$(CHAN)/abstract
 # ECO's partition views, and its GDS takes the ECO's partition GDS.
 
 build/$(ECO_TOP)/eco.inputs: build/$(TOP)/eco.odb build/$(TOP)/final.spef $(ECO_CHAN_VIEWS) FORCE
-	$(call inputs,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(TOP).cfg.tcl flow/$(CHAN).cfg.tcl flow/eco_load.tcl flow/eco_windows.tcl scripts/bus_windows.tcl)
+	$(call inputs,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(TOP).cfg.tcl flow/$(CHAN).cfg.tcl flow/eco_load.tcl flow/window_edits.tcl flow/eco_windows.tcl scripts/bus_windows.tcl)
 
 build/$(ECO_TOP)/eco.odb: build/$(ECO_TOP)/eco.inputs $(ECO_VIEWS)/$(CHAN)/abstract
 	LEVEL=$(TOP) BUILD_DIR=build/$(ECO_TOP) VIEWS_DIR=$(ECO_VIEWS) ECO_START=build/$(TOP) \

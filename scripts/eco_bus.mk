@@ -10,14 +10,14 @@ BUS_TOP         = $(TOP)_$(BUS)
 BUS_LEVELS_DIR  = build/eco/$(BUS)_levels
 BUS_CHAN_VIEWS  = $(addprefix build/$(BUS_CHAN)/abstract/$(CHAN),.lef _ss.lib _ff.lib _tt.lib)
 BUS_RULE        = scripts/bus_windows.tcl scripts/window_rule.tcl
-ABSTRACT_RULE   = scripts/abstract_windows.tcl scripts/report_load.tcl
+ABSTRACT_RULE   = scripts/abstract_windows.tcl scripts/report_load.tcl scripts/report_files.tcl
 
 # =============================================================================
 # Partition
 # =============================================================================
 
 build/$(BUS_CHAN)/eco.inputs: build/$(ECO_CHAN)/eco.odb build/$(ECO_CHAN)/final.spef FORCE
-	$(call inputs,$@,$(filter-out FORCE,$^) $(CHAN_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/eco_load.tcl flow/bus_windows_load.tcl flow/bus_windows_chan.tcl $(BUS_RULE),$(DONT_USE))
+	$(call inputs,$@,$(filter-out FORCE,$^) $(CHAN_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(CHAN).cfg.tcl flow/eco_load.tcl flow/bus_windows_load.tcl flow/window_edits.tcl flow/bus_windows_chan.tcl $(BUS_RULE),$(DONT_USE))
 
 build/$(BUS_CHAN)/eco.odb: build/$(BUS_CHAN)/eco.inputs
 	LEVEL=$(CHAN) BUILD_DIR=build/$(BUS_CHAN) ECO_START=build/$(ECO_CHAN) \
@@ -89,7 +89,7 @@ bus-chan-views: $(BUS_CHAN_VIEWS) $(BUS_LEVELS_DIR)/$(CHAN)/abstract
 # it is timed with the 1.2 partition views.
 
 build/$(BUS_TOP)/eco.inputs: build/$(ECO_TOP)/final.def build/$(ECO_TOP)/final.spef $(BUS_CHAN_VIEWS) FORCE
-	$(call inputs,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(TOP).cfg.tcl flow/$(CHAN).cfg.tcl flow/bus_windows_start.tcl flow/eco_load.tcl flow/bus_windows_load.tcl flow/bus_windows_top.tcl $(BUS_RULE),$(DONT_USE))
+	$(call inputs,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/load_corners.tcl flow/read_lefs.tcl flow/$(TOP).cfg.tcl flow/$(CHAN).cfg.tcl flow/bus_windows_start.tcl flow/eco_load.tcl flow/bus_windows_load.tcl flow/window_edits.tcl flow/bus_windows_top.tcl $(BUS_RULE),$(DONT_USE))
 
 # The start is the routed 1.1 top on the 1.2 partition view, with the 1.1
 # top's extraction.

@@ -26,7 +26,7 @@ TOP_VIEWS        = $(addprefix $(HB)/$(TOP)/abstract/$(TOP),.lef _ss.lib _ff.lib
 
 # The top's abstract opens the partitions' M6 bus windows wherever the
 # top's own shapes leave them free. The partition's abstract is copied.
-WINDOW_SCRIPTS   := scripts/abstract_windows.tcl scripts/bus_windows.tcl scripts/window_rule.tcl scripts/report_load.tcl
+WINDOW_SCRIPTS   := scripts/abstract_windows.tcl scripts/bus_windows.tcl scripts/window_rule.tcl scripts/report_load.tcl scripts/report_files.tcl
 abstract_$(CHAN)  = cp $< $@
 abstract_$(TOP)   = LEVEL=$(TOP) VIEWS_DIR=$(HB) DB=$(HB)/$(TOP)/eco.odb LEF_IN=$< LEF_OUT=$@ \
                     $(PNR_RUN) scripts/abstract_windows.tcl > $(HANDOFF)/$(TOP)_windows.log 2>&1 \

@@ -6,14 +6,7 @@ set level    $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 
 # The routed database, under either of the names the flow has used
-proc first_present {files} {
-    foreach file $files {
-        if {[file exists $file]} {
-            return $file
-        }
-    }
-    lindex $files end
-}
+source scripts/report_files.tcl
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : [first_present [list build/$level/eco.odb build/$level/route.odb]]}]
 
 source flow/$level.cfg.tcl

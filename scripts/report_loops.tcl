@@ -6,15 +6,7 @@
 set ::env(CORNER) ss
 source flow/load.tcl
 
-# routed files, under either of the names the flow has used
-proc first_present {files} {
-    foreach file $files {
-        if {[file exists $file]} {
-            return $file
-        }
-    }
-    lindex $files end
-}
+source scripts/report_files.tcl
 set database    [expr {[info exists ::env(DB)] ? $::env(DB) : [first_present [list $build/eco.odb $build/route.odb]]}]
 set folder      [file dirname $database]
 set spef        [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : [first_present [list $folder/final_ss.spef $folder/final.spef]]}]

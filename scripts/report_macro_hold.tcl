@@ -7,15 +7,7 @@ if {![info exists ::env(CORNER)]} {
 }
 source flow/load.tcl
 
-# routed files, under either of the names the flow has used
-proc first_present {files} {
-    foreach file $files {
-        if {[file exists $file]} {
-            return $file
-        }
-    }
-    lindex $files end
-}
+source scripts/report_files.tcl
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : [first_present [list $build/eco.odb $build/route.odb]]}]
 set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set sdc_file [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : "constraints/$level.$mode.sdc"}]
