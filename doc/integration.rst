@@ -28,9 +28,8 @@ per-macro figures give, and are estimates. The ports and protocols are
 specified in the interface specification, and the floorplan, budgets and
 clock plan in the design specification. Neither is repeated here.
 
-Release 1.3 is the release in progress, and release 1.2 is the last one
-signed off at both levels (run s08). The partition of 1.3 has its sign-off
-run with the release bars (run s09), and the top's is still to be made.
+Release 1.3 (tag ``v1.3``) is signed off at both levels with the release
+bars, in run s10, ``make signoff`` from a clean checkout.
 Release 1.3 is release 1.2 with a functional ECO,
 ``restart``, on the routed 1.2 databases of run e02 (``make fix``, run
 e03). Inside the partition, the crossing's reset handshake no longer
@@ -47,7 +46,7 @@ the scheduler and takes the top's M6 supply pieces and one signal wire
 off the bus windows in the margins and channels. Outlines, pins, ports,
 clock trees, port budgets and scan chains are those of release 1.0, and
 so are the timing figures below unless a 1.3 figure is given: the 1.3
-partition gives setup +37.6 ps at SS and hold +4.3 ps at FF, and the 1.3
+partition gives setup +37.6 ps at SS and hold +3.4 ps at FF, and the 1.3
 top +39.1 ps and +9.0 ps (run e03), against +39.1, +4.3 and +9.0 ps in
 c26 and t25. The hand-off views of section 10 are written from the 1.3
 databases.

@@ -87,6 +87,8 @@ e03    chan   ECO         +37.6   0         +3.4 FF   -         0     11,502   s
 e03    top    ECO         +39.1   0         +9.0 FF   -         0     7,362    see e03, restart on e02
 s09    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s09, clean clone, release
 s09    top    sign-off    -       -         -         -         -     7,362    see s09, grid FAIL, stopped
+s10    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s10, clean clone, release
+s10    top    sign-off    +46.0   0         +5.7 FF   -         0     7,362    see s10, SIGNOFF PASS
 =====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
 
 2 Latest placement
