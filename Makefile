@@ -71,7 +71,7 @@ build/$(1)/synth.v: build/$(1)/synth.inputs
 	@grep -E 'FLOW-040|^cells|^area|^worst slack|^vt ' build/$(1)/synth/synth.log
 
 build/$(1)/floorplan.inputs: build/$(1)/synth.v $(7) FORCE
-	$$(call inputs,$$@,$$(filter-out FORCE,$$^) $(5) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/floorplan.tcl flow/$(1)_size.tcl flow/$(1)_macros.tcl flow/$(1)_pins.tcl)
+	$$(call inputs,$$@,$$(filter-out FORCE,$$^) $(5) flow/load.tcl flow/read_lefs.tcl flow/$(1).cfg.tcl flow/floorplan.tcl flow/ports_like.tcl flow/$(1)_size.tcl flow/$(1)_macros.tcl flow/$(1)_pins.tcl)
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
 	$$(call run,$(1),flow/floorplan.tcl,floorplan,^(floorplan|macros|pins):)

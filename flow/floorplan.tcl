@@ -30,19 +30,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # =============================================================================
 
 source flow/${level}_macros.tcl
-# The level's ports whose names match any of the patterns
-proc ports_like {patterns} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
+source flow/ports_like.tcl
 source flow/${level}_pins.tcl
 
 # =============================================================================

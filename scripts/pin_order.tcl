@@ -51,6 +51,7 @@ if {![llength $block_masters]} {
     }
     source flow/${level}_macros.tcl
 }
+source flow/ports_like.tcl
 source flow/${level}_pins.tcl
 
 # Partition p of the top is the p-th in name order, as the floorplan has it.
