@@ -254,10 +254,15 @@ pdn-top:        build/$(TOP)/pdn.odb
 scan-top:       build/$(TOP)/scan.odb
 place-top:      build/$(TOP)/place.odb build/$(TOP)/reports/place_summary.rpt
 
+# The releases before 1.3 are streamed to GDS unless EARLIER_GDS=no. The
+# landing check sets it, because none of its checks reads those files.
+EARLIER_GDS ?= yes
+earlier_gds  = $(if $(filter yes,$(EARLIER_GDS)),$(1))
+
 cts-chan:       build/$(CHAN)/cts.def build/$(CHAN)/reports/clock_ss.rpt build/$(CHAN)/reports/clock_ff.rpt
 cts-top:        build/$(TOP)/cts.def build/$(TOP)/reports/clock_ss.rpt build/$(TOP)/reports/clock_ff.rpt
-route-chan:     build/$(CHAN)/eco.odb build/$(CHAN)/final.spef build/$(CHAN)/final.gds
-route-top:      build/$(TOP)/eco.odb build/$(TOP)/final.spef build/$(TOP)/final.gds
+route-chan:     build/$(CHAN)/eco.odb build/$(CHAN)/final.spef $(call earlier_gds,build/$(CHAN)/final.gds)
+route-top:      build/$(TOP)/eco.odb build/$(TOP)/final.spef $(call earlier_gds,build/$(TOP)/final.gds)
 clocks-routed:  $(foreach level,$(CHAN) $(TOP),$(foreach corner,ss ff,build/$(level)/reports/clock_routed_$(corner).rpt))
 
 pictures: build/flow/pictures/$(CHAN).png build/flow/pictures/$(TOP).png

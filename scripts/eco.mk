@@ -94,7 +94,7 @@ $(ECO_VIEWS)/$(CHAN)/abstract: $(ECO_CHAN_VIEWS)
 	ln -sfn ../../$(ECO_TOP) $(ECO_LEVELS_DIR)/$(TOP)
 
 .PHONY: eco-chan eco-chan-views
-eco-chan:       build/$(ECO_CHAN)/eco.odb build/$(ECO_CHAN)/final.spef build/$(ECO_CHAN)/final.gds
+eco-chan:       build/$(ECO_CHAN)/eco.odb build/$(ECO_CHAN)/final.spef $(call earlier_gds,build/$(ECO_CHAN)/final.gds)
 eco-chan-views: $(ECO_CHAN_VIEWS) $(ECO_VIEWS)/$(CHAN)/abstract
 
 # =============================================================================
@@ -137,7 +137,7 @@ build/$(ECO_TOP)/final.gds: build/$(ECO_TOP)/gds.inputs
 	@cat build/$(ECO_TOP)/stream.log
 
 .PHONY: eco-top eco
-eco-top: build/$(ECO_TOP)/final.spef build/$(ECO_TOP)/final.gds
+eco-top: build/$(ECO_TOP)/final.spef $(call earlier_gds,build/$(ECO_TOP)/final.gds)
 eco:     eco-chan eco-chan-views eco-top
 
 # =============================================================================
@@ -149,8 +149,8 @@ eco:     eco-chan eco-chan-views eco-top
 # layout report with flat timing.
 
 ECO_LEVELS  = $(ECO_CHAN) $(ECO_TOP)
-ECO_BUILDS  = build/$(ECO_CHAN)/final.spef build/$(ECO_CHAN)/final.gds $(ECO_CHAN_VIEWS) $(ECO_VIEWS)/$(CHAN)/abstract \
-              build/$(ECO_TOP)/final.spef build/$(ECO_TOP)/final.gds
+ECO_BUILDS  = build/$(ECO_CHAN)/final.spef $(call earlier_gds,build/$(ECO_CHAN)/final.gds) $(ECO_CHAN_VIEWS) $(ECO_VIEWS)/$(CHAN)/abstract \
+              build/$(ECO_TOP)/final.spef $(call earlier_gds,build/$(ECO_TOP)/final.gds)
 
 # $(1) level folder, $(2) level, $(3) folder of the ECO's level links
 define eco_clock_rules

@@ -78,7 +78,7 @@ $(BUS_LEVELS_DIR)/$(CHAN)/abstract: $(BUS_CHAN_VIEWS)
 	ln -sfn ../../$(BUS_TOP) $(BUS_LEVELS_DIR)/$(TOP)
 
 .PHONY: bus-chan bus-chan-views
-bus-chan:       build/$(BUS_CHAN)/eco.odb build/$(BUS_CHAN)/final.spef build/$(BUS_CHAN)/final.gds
+bus-chan:       build/$(BUS_CHAN)/eco.odb build/$(BUS_CHAN)/final.spef $(call earlier_gds,build/$(BUS_CHAN)/final.gds)
 bus-chan-views: $(BUS_CHAN_VIEWS) $(BUS_LEVELS_DIR)/$(CHAN)/abstract
 
 # =============================================================================
@@ -124,7 +124,7 @@ build/$(BUS_TOP)/final.gds: build/$(BUS_TOP)/gds.inputs
 	@cat build/$(BUS_TOP)/stream.log
 
 .PHONY: bus-top bus
-bus-top: build/$(BUS_TOP)/final.spef build/$(BUS_TOP)/final.gds
+bus-top: build/$(BUS_TOP)/final.spef $(call earlier_gds,build/$(BUS_TOP)/final.gds)
 bus:     bus-chan bus-chan-views bus-top
 
 # =============================================================================
@@ -136,8 +136,8 @@ bus:     bus-chan bus-chan-views bus-top
 # check is eco-xcheck.
 
 BUS_LEVELS = $(BUS_CHAN) $(BUS_TOP)
-BUS_BUILDS = build/$(BUS_CHAN)/final.spef build/$(BUS_CHAN)/final.gds $(BUS_CHAN_VIEWS) $(BUS_LEVELS_DIR)/$(CHAN)/abstract \
-             build/$(BUS_TOP)/final.spef build/$(BUS_TOP)/final.gds
+BUS_BUILDS = build/$(BUS_CHAN)/final.spef $(call earlier_gds,build/$(BUS_CHAN)/final.gds) $(BUS_CHAN_VIEWS) $(BUS_LEVELS_DIR)/$(CHAN)/abstract \
+             build/$(BUS_TOP)/final.spef $(call earlier_gds,build/$(BUS_TOP)/final.gds)
 
 $(eval $(call eco_clock_rules,$(BUS_CHAN),$(CHAN),$(BUS_LEVELS_DIR)))
 $(eval $(call eco_clock_rules,$(BUS_TOP),$(TOP),$(BUS_LEVELS_DIR)))
