@@ -13,8 +13,9 @@ builds. It started at 11:53 and ended at 16:47 with exit 0, and
 nothing else of the project's ran beside it but a rebuild of the changed
 stages of commit afa0ecc on a copy of its build (12:45 to 13:02) and the
 report tests on that copy (13:04 to 13:10). The commits after c0a2dc4
-fold shared script pieces (afa0ecc, checked byte for byte below) and
-change documents.
+fold shared script pieces (afa0ecc, checked byte for byte below), repair
+the pin order report that the fold broke (211f379), shorten the landing
+check (b0e6cb9) and change documents.
 
 1 Build and own checks
 ======================
@@ -127,10 +128,38 @@ The lock check reads ``N/A`` in the clone, because it lies outside the
 folder that holds the locked limits; ``signoff lock`` passes in the
 working tree (169 locked files, no pending row).
 
-3 Not done
+3 Landing checks
+================
+
+The landing check on commit 5e3358b failed at its hand-off step. The fold
+of commit afa0ecc had moved ``ports_like`` into the floorplan stage, and
+the pin order report, which runs the level's pin script outside that
+stage, stopped at its first table case with "invalid command name
+ports_like". The byte-for-byte rebuild above did not run the table tests,
+so it missed this. Commit 211f379 puts the procedure in a file that both
+source. The layout outputs do not change, because the floorplan sources
+it where the procedure stood.
+
+``.ci/run`` was then run twice on clean clones with an empty HOME, alone on
+the 15-core machine. Run ci28 (commit 211f379) passed all 31 steps in 49
+minutes. Of that time, 342 s went to the early sign-off runs and 452 s to
+the unit tests, both in the foreground, and 540 s to the v1.0, 1.1 and 1.2
+GDS, which no landing check reads. Commit b0e6cb9 moves the unit tests and
+the early runs beside the flow and streams only the 1.3 GDS in CI. Run
+ci29 (commit b0e6cb9) passed all 31 steps in 34 minutes, 19:35 to 20:09.
+It is still over the 30-minute aim. The three landing checks compare as
+follows.
+
+============  ========  ===========  ===========  =========
+Run           Commit    Steps        Wall time    Result
+============  ========  ===========  ===========  =========
+stop 27       5e3358b   30 of 31     93 min       fail
+ci28          211f379   31 of 31     49 min       pass
+ci29          b0e6cb9   31 of 31     34 min       pass
+============  ========  ===========  ===========  =========
+
+4 Not done
 ==========
 
-The landing checks of this stop run on the commit that records this run,
-and their time is not measured here. The top's run took 159 minutes
-against 81 in run s08, with the same checks and -j 4; the cause was not
-looked into.
+The top's run took 159 minutes against 81 in run s08, with the same
+checks and -j 4. The cause was not looked into.
