@@ -89,7 +89,9 @@ rtl12=$root/build/eco/run_stop
 if [ -d "$rtl12/rtl" ]; then
   top_log="$out/top_1.2.log"
   WORK="$out/top_1.2" RTL_ROOT="$rtl12" "$root/tests/top/run.sh" > "$top_log" 2>&1
-  listed="back_0x300 back_32 back_4 back_5 rerun_head reset_head start_0x80000001 start_0xfffffffc"
+  # held_reset fails as well, because the register port of 1.2 is the one
+  # of 1.3 (see below).
+  listed="back_0x300 back_32 back_4 back_5 held_reset rerun_head reset_head start_0x80000001 start_0xfffffffc"
   failing=$(grep -E '^[a-z0-9_]+: [0-9]+ passed, [1-9][0-9]* failed$' "$top_log" | cut -d: -f1 | sort | xargs)
   if [ "$failing" = "$listed" ] && grep -q 'bm_error on 105 of 105 words' "$top_log"; then
     echo "MISS  first block of a run on the 1.2 RTL fails as listed: $(grep -m1 'bm_error on 105 of 105 words' "$top_log" | sed 's/^ *//')"
@@ -110,6 +112,33 @@ if [ -d "$rtl12/rtl" ]; then
   fi
 else
   echo "FAIL  no 1.2 sources at $rtl12 (make eco-sources)"
+  failed=$((failed + 1))
+fi
+
+# Release 1.4 mends the register port across a short core reset. On the
+# 1.3 RTL a write acknowledged just before the reset is served again once
+# the reset ends, with cfg_req still held. held_reset must fail there with
+# the write undone by the reset back in METRIC_SHIFT, a cfg_ack that rises
+# after cfg_req has fallen and a next write lost to that acknowledge. Every
+# other run must pass.
+rtl13=$root/build/eco/restart
+if [ -d "$rtl13/rtl" ]; then
+  top_log="$out/top_1.3.log"
+  held_log="$out/top_1.3/held_reset.log"
+  WORK="$out/top_1.3" RTL_ROOT="$rtl13" "$root/tests/top/run.sh" > "$top_log" 2>&1
+  failing=$(grep -E '^[a-z0-9_]+: [0-9]+ passed, [1-9][0-9]* failed$' "$top_log" | cut -d: -f1 | sort | xargs)
+  rewrite='METRIC_SHIFT after the reset: read 00000003, expected 00000001'
+  late_ack='cfg_ack rose with cfg_req 0'
+  lost='ERASE_THRESH after the next write: read 00000002, expected 00000004'
+  if [ "$failing" = "held_reset" ] && grep -q "$rewrite" "$held_log" && grep -q "$late_ack" "$held_log" \
+     && grep -q "$lost" "$held_log"; then
+    echo "MISS  acknowledged write across a core reset on the 1.3 RTL fails as listed: $(grep -m1 "$late_ack" "$held_log")"
+  else
+    echo "FAIL  acknowledged write across a core reset on the 1.3 RTL: failing cases '$failing', listed 'held_reset' ($top_log)"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL  no 1.3 sources at $rtl13 (make fix-sources)"
   failed=$((failed + 1))
 fi
 

@@ -69,5 +69,9 @@ for start in back_3 back_4 back_5 back_32 back_0x300 start_0x7ffffff0 start_0x80
              start_0x80000001 start_0xfffffffc start_0xfffffffd; do
   run $start +case=$cases/$start +stall=30
 done
+
+# Register access across a short core reset
+run held_reset +case=$cases/clean +stall=30 +held_reset
+run held_unseen +case=$cases/clean +stall=30 +held_unseen
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -314,6 +314,247 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // Register access across a short core reset
+  // --------------------------------------------------------------------------
+
+  integer reg_edges = 0;
+  integer edge_assert = -1;
+  integer edge_release = 0;
+  integer edge_drop = 0;
+  reg     watch = 1'b0;
+  reg     ack_falling = 1'b0;
+  reg     ack_fell = 1'b0;
+  integer idle_bad = 0;
+  integer reset_bad = 0;
+  string  idle_note;
+  string  reset_note;
+
+  always @(posedge reg_clk)
+    reg_edges = reg_edges + 1;
+
+  always @(negedge core_rst_n) begin
+    edge_assert = reg_edges;
+    ack_fell = 1'b0;
+  end
+
+  always @(posedge core_rst_n)
+    edge_release = reg_edges;
+
+  // cfg_ack of a normal handshake stays 1 after cfg_req falls until the
+  // port has seen the fall, so it is allowed until it is first seen low.
+  always @(negedge cfg_req) begin
+    ack_falling = cfg_ack;
+    edge_drop = reg_edges;
+  end
+
+  task automatic note_idle(input string what);
+    if (idle_bad == 0)
+      idle_note = $sformatf("%s with cfg_req 0, reg edge %0d after cfg_req fell (%0t ps)",
+                            what, reg_edges - edge_drop, $time);
+    idle_bad = idle_bad + 1;
+  endtask
+
+  task automatic note_reset(input string what);
+    if (reset_bad == 0)
+      reset_note = $sformatf("%s, reg edge %0d after core_rst_n fell (%0t ps)",
+                             what, reg_edges - edge_assert, $time);
+    reset_bad = reset_bad + 1;
+  endtask
+
+  always @(posedge cfg_ack) begin
+    if (watch && !cfg_req)
+      note_idle("cfg_ack rose");
+    if (watch && !core_rst_n)
+      note_reset("cfg_ack rose with core_rst_n held");
+  end
+
+  // Sample halfway between the port's edge and the host's line changes
+  always @(posedge reg_clk) begin
+    #50;
+    if (watch) begin
+      if (!cfg_ack)
+        ack_falling = 1'b0;
+      if (cfg_ack && !cfg_req && !ack_falling)
+        note_idle("cfg_ack 1");
+      if (edge_assert >= 0 && reg_edges - edge_assert <= 3 && !cfg_ack)
+        ack_fell = 1'b1;
+      if (edge_assert >= 0 && reg_edges - edge_assert == 3 && !ack_fell)
+        note_reset("cfg_ack still 1");
+      if (ack_fell && !core_rst_n && cfg_ack)
+        note_reset("cfg_ack 1 again with core_rst_n held");
+    end
+  end
+
+  task automatic watch_start;
+    edge_assert = -1;
+    idle_bad = 0;
+    reset_bad = 0;
+    watch = 1'b1;
+  endtask
+
+  task automatic watch_end(input string name);
+    watch = 1'b0;
+    check(idle_bad == 0, {name, ": ", idle_note});
+    check(reset_bad == 0, {name, ": ", reset_note});
+  endtask
+
+  task automatic core_pulse(input integer core_cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (core_cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // The host samples cfg_ack 100 ps after each reg edge and changes its
+  // lines there. The deadline is taken after the wait, because the release
+  // edge is noted by the monitor only once the caller has yielded.
+  task automatic complete_access(input string name, input integer edge_req);
+    integer deadline;
+    integer waited;
+    waited = 0;
+    while (!cfg_ack && waited < 100) begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end
+    deadline = (edge_req + 8 > edge_release + 12) ? edge_req + 8 : edge_release + 12;
+    check(cfg_ack && reg_edges <= deadline,
+          !cfg_ack ? $sformatf("%s: no cfg_ack within 100 reg cycles of cfg_req", name) :
+          $sformatf("%s: cfg_ack seen %0d reg edges after cfg_req rose and %0d after core_rst_n rose, due by %0d after cfg_req",
+                    name, reg_edges - edge_req, reg_edges - edge_release, deadline - edge_req));
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_wdata = 32'd0;
+    waited = 0;
+    while (cfg_ack && waited < 8) begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end
+    check(!cfg_ack, $sformatf("%s: cfg_ack still 1 8 reg edges after cfg_req fell", name));
+  endtask
+
+  // A write acknowledged just before the reset, with cfg_req held H reg
+  // edges past its release, then a write raised gap edges after the drop
+  task automatic held_seen(input integer core_cycles, input integer hold, input integer gap);
+    string  name;
+    integer waited;
+    integer edge_req;
+    integer again;
+    name = $sformatf("held_reset reset %0d core cycles, H %0d, gap %0d", core_cycles, hold, gap);
+    watch_start();
+
+    // Write 3 to METRIC_SHIFT up to its acknowledge
+    @(posedge reg_clk);
+    #100;
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = 8'h03;
+    cfg_wdata = 32'd3;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end while (!cfg_ack && waited < 100);
+    if (!cfg_ack)
+      $fatal(1, "%s: no acknowledge of the first write", name);
+
+    // Core reset, then cfg_req held for H edges
+    core_pulse(core_cycles);
+    again = 0;
+    for (integer count = 1; count <= hold; count = count + 1) begin
+      @(posedge reg_clk);
+      #100;
+      if (ack_fell && cfg_ack && again == 0)
+        again = count;
+    end
+    check(again == 0, $sformatf("%s: cfg_ack 1 again for the acknowledged write, reg edge %0d after core_rst_n rose",
+                                name, again));
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_wdata = 32'd0;
+
+    // Next access, write 4 to ERASE_THRESH. A host must not raise cfg_req
+    // while it sees cfg_ack at 1, so a repeated acknowledge still up at the
+    // end of the gap is waited out first.
+    repeat (gap) @(posedge reg_clk);
+    #100;
+    waited = 0;
+    while (cfg_ack && waited < 8) begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = 8'h05;
+    cfg_wdata = 32'd4;
+    edge_req = reg_edges;
+    complete_access(name, edge_req);
+    watch_end(name);
+
+    reg_expect(8'h05, 32'd4, {name, ": ERASE_THRESH after the next write"});
+    reg_expect(8'h03, 32'd1, {name, ": METRIC_SHIFT after the reset"});
+  endtask
+
+  // A write whose acknowledge has not been seen when the reset comes, the
+  // reset asserted delay edges after cfg_req rose. Returns 0 when the
+  // acknowledge came first.
+  task automatic held_unseen(input integer core_cycles, input integer delay, output bit made);
+    string  name;
+    integer edge_req;
+    name = $sformatf("held_unseen reset %0d core cycles, %0d reg edges after cfg_req", core_cycles, delay);
+    watch_start();
+
+    @(posedge reg_clk);
+    #100;
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = 8'h03;
+    cfg_wdata = 32'd3;
+    edge_req = reg_edges;
+    made = 1'b1;
+    repeat (delay) begin
+      @(posedge reg_clk);
+      #100;
+      if (cfg_ack)
+        made = 1'b0;
+    end
+    if (made)
+      core_pulse(core_cycles);
+    complete_access(name, edge_req);
+    watch_end(name);
+    if (made)
+      reg_expect(8'h03, 32'd3, {name, ": METRIC_SHIFT written after the reset"});
+  endtask
+
+  task automatic held_checks;
+    integer cases;
+    bit     made;
+    cases = 0;
+    if ($test$plusargs("held_reset"))
+      for (integer core_cycles = 3; core_cycles <= 15; core_cycles = core_cycles + 1)
+        for (integer hold = 1; hold <= 12; hold = hold + 1)
+          for (integer gap = 1; gap <= 2; gap = gap + 1) begin
+            held_seen(core_cycles, hold, gap);
+            cases = cases + 1;
+          end
+    if ($test$plusargs("held_unseen")) begin
+      for (integer core_cycles = 3; core_cycles <= 15; core_cycles = core_cycles + 1) begin
+        made = 1'b1;
+        for (integer delay = 1; made && delay <= 10; delay = delay + 1) begin
+          held_unseen(core_cycles, delay, made);
+          if (made)
+            cases = cases + 1;
+        end
+      end
+      check(cases > 0, "held_unseen: no reset came before the acknowledge");
+    end
+    $display("%0d cases", cases);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Scenario
   // --------------------------------------------------------------------------
 
@@ -344,6 +585,12 @@ module tb_top;
     repeat (3) @(posedge reg_clk);
     released = 1'b1;
     check(bm_valid === 1'b0 && cfg_ack === 1'b0, "ports idle after reset");
+
+    if ($test$plusargs("held_reset") || $test$plusargs("held_unseen")) begin
+      held_checks();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     register_checks();
     if ($test$plusargs("resets"))
