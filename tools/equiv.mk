@@ -66,6 +66,16 @@ EQUIV_REF_sova_top_$(FIX)        = $(EQUIV_REF_sova_top)
 EQUIV_MACROS_sova_top_$(FIX)     = $(EQUIV_MACROS_sova_top)
 EQUIV_LIBS_sova_top_$(FIX)       = $(EQUIV_LIBS_sova_top)
 
+# The release 1.4 ECO's top against the RTL patched for it
+EQUIV_MODULE_sova_top_$(HELD)    = sova_top
+EQUIV_NETLIST_sova_top_$(HELD)  ?= build/sova_top_$(HELD)/final.v
+EQUIV_HINTS_sova_top_$(HELD)    ?= build/sova_top_$(HELD)/synth/stages
+EQUIV_CLOCKS_sova_top_$(HELD)    = $(EQUIV_CLOCKS_sova_top)
+EQUIV_RTL_sova_top_$(HELD)       = $(HELD_TOP_RTL)
+EQUIV_REF_sova_top_$(HELD)       = $(EQUIV_REF_sova_top)
+EQUIV_MACROS_sova_top_$(HELD)    = $(EQUIV_MACROS_sova_top)
+EQUIV_LIBS_sova_top_$(HELD)      = $(EQUIV_LIBS_sova_top)
+
 equiv_module = $(or $(EQUIV_MODULE_$(1)),$(1))
 
 # =============================================================================
@@ -152,4 +162,16 @@ test-equiv-fix-sova_chan test-equiv-fix-sova_top: test-equiv-fix-%: build/%_$(BU
 
 test-equiv-fix: test-equiv-fix-sova_chan test-equiv-fix-sova_top
 
-.PHONY: equiv-chan equiv-top equiv-eco-chan equiv-bus-chan equiv-bus-top equiv-fix-chan equiv-fix-top test-equiv test-equiv-eco test-equiv-fix
+equiv-held-top: build/sova_top_$(HELD)/final.v
+	$(call equiv_job,sova_top_$(HELD),$(EQUIV_ROOT)/sova_top_$(HELD))
+	$(call equiv_run,$(EQUIV_ROOT)/sova_top_$(HELD))
+
+# The 1.3 top against the RTL patched for 1.4 must end in exit 1.
+test-equiv-held: build/sova_top_$(FIX)/final.v
+	$(call equiv_job,sova_top_$(HELD),$(EQUIV_ROOT)/held_v13,--netlist build/sova_top_$(FIX)/final.v)
+	( $(call equiv_run,$(EQUIV_ROOT)/held_v13) ); \
+	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-held: pass, 1.3 differs from the RTL patched for 1.4"; \
+	else echo "test-equiv-held: FAIL, exit $$status on the 1.3 netlist"; exit 1; fi
+
+.PHONY: equiv-chan equiv-top equiv-eco-chan equiv-bus-chan equiv-bus-top equiv-fix-chan equiv-fix-top equiv-held-top \
+        test-equiv test-equiv-eco test-equiv-fix test-equiv-held
