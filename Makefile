@@ -8,6 +8,7 @@
 ECO ?= run_stop
 BUS ?= bus_windows
 FIX ?= restart
+HELD ?= held_access
 include tools/tools.mk
 
 SHELL        := /bin/bash
@@ -297,20 +298,20 @@ test-model:
 
 # The partition, crossing and top unit tests run on the RTL of the
 # release, patched for its ECOs.
-test-xing: fix-sources
-	$(MAKE) -C tests/xing all RTL_ROOT=$(abspath $(FIX_SRC))
+test-xing: held-sources
+	$(MAKE) -C tests/xing all RTL_ROOT=$(abspath $(HELD_SRC))
 
 test-engine:
 	tests/engine/run.sh
 
-test-chan: fix-sources
-	CHAN_SOURCES="$(foreach dir,chan lib mem,$(abspath $(FIX_SRC))/rtl/$(dir)/*.v) $(abspath tests/models/icg_cell.v)" tests/chan/run.sh
+test-chan: held-sources
+	CHAN_SOURCES="$(foreach dir,chan lib mem,$(abspath $(HELD_SRC))/rtl/$(dir)/*.v) $(abspath tests/models/icg_cell.v)" tests/chan/run.sh
 
 test-ecc:
 	tests/ecc/run.sh
 
-test-top: fix-sources
-	RTL_ROOT=$(abspath $(FIX_SRC)) tests/top/run.sh
+test-top: held-sources
+	RTL_ROOT=$(abspath $(HELD_SRC)) tests/top/run.sh
 
 cases:
 	python3 model/gen_cases.py
@@ -336,7 +337,7 @@ test-scan: build/$(CHAN)/place.odb build/$(TOP)/place.odb
 test-xcheck:
 	tests/xcheck/run.sh
 
-test-misses: eco-sources fix-sources
+test-misses: eco-sources fix-sources held-sources
 	tests/misses/run.sh
 
 .PHONY: test-scan test-xcheck test-misses
@@ -345,15 +346,17 @@ include scripts/tables.mk
 include scripts/eco.mk
 include scripts/eco_bus.mk
 include scripts/eco_restart.mk
+include scripts/eco_held.mk
 include scripts/handoff.mk
 
 # =============================================================================
 # Sign-off
 # =============================================================================
 
-# Every level to GDS, then the 1.1 ECO, the 1.2 metal ECO on it and the
-# 1.3 ECO on that at both levels, every own check on the 1.3 databases and
-# the sign-off command on both 1.3 configurations, the partition first. A
+# Every level to GDS, then the 1.1 ECO, the 1.2 metal ECO on it, the 1.3
+# ECO on that at both levels and the 1.4 ECO on the 1.3 top, every own
+# check on the 1.4 databases and the sign-off command on the 1.3
+# partition's configuration and the 1.4 top's, the partition first. A
 # listed miss fails here, and the target fails when any step does, after
 # all of them have run. A release passes SIGNOFF_FLAGS=--release, which
 # compares the figures with runs/signoff.csv, so a change that moves them
@@ -363,10 +366,11 @@ include scripts/handoff.mk
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS   = $(CHAN)_$(FIX) $(TOP)_$(FIX)
-SIGNOFF_EARLIER = $(CHAN) $(TOP) $(CHAN)_$(ECO) $(TOP)_$(ECO) $(CHAN)_$(BUS) $(TOP)_$(BUS)
+SIGNOFF_RUNS   = $(CHAN)_$(FIX) $(TOP)_$(HELD)
+SIGNOFF_EARLIER = $(CHAN) $(TOP) $(CHAN)_$(ECO) $(TOP)_$(ECO) $(CHAN)_$(BUS) $(TOP)_$(BUS) $(TOP)_$(FIX)
 
-SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-fix test-reports test-report-loops test-bus-rule test-handoff fix-checks
+SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-fix test-equiv-held test-reports test-report-loops test-bus-rule \
+                 test-handoff held-checks
 
 .PHONY: signoff signoff-checks $(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS))
 
@@ -374,10 +378,10 @@ signoff:
 	$(MAKE) -k STRICT=1 signoff-checks $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # The hand-off's manifests name the run, signoff unless RUN_NAME is given.
-signoff-checks: all eco bus fix
+signoff-checks: all eco bus fix held
 	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS) RUN_NAME=$(or $(RUN_NAME),signoff)
 
-$(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS)): signoff-run-%: all eco bus fix
+$(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS)): signoff-run-%: all eco bus fix held
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
 	tail -1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'

@@ -105,7 +105,15 @@ set index 0
 set dead_candidates {}
 foreach cell $patch_cells {
     lassign $cell name master pins
-    set inst [odb::dbInst_create $block [$db findMaster $master] "${eco_name}_cell$index"]
+    set library_cell [$db findMaster $master]
+
+    # A new register keeps the netlist's name, by which the crossing and
+    # equivalence checks know it.
+    set inst_name "${eco_name}_cell$index"
+    if {[$library_cell isSequential]} {
+        set inst_name $name
+    }
+    set inst [odb::dbInst_create $block $library_cell $inst_name]
     incr index
     foreach {pin net_name} $pins {
         set iterm [$inst findITerm $pin]

@@ -12,18 +12,27 @@ FIX_LEVELS_DIR   = build/eco/$(FIX)_levels
 FIX_CHAN_RTL     = $(addprefix $(FIX_SRC)/,$(CHAN_RTL))
 FIX_TOP_RTL      = $(addprefix $(FIX_SRC)/,$(TOP_RTL))
 FIX_CHAN_VIEWS   = $(addprefix build/$(FIX_CHAN)/abstract/$(CHAN),.lef _ss.lib _ff.lib _tt.lib)
-FIX_PATCHES      = $(shell base=$(FIX); while [ -n "$$base" ]; do ls eco/$$base/*.patch eco/$$base/base 2>/dev/null; \
-                     base=$$(cat eco/$$base/base 2>/dev/null); done)
 
 # =============================================================================
 # Patched sources
 # =============================================================================
+# An ECO's patches come after those of the earlier ECOs that its base file
+# names. $(1) ECO, $(2) folder of the patched copy
 
-$(FIX_SRC).inputs: FORCE
-	$(call inputs,$@,$(sort $(shell find rtl tb -type f)) designs/$(CHAN).json design.json $(FIX_PATCHES) scripts/eco_sources.py)
+eco_patches = $(shell base=$(1); while [ -n "$$base" ]; do ls eco/$$base/*.patch eco/$$base/base 2>/dev/null; \
+                base=$$(cat eco/$$base/base 2>/dev/null); done)
 
-$(FIX_SRC)/designs/$(CHAN).json: $(FIX_SRC).inputs
-	python3 scripts/eco_sources.py --eco $(FIX) --out $(FIX_SRC)
+define eco_source_rules
+
+$(2).inputs: FORCE
+	$$(call inputs,$$@,$$(sort $$(shell find rtl tb -type f)) designs/$(CHAN).json design.json $(call eco_patches,$(1)) scripts/eco_sources.py)
+
+$(2)/designs/$(CHAN).json: $(2).inputs
+	python3 scripts/eco_sources.py --eco $(1) --out $(2)
+
+endef
+
+$(eval $(call eco_source_rules,$(FIX),$(FIX_SRC)))
 
 .PHONY: fix-sources
 fix-sources: $(FIX_SRC)/designs/$(CHAN).json
@@ -32,11 +41,11 @@ fix-sources: $(FIX_SRC)/designs/$(CHAN).json
 # Synthesis of the patched RTL
 # =============================================================================
 # $(1) level folder, $(2) level, $(3) RTL, $(4) SDC, $(5) parameters,
-# $(6) macros, $(7) black boxes
+# $(6) macros, $(7) black boxes, $(8) patched sources
 
 define fix_synth_rules
 
-build/$(1)/synth.inputs: $(FIX_SRC)/designs/$(CHAN).json FORCE
+build/$(1)/synth.inputs: $(8) FORCE
 	$$(call inputs,$$@,$(3) $(4) tools/synth.tcl,$(5) $(6) $(7) $$(SYNTH_EFFORT) $$(DONT_USE))
 
 build/$(1)/synth.v: build/$(1)/synth.inputs
@@ -49,8 +58,8 @@ build/$(1)/synth.v: build/$(1)/synth.inputs
 
 endef
 
-$(eval $(call fix_synth_rules,$(FIX_CHAN),$(CHAN),$(FIX_CHAN_RTL),$(CHAN_SDC),$(CHAN_PARAMETERS),$(CHAN_MACROS),))
-$(eval $(call fix_synth_rules,$(FIX_TOP),$(TOP),$(FIX_TOP_RTL),$(TOP_SDC),$(TOP_PARAMETERS),$(TOP_MACROS),$(CHAN)))
+$(eval $(call fix_synth_rules,$(FIX_CHAN),$(CHAN),$(FIX_CHAN_RTL),$(CHAN_SDC),$(CHAN_PARAMETERS),$(CHAN_MACROS),,$(FIX_SRC)/designs/$(CHAN).json))
+$(eval $(call fix_synth_rules,$(FIX_TOP),$(TOP),$(FIX_TOP_RTL),$(TOP_SDC),$(TOP_PARAMETERS),$(TOP_MACROS),$(CHAN),$(FIX_SRC)/designs/$(CHAN).json))
 
 # =============================================================================
 # Extraction and GDS of a patched level
@@ -140,7 +149,7 @@ $(eval $(call fix_final_rules,$(FIX_TOP),$(TOP),$(TOP_SDC),$(FIX_TOP_VIEWS),$(FI
 build/$(FIX_TOP)/final.spef: $(FIX_LEVELS_DIR)/$(CHAN)/abstract
 
 .PHONY: fix-top fix
-fix-top: build/$(FIX_TOP)/final.spef build/$(FIX_TOP)/final.gds
+fix-top: build/$(FIX_TOP)/final.spef $(call earlier_gds,build/$(FIX_TOP)/final.gds)
 fix:     fix-chan fix-chan-views fix-top
 
 # =============================================================================
@@ -152,7 +161,7 @@ fix:     fix-chan fix-chan-views fix-top
 
 FIX_LEVELS = $(FIX_CHAN) $(FIX_TOP)
 FIX_BUILDS = build/$(FIX_CHAN)/final.spef build/$(FIX_CHAN)/final.gds $(FIX_CHAN_VIEWS) $(FIX_LEVELS_DIR)/$(CHAN)/abstract \
-             build/$(FIX_TOP)/final.spef build/$(FIX_TOP)/final.gds
+             build/$(FIX_TOP)/final.spef $(call earlier_gds,build/$(FIX_TOP)/final.gds)
 
 $(eval $(call eco_clock_rules,$(FIX_CHAN),$(CHAN),$(FIX_LEVELS_DIR)))
 $(eval $(call eco_clock_rules,$(FIX_TOP),$(TOP),$(FIX_LEVELS_DIR)))

@@ -3,11 +3,14 @@
 # =============================================================================
 
 # REPORT_SUFFIX names the level folders of an ECO (build/sova_chan_run_stop
-# with _run_stop), whose reports go there.
+# with _run_stop), whose reports go there. CHAN_REPORT_SUFFIX names the
+# partition's, for an ECO that leaves the partition as it was.
 REPORT_LEVELS  := sova_chan sova_top
 REPORT_SUFFIX  ?=
+CHAN_REPORT_SUFFIX ?= $(REPORT_SUFFIX)
+level_suffix   = $(if $(filter sova_top,$(1)),$(REPORT_SUFFIX),$(CHAN_REPORT_SUFFIX))
 routed         = $(firstword $(wildcard $(1)) $(lastword $(1)))
-CHAN_REPORT_DB ?= $(call routed,build/sova_chan$(REPORT_SUFFIX)/eco.odb build/sova_chan$(REPORT_SUFFIX)/route.odb)
+CHAN_REPORT_DB ?= $(call routed,build/sova_chan$(CHAN_REPORT_SUFFIX)/eco.odb build/sova_chan$(CHAN_REPORT_SUFFIX)/route.odb)
 TOP_REPORT_DB  ?= $(call routed,build/sova_top$(REPORT_SUFFIX)/eco.odb build/sova_top$(REPORT_SUFFIX)/route.odb)
 report_db       = $(if $(filter sova_top,$(1)),$(TOP_REPORT_DB),$(CHAN_REPORT_DB))
 
@@ -27,11 +30,11 @@ open_item = { [ -z "$(STRICT)" ] && grep -q '^$(1) ' signoff/pending && echo "OP
 # $(call report,LEVEL,script,report name,environment)
 # The report is kept only when every rule passes.
 define report
-	@mkdir -p build/$(1)$(REPORT_SUFFIX)/reports
-	LEVEL=$(1) DB=$(call report_db,$(1)) $(4) $(PNR_RUN) scripts/$(2) > build/$(1)$(REPORT_SUFFIX)/reports/$(3).log 2>&1; \
-	status=$$?; grep -vE '^(read |wrote |generated-by|\[INFO|\[WARNING|Warning)' build/$(1)$(REPORT_SUFFIX)/reports/$(3).log > build/$(1)$(REPORT_SUFFIX)/reports/$(3).new; \
-	grep -E '^(pass|FAIL) |  (pass|FAIL)$$| report' build/$(1)$(REPORT_SUFFIX)/reports/$(3).new; \
-	if [ $$status -eq 0 ]; then mv build/$(1)$(REPORT_SUFFIX)/reports/$(3).new build/$(1)$(REPORT_SUFFIX)/reports/$(3).rpt; else $(call open_item,report_$(3)_$(1)); fi
+	@mkdir -p build/$(1)$(call level_suffix,$(1))/reports
+	LEVEL=$(1) DB=$(call report_db,$(1)) $(4) $(PNR_RUN) scripts/$(2) > build/$(1)$(call level_suffix,$(1))/reports/$(3).log 2>&1; \
+	status=$$?; grep -vE '^(read |wrote |generated-by|\[INFO|\[WARNING|Warning)' build/$(1)$(call level_suffix,$(1))/reports/$(3).log > build/$(1)$(call level_suffix,$(1))/reports/$(3).new; \
+	grep -E '^(pass|FAIL) |  (pass|FAIL)$$| report' build/$(1)$(call level_suffix,$(1))/reports/$(3).new; \
+	if [ $$status -eq 0 ]; then mv build/$(1)$(call level_suffix,$(1))/reports/$(3).new build/$(1)$(call level_suffix,$(1))/reports/$(3).rpt; else $(call open_item,report_$(3)_$(1)); fi
 endef
 
 # =============================================================================
@@ -101,8 +104,8 @@ REPORT_DEV      := build/reportsdev
 FLAT_RUN        ?= $(PNR_RUN)
 
 FLAT_DIR        = $(if $(FLAT_DEV),$(REPORT_DEV)/flat,build/flat$(REPORT_SUFFIX))
-flat_spef       = $(if $(FLAT_DEV),$(REPORT_DEV)/$(1)_$(2).spef,$(call routed,build/$(1)$(REPORT_SUFFIX)/final_$(2).spef build/$(1)$(REPORT_SUFFIX)/final.spef))
-flat_netlists   = $(if $(FLAT_DEV),FLAT_TOP_NETLIST=$(REPORT_DEV)/sova_top_ss/sova_top.v FLAT_CHAN_NETLIST=$(REPORT_DEV)/sova_chan_ss/sova_chan.v,$(if $(REPORT_SUFFIX),FLAT_TOP_NETLIST=build/sova_top$(REPORT_SUFFIX)/final.v FLAT_CHAN_NETLIST=build/sova_chan$(REPORT_SUFFIX)/final.v))
+flat_spef       = $(if $(FLAT_DEV),$(REPORT_DEV)/$(1)_$(2).spef,$(call routed,build/$(1)$(call level_suffix,$(1))/final_$(2).spef build/$(1)$(call level_suffix,$(1))/final.spef))
+flat_netlists   = $(if $(FLAT_DEV),FLAT_TOP_NETLIST=$(REPORT_DEV)/sova_top_ss/sova_top.v FLAT_CHAN_NETLIST=$(REPORT_DEV)/sova_chan_ss/sova_chan.v,$(if $(REPORT_SUFFIX),FLAT_TOP_NETLIST=build/sova_top$(REPORT_SUFFIX)/final.v FLAT_CHAN_NETLIST=build/sova_chan$(CHAN_REPORT_SUFFIX)/final.v))
 
 report-flat: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(mode)_$(corner).rpt))
 
