@@ -430,8 +430,10 @@ the ports are given in section 1.2 of the interface specification.
 Reset           Clock      Release path                             Clears
 ==============  =========  =======================================  ==============================
 core_rst_n      core_clk   synchronizer, then three register        every core register,
-                           stages to the top and every partition    both halves of every crossing,
-                           (``core_rst``, active high)              the register port
+                           stages to the top and every partition    both halves of every crossing
+                           (``core_rst``, active high)
+                reg_clk    synchronizer into the register port      ``cfg_ack``, ``cfg_rdata`` and
+                                                                    the request to the core side
 reg_rst_n       reg_clk    synchronizer                             the reg-side handshake
 rx_rst_n(p)     rx_clk(p)  partition p's synchronizer, then the     partition p's crossing,
                            crossing's reset handshake               ``smp(p)_ready`` at once

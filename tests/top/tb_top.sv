@@ -398,6 +398,13 @@ module tb_top;
     check(reset_bad == 0, {name, ": ", reset_note});
   endtask
 
+  task automatic raise_write(input [7:0] addr, input [31:0] data);
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = addr;
+    cfg_wdata = data;
+  endtask
+
   task automatic core_pulse(input integer core_cycles);
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -447,10 +454,7 @@ module tb_top;
     // Write 3 to METRIC_SHIFT up to its acknowledge
     @(posedge reg_clk);
     #100;
-    cfg_req = 1'b1;
-    cfg_we = 1'b1;
-    cfg_addr = 8'h03;
-    cfg_wdata = 32'd3;
+    raise_write(8'h03, 32'd3);
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -486,10 +490,7 @@ module tb_top;
       #100;
       waited = waited + 1;
     end
-    cfg_req = 1'b1;
-    cfg_we = 1'b1;
-    cfg_addr = 8'h05;
-    cfg_wdata = 32'd4;
+    raise_write(8'h05, 32'd4);
     edge_req = reg_edges;
     complete_access(name, edge_req);
     watch_end(name);
@@ -509,10 +510,7 @@ module tb_top;
 
     @(posedge reg_clk);
     #100;
-    cfg_req = 1'b1;
-    cfg_we = 1'b1;
-    cfg_addr = 8'h03;
-    cfg_wdata = 32'd3;
+    raise_write(8'h03, 32'd3);
     edge_req = reg_edges;
     made = 1'b1;
     repeat (delay) begin
