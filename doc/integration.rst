@@ -28,9 +28,15 @@ per-macro figures give, and are estimates. The ports and protocols are
 specified in the interface specification, and the floorplan, budgets and
 clock plan in the design specification. Neither is repeated here.
 
-Release 1.3 (tag ``v1.3``) is signed off at both levels with the release
-bars, in run s10, ``make signoff`` from a clean checkout.
-Release 1.3 is release 1.2 with a functional ECO,
+Release 1.4 is release 1.3 with a functional ECO, ``held_access``, on the
+routed 1.3 top of run e03 (``make held``, run e04). The register port
+keeps track of an access across a core reset (interface specification,
+section 1.2), with 35 gates added and 12 removed at the top, among them
+a second reset synchronizer on ``reg_clk``. No other cell moved, and the
+partition of 1.4 is the 1.3 partition. Release 1.3 (tag ``v1.3``) was
+signed off at both levels with the release bars in run s10, ``make
+signoff`` from a clean checkout. Release 1.3 is release 1.2 with a
+functional ECO,
 ``restart``, on the routed 1.2 databases of run e02 (``make fix``, run
 e03). Inside the partition, the crossing's reset handshake no longer
 depends on the order in which its synchronizers resolve (finding R26),
@@ -45,11 +51,11 @@ of runs c26 and t25 (``make eco``, run e01), which fixes finding R24 in
 the scheduler and takes the top's M6 supply pieces and one signal wire
 off the bus windows in the margins and channels. Outlines, pins, ports,
 clock trees, port budgets and scan chains are those of release 1.0, and
-so are the timing figures below unless a 1.3 figure is given: the 1.3
+so are the timing figures below unless a later figure is given: the 1.3
 partition gives setup +37.6 ps at SS and hold +3.4 ps at FF, and the 1.3
-top +39.1 ps and +9.0 ps (run e03), against +39.1, +4.3 and +9.0 ps in
-c26 and t25. The hand-off views of section 10 are written from the 1.3
-databases.
+and 1.4 tops +39.1 ps and +9.0 ps (runs e03 and e04), against +39.1, +4.3
+and +9.0 ps in c26 and t25. The hand-off views of section 10 are written
+from the 1.3 partition and the 1.4 top.
 
 1 Outline
 =========
@@ -653,7 +659,7 @@ as well, which gives the partitions' register files the same derate.
 The hand-off target ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/``, where LEVEL is ``sova_chan`` or ``sova_top``, and
 each file takes the level's name. A manifest in each folder names the run
-of the routed databases (e03 for release 1.3) and the checksum of every
+of the routed databases (e03 and e04 for release 1.4) and the checksum of every
 file. The
 views are listed in the following table with the data each rests on.
 
@@ -772,9 +778,12 @@ release 1.1, whose partition bench runs it. ``make test-misses`` still
 shows it on the frozen RTL of release 1.0. Findings R25 (the first block
 of a run erased after a run that ended further on) and R26 (a unit offered
 after an rx reset when the cleared full toggle crosses before the rx
-request) are fixed in release 1.3. The top and crossing unit tests run
-their cases on the RTL of 1.3, and ``make test-misses`` shows them failing
-on the RTL of 1.2.
+request) are fixed in release 1.3. A register access acknowledged just
+before a short core reset, and held past it, was served again and could
+take the host's next access, which is fixed in release 1.4. The top and
+crossing unit tests run their cases on the RTL of 1.4, and ``make
+test-misses`` shows R25 and R26 failing on the RTL of 1.2 and the held
+access on the RTL of 1.3.
 
 Some checks passed on part of the layout only, as listed in the following
 table. The chip's own checks must cover the rest.

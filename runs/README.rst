@@ -89,6 +89,7 @@ s09    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   s
 s09    top    sign-off    -       -         -         -         -     7,362    see s09, grid FAIL, stopped
 s10    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s10, clean clone, release
 s10    top    sign-off    +46.0   0         +5.7 FF   -         0     7,362    see s10, SIGNOFF PASS
+e04    top    ECO         +39.1   0         +9.0 FF   -         0     7,364    see e04, held_access on e03
 =====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
 
 2 Latest placement
