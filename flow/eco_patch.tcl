@@ -218,9 +218,9 @@ while {[llength $dead_candidates]} {
 # Placement
 # =============================================================================
 
-# A new gate starts at the middle of the cells it connects, and only new
-# gates move in legalisation.
-foreach inst $added {
+# A new gate starts at the middle of the placed cells it connects, and only
+# new gates move in legalisation.
+proc place_at_middle {inst} {
     set x 0
     set y 0
     set count 0
@@ -236,8 +236,35 @@ foreach inst $added {
             incr count
         }
     }
-    $inst setLocation [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]
+    if {!$count} {
+        return 0
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
     $inst setPlacementStatus PLACED
+    return 1
+}
+
+# A gate that connects only new gates waits for them, because the middle
+# of nothing is the die's corner.
+set waiting {}
+foreach inst $added {
+    if {![place_at_middle $inst]} {
+        lappend waiting $inst
+    }
+}
+while {[llength $waiting]} {
+    set still {}
+    foreach inst $waiting {
+        if {![place_at_middle $inst]} {
+            lappend still $inst
+        }
+    }
+    if {[llength $still] == [llength $waiting]} {
+        puts "eco patch: FAIL, [llength $still] new gates connect no placed cell"
+        exit 1
+    }
+    puts "eco patch: [expr {[llength $waiting] - [llength $still]}] gates placed beside new gates"
+    set waiting $still
 }
 
 proc lock_start_cells {} {
