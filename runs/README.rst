@@ -90,6 +90,10 @@ s09    top    sign-off    -       -         -         -         -     7,362    s
 s10    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s10, clean clone, release
 s10    top    sign-off    +46.0   0         +5.7 FF   -         0     7,362    see s10, SIGNOFF PASS
 e04    top    ECO         +39.1   0         +9.0 FF   -         0     7,364    see e04, held_access on e03
+s11    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s12, clean clone, release
+s11    top    sign-off    +46.1   0         +4.3 FF   -         0     7,364    see s12, electrical FAIL
+s12    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s12, clean clone, release
+s12    top    sign-off    +46.0   0         +5.7 FF   -         0     7,364    see s12, SIGNOFF PASS
 =====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
 
 2 Latest placement
