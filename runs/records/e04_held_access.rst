@@ -6,8 +6,8 @@
 Run e04: functional ECO held_access (release 1.4)
 =================================================
 
-Run e04 is ``make held`` on the routed 1.3 top of run e03, at commit
-e41ccf9. It mends the register port across a short core reset. The
+Run e04 is ``make held`` on the routed 1.3 top of run e03, first at
+commit e41ccf9 and again at 7a9d496, whose database is the release's. It mends the register port across a short core reset. The
 partition of release 1.4 is that of release 1.3.
 
 1 Cause
@@ -70,6 +70,15 @@ that name. The netlist compare put the two new flops on
 ``clknet_leaf_2_reg_clk``, the leaf net of the register reset's
 synchronizer. It left the old reset AND gate in place with one input tied
 high, rather than removing it.
+
+Three new inverters (cell14, cell17 and cell20) connect only other new
+gates. The stage started each new gate at the middle of the placed cells
+it connects, which for them was the origin, so the first database put
+them in the die's corner. Their 45 um nets broke the 320 ps slew limit on
+10 pins at SS, which the own checks do not judge and sign-off run s11
+found (worst 489 ps). Since commit 7a9d496 such a gate waits until its new
+neighbours are placed, and the rerun gave the same counts and slacks with
+no slew or capacitance violator.
 
 ==============================  ============  ============
 Figure                          1.3 (e03)     1.4 (e04)
