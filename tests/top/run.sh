@@ -30,12 +30,29 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   $(ls "$rtl_root"/rtl/top/*.v | grep -v 'sova_ecc\|sova_gf') $sources > "$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; exit 1; }
 
+# The split run reads the register port from split_port.py, in a build of
+# its own. SPLIT=no leaves it out for a port that takes no core reset of
+# its own, as before release 1.4.
+split=${SPLIT:-yes}
+if [ "$split" = yes ]; then
+  mkdir -p "$work/split"
+  if python3 "$root/tests/top/split_port.py" "$rtl_root/rtl/top/sova_reg_port.v" "$work/split/sova_reg_port.v" \
+       > "$work/split/split.log" 2>&1; then
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -DSPLIT_PORT \
+      --top-module tb_top -Mdir "$work/obj_split" -o tb_top -I"$root/tb" \
+      "$root/tests/top/tb_top.sv" "$root/tests/top/tb_chan.sv" "$root/tests/top/tb_ecc.sv" "$root/tests/models/icg_cell.v" \
+      $(ls "$rtl_root"/rtl/top/*.v | grep -v 'sova_ecc\|sova_gf\|sova_reg_port') "$work/split/sova_reg_port.v" $sources \
+      > "$work/split/build.log" 2>&1 || { tail -40 "$work/split/build.log"; exit 1; }
+  fi
+fi
+
 passed=0
 failed=0
+binary=$work/obj/tb_top
 run() {
   name=$1
   shift
-  "$work/obj/tb_top" "$@" > "$work/$name.log" 2>&1 || true
+  "$binary" "$@" > "$work/$name.log" 2>&1 || true
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/$name.log" | tail -1)
   if [ -z "$line" ]; then
     echo "$name: no result"
@@ -73,5 +90,17 @@ done
 # Register access across a short core reset
 run held_reset +case=$cases/clean +stall=30 +held_reset
 run held_unseen +case=$cases/clean +stall=30 +held_unseen
+
+# The same port with its state and acknowledge registers reading the core
+# reset through delays of their own
+if [ "$split" = yes ]; then
+  if [ -x "$work/obj_split/tb_top" ]; then
+    binary=$work/obj_split/tb_top
+    run held_split +case=$cases/clean +stall=30 +held_split
+  else
+    echo "held_split: no split port ($(tail -1 "$work/split/split.log"))"
+    failed=$((failed + 1))
+  fi
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

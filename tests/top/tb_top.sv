@@ -361,7 +361,10 @@ module tb_top;
     reset_bad = reset_bad + 1;
   endtask
 
+  integer ack_rises = 0;
+
   always @(posedge cfg_ack) begin
+    ack_rises = ack_rises + 1;
     if (watch && !cfg_req)
       note_idle("cfg_ack rose");
     if (watch && !core_rst_n)
@@ -415,7 +418,7 @@ module tb_top;
   // The host samples cfg_ack 100 ps after each reg edge and changes its
   // lines there. The deadline is taken after the wait, because the release
   // edge is noted by the monitor only once the caller has yielded.
-  task automatic complete_access(input string name, input integer edge_req);
+  task automatic complete_access(input string name, input integer edge_req, output integer edge_seen);
     integer deadline;
     integer waited;
     waited = 0;
@@ -424,6 +427,7 @@ module tb_top;
       #100;
       waited = waited + 1;
     end
+    edge_seen = reg_edges;
     deadline = (edge_req + 8 > edge_release + 12) ? edge_req + 8 : edge_release + 12;
     check(cfg_ack && reg_edges <= deadline,
           !cfg_ack ? $sformatf("%s: no cfg_ack within 100 reg cycles of cfg_req", name) :
@@ -447,6 +451,7 @@ module tb_top;
     string  name;
     integer waited;
     integer edge_req;
+    integer edge_seen;
     integer again;
     name = $sformatf("held_reset reset %0d core cycles, H %0d, gap %0d", core_cycles, hold, gap);
     watch_start();
@@ -492,7 +497,7 @@ module tb_top;
     end
     raise_write(8'h05, 32'd4);
     edge_req = reg_edges;
-    complete_access(name, edge_req);
+    complete_access(name, edge_req, edge_seen);
     watch_end(name);
 
     reg_expect(8'h05, 32'd4, {name, ": ERASE_THRESH after the next write"});
@@ -505,6 +510,7 @@ module tb_top;
   task automatic held_unseen(input integer core_cycles, input integer delay, output bit made);
     string  name;
     integer edge_req;
+    integer edge_seen;
     name = $sformatf("held_unseen reset %0d core cycles, %0d reg edges after cfg_req", core_cycles, delay);
     watch_start();
 
@@ -521,11 +527,118 @@ module tb_top;
     end
     if (made)
       core_pulse(core_cycles);
-    complete_access(name, edge_req);
+    complete_access(name, edge_req, edge_seen);
     watch_end(name);
     if (made)
       reg_expect(8'h03, 32'd3, {name, ": METRIC_SHIFT written after the reset"});
   endtask
+
+`ifdef SPLIT_PORT
+  // Reg edges from cfg_req to the acknowledge of an access with no reset
+  integer ack_edges = 0;
+
+  // Reset lengths in core cycles and delays of the state and acknowledge
+  // registers in ps for the split run
+  integer split_lengths [0:1] = '{3, 9};
+  integer split_state_delays [0:4] = '{0, 0, 0, 20, 50};
+  integer split_ack_delays [0:4] = '{0, 20, 50, 0, 0};
+
+  task automatic split_latency;
+    integer edge_req;
+    integer edge_seen;
+    watch_start();
+    @(posedge reg_clk);
+    #100;
+    raise_write(8'h03, 32'd1);
+    edge_req = reg_edges;
+    complete_access("held_split latency", edge_req, edge_seen);
+    watch_end("held_split latency");
+    ack_edges = edge_seen - edge_req;
+  endtask
+
+  // A write whose acknowledge rises near a core reset asserted lead ps
+  // before the reg edge shift edges from the one at which cfg_ack rises
+  // with no reset. The port's state and acknowledge registers read the
+  // reset through delays of their own. The host holds cfg_req H edges past
+  // the release and raises the next write as soon as cfg_ack is 0.
+  task automatic held_split(input integer core_cycles, input integer state_ps, input integer ack_ps,
+                            input integer lead_ps, input integer shift, input integer hold);
+    string  name;
+    integer edge_req;
+    integer edge_seen;
+    integer edge_next;
+    integer target;
+    integer waited;
+    integer rises;
+    name = $sformatf("held_split reset %0d core cycles, state %0d ps, ack %0d ps, %0d ps before edge %0d, H %0d",
+                     core_cycles, state_ps, ack_ps, lead_ps, shift, hold);
+    dut.u_reg_port.split_state_ps = state_ps;
+    dut.u_reg_port.split_ack_ps = ack_ps;
+    watch_start();
+    rises = ack_rises;
+
+    // First write, 3 to METRIC_SHIFT, and the reset near its acknowledge
+    @(posedge reg_clk);
+    #100;
+    raise_write(8'h03, 32'd3);
+    edge_req = reg_edges;
+    target = edge_req + ack_edges + shift;
+    edge_seen = -1;
+    while (reg_edges < target - 1) begin
+      @(posedge reg_clk);
+      #100;
+      if (cfg_ack && edge_seen < 0)
+        edge_seen = reg_edges;
+    end
+    #(10000 - 100 - lead_ps);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        #(core_cycles * 952);
+        core_rst_n = 1'b1;
+      end
+    join_none
+
+    // The host waits for the acknowledge, then holds cfg_req past the release
+    waited = 0;
+    while (edge_seen < 0 && waited < 100) begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+      if (cfg_ack)
+        edge_seen = reg_edges;
+    end
+    check(edge_seen >= 0, {name, ": the first write never ended, cfg_ack 0 for 100 reg cycles"});
+    while (!core_rst_n || reg_edges < edge_release + hold) begin
+      @(posedge reg_clk);
+      #100;
+    end
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_wdata = 32'd0;
+
+    // Next write, 4 to ERASE_THRESH, at the first edge after the drop at
+    // which cfg_ack is 0
+    @(posedge reg_clk);
+    #100;
+    waited = 0;
+    while (cfg_ack && waited < 8) begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end
+    raise_write(8'h05, 32'd4);
+    complete_access(name, reg_edges, edge_next);
+    watch_end(name);
+    check(ack_rises - rises == 2, $sformatf("%s: cfg_ack rose %0d times for two writes", name, ack_rises - rises));
+
+    reg_expect(8'h05, 32'd4, {name, ": ERASE_THRESH after the next write"});
+    if (edge_seen >= 0 && edge_seen - edge_assert <= 1)
+      reg_expect(8'h03, 32'd1, {name, ": METRIC_SHIFT after a write acknowledged as the reset came"});
+    else
+      reg_expect(8'h03, 32'd3, {name, ": METRIC_SHIFT written after the reset"});
+  endtask
+`endif
 
   task automatic held_checks;
     integer cases;
@@ -549,6 +662,20 @@ module tb_top;
       end
       check(cases > 0, "held_unseen: no reset came before the acknowledge");
     end
+`ifdef SPLIT_PORT
+    if ($test$plusargs("held_split")) begin
+      split_latency();
+      foreach (split_lengths[length])
+        foreach (split_state_delays[delay])
+          for (integer lead = 5; lead <= 95; lead = lead + 15)
+            for (integer shift = -1; shift <= 1; shift = shift + 1)
+              for (integer hold = 1; hold <= 12; hold = hold + 1) begin
+                held_split(split_lengths[length], split_state_delays[delay], split_ack_delays[delay],
+                           lead, shift, hold);
+                cases = cases + 1;
+              end
+    end
+`endif
     $display("%0d cases", cases);
   endtask
 
@@ -584,7 +711,7 @@ module tb_top;
     released = 1'b1;
     check(bm_valid === 1'b0 && cfg_ack === 1'b0, "ports idle after reset");
 
-    if ($test$plusargs("held_reset") || $test$plusargs("held_unseen")) begin
+    if ($test$plusargs("held_reset") || $test$plusargs("held_unseen") || $test$plusargs("held_split")) begin
       held_checks();
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
