@@ -9,6 +9,7 @@ ECO ?= run_stop
 BUS ?= bus_windows
 FIX ?= restart
 HELD ?= held_access
+EDGE ?= reset_edge
 include tools/tools.mk
 
 SHELL        := /bin/bash
@@ -298,20 +299,20 @@ test-model:
 
 # The partition, crossing and top unit tests run on the RTL of the
 # release, patched for its ECOs.
-test-xing: held-sources
-	$(MAKE) -C tests/xing all RTL_ROOT=$(abspath $(HELD_SRC))
+test-xing: edge-sources
+	$(MAKE) -C tests/xing all RTL_ROOT=$(abspath $(EDGE_SRC))
 
 test-engine:
 	tests/engine/run.sh
 
-test-chan: held-sources
-	CHAN_SOURCES="$(foreach dir,chan lib mem,$(abspath $(HELD_SRC))/rtl/$(dir)/*.v) $(abspath tests/models/icg_cell.v)" tests/chan/run.sh
+test-chan: edge-sources
+	CHAN_SOURCES="$(foreach dir,chan lib mem,$(abspath $(EDGE_SRC))/rtl/$(dir)/*.v) $(abspath tests/models/icg_cell.v)" tests/chan/run.sh
 
 test-ecc:
 	tests/ecc/run.sh
 
-test-top: held-sources
-	RTL_ROOT=$(abspath $(HELD_SRC)) tests/top/run.sh
+test-top: edge-sources
+	RTL_ROOT=$(abspath $(EDGE_SRC)) tests/top/run.sh
 
 cases:
 	python3 model/gen_cases.py
@@ -347,6 +348,7 @@ include scripts/eco.mk
 include scripts/eco_bus.mk
 include scripts/eco_restart.mk
 include scripts/eco_held.mk
+include scripts/eco_edge.mk
 include scripts/handoff.mk
 
 # =============================================================================

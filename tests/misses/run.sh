@@ -84,11 +84,14 @@ fi
 # Release 1.3 fixes the first block of a run at the top and the unit
 # offered after an rx reset in the crossing. On the 1.2 RTL the unit tests'
 # cases of both must fail as recorded; test-top and test-xing run them on
-# the RTL of eco/restart.
+# the RTL of eco/restart. The register ports of 1.2 and 1.3 take the core
+# reset through the register reset alone, so the top's split run, which
+# delays the port's own view of the core reset, has nothing to split there
+# and is left out.
 rtl12=$root/build/eco/run_stop
 if [ -d "$rtl12/rtl" ]; then
   top_log="$out/top_1.2.log"
-  WORK="$out/top_1.2" RTL_ROOT="$rtl12" "$root/tests/top/run.sh" > "$top_log" 2>&1
+  WORK="$out/top_1.2" RTL_ROOT="$rtl12" SPLIT=no "$root/tests/top/run.sh" > "$top_log" 2>&1
   # held_reset fails as well, because the register port of 1.2 is the one
   # of 1.3 (see below).
   listed="back_0x300 back_32 back_4 back_5 held_reset rerun_head reset_head start_0x80000001 start_0xfffffffc"
@@ -125,7 +128,7 @@ rtl13=$root/build/eco/restart
 if [ -d "$rtl13/rtl" ]; then
   top_log="$out/top_1.3.log"
   held_log="$out/top_1.3/held_reset.log"
-  WORK="$out/top_1.3" RTL_ROOT="$rtl13" "$root/tests/top/run.sh" > "$top_log" 2>&1
+  WORK="$out/top_1.3" RTL_ROOT="$rtl13" SPLIT=no "$root/tests/top/run.sh" > "$top_log" 2>&1
   failing=$(grep -E '^[a-z0-9_]+: [0-9]+ passed, [1-9][0-9]* failed$' "$top_log" | cut -d: -f1 | sort | xargs)
   rewrite='METRIC_SHIFT after the reset: read 00000003, expected 00000001'
   late_ack='cfg_ack rose with cfg_req 0'
@@ -139,6 +142,33 @@ if [ -d "$rtl13/rtl" ]; then
   fi
 else
   echo "FAIL  no 1.3 sources at $rtl13 (make fix-sources)"
+  failed=$((failed + 1))
+fi
+
+# Release 1.5 mends the register port's view of the core reset. On the 1.4
+# RTL, with the state registers and the acknowledge registers reading the
+# reset through delays of their own, a reset asserted just before the edge
+# at which cfg_ack rises splits them. held_split must fail there with
+# accesses that never end, a repeated acknowledge and a next write lost to
+# it. Every other run must pass.
+rtl14=$root/build/eco/held_access
+if [ -d "$rtl14/rtl" ]; then
+  top_log="$out/top_1.4.log"
+  split_log="$out/top_1.4/held_split.log"
+  WORK="$out/top_1.4" RTL_ROOT="$rtl14" "$root/tests/top/run.sh" > "$top_log" 2>&1
+  failing=$(grep -E '^[a-z0-9_]+: [0-9]+ passed, [1-9][0-9]* failed$' "$top_log" | cut -d: -f1 | sort | xargs)
+  hang='the first write never ended'
+  again='cfg_ack rose 3 times for two writes'
+  lost='ERASE_THRESH after the next write: read 00000002, expected 00000004'
+  if [ "$failing" = "held_split" ] && grep -q "$hang" "$split_log" && grep -q "$again" "$split_log" \
+     && grep -q "$lost" "$split_log"; then
+    echo "MISS  core reset split across the register port on the 1.4 RTL fails as listed: $(grep -m1 "$lost" "$split_log")"
+  else
+    echo "FAIL  core reset split across the register port on the 1.4 RTL: failing cases '$failing', listed 'held_split' ($top_log)"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL  no 1.4 sources at $rtl14 (make held-sources)"
   failed=$((failed + 1))
 fi
 

@@ -361,13 +361,15 @@ module tb_top;
     reset_bad = reset_bad + 1;
   endtask
 
+  // An acknowledge on its way may still rise at the first reg edge after
+  // the assertion, because the port takes the reset at the second.
   integer ack_rises = 0;
 
   always @(posedge cfg_ack) begin
     ack_rises = ack_rises + 1;
     if (watch && !cfg_req)
       note_idle("cfg_ack rose");
-    if (watch && !core_rst_n)
+    if (watch && !core_rst_n && reg_edges - edge_assert > 1)
       note_reset("cfg_ack rose with core_rst_n held");
   end
 
@@ -506,7 +508,8 @@ module tb_top;
 
   // A write whose acknowledge has not been seen when the reset comes, the
   // reset asserted delay edges after cfg_req rose. Returns 0 when the
-  // acknowledge came first.
+  // acknowledge came first. One seen at the first edge after the assertion
+  // was given before the port took the reset, which then undoes the write.
   task automatic held_unseen(input integer core_cycles, input integer delay, output bit made);
     string  name;
     integer edge_req;
@@ -529,7 +532,9 @@ module tb_top;
       core_pulse(core_cycles);
     complete_access(name, edge_req, edge_seen);
     watch_end(name);
-    if (made)
+    if (made && edge_seen - edge_assert <= 1)
+      reg_expect(8'h03, 32'd1, {name, ": METRIC_SHIFT after a write acknowledged as the reset came"});
+    else if (made)
       reg_expect(8'h03, 32'd3, {name, ": METRIC_SHIFT written after the reset"});
   endtask
 
