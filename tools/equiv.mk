@@ -76,6 +76,16 @@ EQUIV_REF_sova_top_$(HELD)       = $(EQUIV_REF_sova_top)
 EQUIV_MACROS_sova_top_$(HELD)    = $(EQUIV_MACROS_sova_top)
 EQUIV_LIBS_sova_top_$(HELD)      = $(EQUIV_LIBS_sova_top)
 
+# The release 1.5 ECO's top against the RTL patched for it
+EQUIV_MODULE_sova_top_$(EDGE)    = sova_top
+EQUIV_NETLIST_sova_top_$(EDGE)  ?= build/sova_top_$(EDGE)/final.v
+EQUIV_HINTS_sova_top_$(EDGE)    ?= build/sova_top_$(EDGE)/synth/stages
+EQUIV_CLOCKS_sova_top_$(EDGE)    = $(EQUIV_CLOCKS_sova_top)
+EQUIV_RTL_sova_top_$(EDGE)       = $(EDGE_TOP_RTL)
+EQUIV_REF_sova_top_$(EDGE)       = $(EQUIV_REF_sova_top)
+EQUIV_MACROS_sova_top_$(EDGE)    = $(EQUIV_MACROS_sova_top)
+EQUIV_LIBS_sova_top_$(EDGE)      = $(EQUIV_LIBS_sova_top)
+
 equiv_module = $(or $(EQUIV_MODULE_$(1)),$(1))
 
 # =============================================================================
@@ -173,5 +183,16 @@ test-equiv-held: build/sova_top_$(FIX)/final.v
 	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-held: pass, 1.3 differs from the RTL patched for 1.4"; \
 	else echo "test-equiv-held: FAIL, exit $$status on the 1.3 netlist"; exit 1; fi
 
+equiv-edge-top: build/sova_top_$(EDGE)/final.v
+	$(call equiv_job,sova_top_$(EDGE),$(EQUIV_ROOT)/sova_top_$(EDGE))
+	$(call equiv_run,$(EQUIV_ROOT)/sova_top_$(EDGE))
+
+# The 1.4 top against the RTL patched for 1.5 must end in exit 1.
+test-equiv-edge: build/sova_top_$(HELD)/final.v
+	$(call equiv_job,sova_top_$(EDGE),$(EQUIV_ROOT)/edge_v14,--netlist build/sova_top_$(HELD)/final.v)
+	( $(call equiv_run,$(EQUIV_ROOT)/edge_v14) ); \
+	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-edge: pass, 1.4 differs from the RTL patched for 1.5"; \
+	else echo "test-equiv-edge: FAIL, exit $$status on the 1.4 netlist"; exit 1; fi
+
 .PHONY: equiv-chan equiv-top equiv-eco-chan equiv-bus-chan equiv-bus-top equiv-fix-chan equiv-fix-top equiv-held-top \
-        test-equiv test-equiv-eco test-equiv-fix test-equiv-held
+        equiv-edge-top test-equiv test-equiv-eco test-equiv-fix test-equiv-held test-equiv-edge
