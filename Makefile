@@ -256,8 +256,9 @@ pdn-top:        build/$(TOP)/pdn.odb
 scan-top:       build/$(TOP)/scan.odb
 place-top:      build/$(TOP)/place.odb build/$(TOP)/reports/place_summary.rpt
 
-# The releases before 1.3 are streamed to GDS unless EARLIER_GDS=no. The
-# landing check sets it, because none of its checks reads those files.
+# The releases before 1.5 are streamed to GDS unless EARLIER_GDS=no, but
+# for the 1.3 partition, which 1.5 takes. The landing check sets it,
+# because none of its checks reads those files.
 EARLIER_GDS ?= yes
 earlier_gds  = $(if $(filter yes,$(EARLIER_GDS)),$(1))
 
@@ -356,23 +357,24 @@ include scripts/handoff.mk
 # =============================================================================
 
 # Every level to GDS, then the 1.1 ECO, the 1.2 metal ECO on it, the 1.3
-# ECO on that at both levels and the 1.4 ECO on the 1.3 top, every own
-# check on the 1.4 databases and the sign-off command on the 1.3
-# partition's configuration and the 1.4 top's, the partition first. A
-# listed miss fails here, and the target fails when any step does, after
-# all of them have run. A release passes SIGNOFF_FLAGS=--release, which
-# compares the figures with runs/signoff.csv, so a change that moves them
-# by more than 2% needs a run with --record to renew that file first. The
-# runs are static pattern rules, because make skips plain pattern rules for
-# phony targets. The earlier configurations run with signoff-run-NAME.
+# ECO on that at both levels, the 1.4 ECO on the 1.3 top and the 1.5 ECO
+# on the 1.4 top, every own check on the 1.5 databases and the sign-off
+# command on the 1.3 partition's configuration and the 1.5 top's, the
+# partition first. A listed miss fails here, and the target fails when any
+# step does, after all of them have run. A release passes
+# SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv,
+# so a change that moves them by more than 2% needs a run with --record to
+# renew that file first. The runs are static pattern rules, because make
+# skips plain pattern rules for phony targets. The earlier configurations
+# run with signoff-run-NAME.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS   = $(CHAN)_$(FIX) $(TOP)_$(HELD)
-SIGNOFF_EARLIER = $(CHAN) $(TOP) $(CHAN)_$(ECO) $(TOP)_$(ECO) $(CHAN)_$(BUS) $(TOP)_$(BUS) $(TOP)_$(FIX)
+SIGNOFF_RUNS   = $(CHAN)_$(FIX) $(TOP)_$(EDGE)
+SIGNOFF_EARLIER = $(CHAN) $(TOP) $(CHAN)_$(ECO) $(TOP)_$(ECO) $(CHAN)_$(BUS) $(TOP)_$(BUS) $(TOP)_$(FIX) $(TOP)_$(HELD)
 
-SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-fix test-equiv-held test-reports test-report-loops test-bus-rule \
-                 test-handoff held-checks
+SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-fix test-equiv-held test-equiv-edge test-reports test-report-loops \
+                 test-bus-rule test-handoff edge-checks
 
 .PHONY: signoff signoff-checks $(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS))
 
@@ -380,10 +382,10 @@ signoff:
 	$(MAKE) -k STRICT=1 signoff-checks $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # The hand-off's manifests name the run, signoff unless RUN_NAME is given.
-signoff-checks: all eco bus fix held
+signoff-checks: all eco bus fix held edge
 	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS) RUN_NAME=$(or $(RUN_NAME),signoff)
 
-$(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS)): signoff-run-%: all eco bus fix held
+$(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS)): signoff-run-%: all eco bus fix held edge
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
 	tail -1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'

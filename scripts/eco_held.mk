@@ -48,7 +48,7 @@ $(eval $(call fix_final_rules,$(HELD_TOP),$(TOP),$(TOP_SDC),$(HELD_TOP_VIEWS),$(
 build/$(HELD_TOP)/final.spef: $(HELD_LEVELS_DIR)/$(CHAN)/abstract
 
 .PHONY: held
-held: build/$(HELD_TOP)/final.spef build/$(HELD_TOP)/final.gds
+held: build/$(HELD_TOP)/final.spef $(call earlier_gds,build/$(HELD_TOP)/final.gds)
 
 # =============================================================================
 # Own checks of the 1.4 databases
@@ -58,7 +58,7 @@ held: build/$(HELD_TOP)/final.spef build/$(HELD_TOP)/final.gds
 # slack, routed clocks and every layout report with flat timing.
 
 HELD_BUILDS = build/$(FIX_CHAN)/final.spef build/$(FIX_CHAN)/final.gds $(FIX_CHAN_VIEWS) $(HELD_LEVELS_DIR)/$(CHAN)/abstract \
-              build/$(HELD_TOP)/final.spef build/$(HELD_TOP)/final.gds
+              build/$(HELD_TOP)/final.spef $(call earlier_gds,build/$(HELD_TOP)/final.gds)
 
 $(eval $(call eco_clock_rules,$(HELD_TOP),$(TOP),$(HELD_LEVELS_DIR)))
 
