@@ -28,12 +28,18 @@ per-macro figures give, and are estimates. The ports and protocols are
 specified in the interface specification, and the floorplan, budgets and
 clock plan in the design specification. Neither is repeated here.
 
-Release 1.4 is release 1.3 with a functional ECO, ``held_access``, on the
-routed 1.3 top of run e03 (``make held``, run e04). The register port
-keeps track of an access across a core reset (interface specification,
-section 1.2), with 35 gates added and 12 removed at the top, among them
-a second reset synchronizer on ``reg_clk``. No other cell moved, and the
-partition of 1.4 is the 1.3 partition. Release 1.3 (tag ``v1.3``) was
+Release 1.5 is release 1.4 with a functional ECO, ``reset_edge``, on the
+routed 1.4 top of run e04 (``make edge``, run e05). The register port
+takes the core reset through one register of its own, so that all its
+other registers take it at the same ``reg_clk`` edge (interface
+specification, section 1.2), with 4 gates added at the top. No other cell
+moved, and the partition of 1.5 is the 1.3 partition. Release 1.4 (tag
+``v1.4``) was signed off at both levels with the release bars in run s12,
+``make signoff`` from a clean checkout. Release 1.4 is release 1.3 with a
+functional ECO, ``held_access``, on the routed 1.3 top of run e03 (``make
+held``, run e04). The register port keeps track of an access across a
+core reset, with 35 gates added and 12 removed at the top, among them a
+second reset synchronizer on ``reg_clk``. Release 1.3 (tag ``v1.3``) was
 signed off at both levels with the release bars in run s10, ``make
 signoff`` from a clean checkout. Release 1.3 is release 1.2 with a
 functional ECO,
@@ -52,10 +58,10 @@ the scheduler and takes the top's M6 supply pieces and one signal wire
 off the bus windows in the margins and channels. Outlines, pins, ports,
 clock trees, port budgets and scan chains are those of release 1.0, and
 so are the timing figures below unless a later figure is given: the 1.3
-partition gives setup +37.6 ps at SS and hold +3.4 ps at FF, and the 1.3
-and 1.4 tops +39.1 ps and +9.0 ps (runs e03 and e04), against +39.1, +4.3
-and +9.0 ps in c26 and t25. The hand-off views of section 10 are written
-from the 1.3 partition and the 1.4 top.
+partition gives setup +37.6 ps at SS and hold +3.4 ps at FF, and the 1.3,
+1.4 and 1.5 tops +39.1 ps and +9.0 ps (runs e03, e04 and e05), against
++39.1, +4.3 and +9.0 ps in c26 and t25. The hand-off views of section 10
+are written from the 1.3 partition and the 1.5 top.
 
 1 Outline
 =========
@@ -438,8 +444,8 @@ Reset           Clock      Release path                             Clears
 core_rst_n      core_clk   synchronizer, then three register        every core register,
                            stages to the top and every partition    both halves of every crossing
                            (``core_rst``, active high)
-                reg_clk    synchronizer into the register port      ``cfg_ack``, ``cfg_rdata`` and
-                                                                    the request to the core side
+                reg_clk    synchronizer, then one register in the   ``cfg_ack``, ``cfg_rdata`` and
+                           register port                            the request to the core side
 reg_rst_n       reg_clk    synchronizer                             the reg-side handshake
 rx_rst_n(p)     rx_clk(p)  partition p's synchronizer, then the     partition p's crossing,
                            crossing's reset handshake               ``smp(p)_ready`` at once
@@ -659,7 +665,7 @@ as well, which gives the partitions' register files the same derate.
 The hand-off target ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/``, where LEVEL is ``sova_chan`` or ``sova_top``, and
 each file takes the level's name. A manifest in each folder names the run
-of the routed databases (e03 and e04 for release 1.4) and the checksum of every
+of the routed databases (e03 and e05 for release 1.5) and the checksum of every
 file. The
 views are listed in the following table with the data each rests on.
 
@@ -780,10 +786,13 @@ of a run erased after a run that ended further on) and R26 (a unit offered
 after an rx reset when the cleared full toggle crosses before the rx
 request) are fixed in release 1.3. A register access acknowledged just
 before a short core reset, and held past it, was served again and could
-take the host's next access, which is fixed in release 1.4. The top and
-crossing unit tests run their cases on the RTL of 1.4, and ``make
-test-misses`` shows R25 and R26 failing on the RTL of 1.2 and the held
-access on the RTL of 1.3.
+take the host's next access, which is fixed in release 1.4. A core reset
+asserted just before a ``reg_clk`` edge could reach the register port's
+registers at different edges, which then hung the port or lost the host's
+next write, and this is fixed in release 1.5. The top and crossing unit
+tests run their cases on the RTL of 1.5, and ``make test-misses`` shows
+R25 and R26 failing on the RTL of 1.2, the held access on the RTL of 1.3
+and the split port on the RTL of 1.4.
 
 Some checks passed on part of the layout only, as listed in the following
 table. The chip's own checks must cover the rest.

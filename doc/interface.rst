@@ -62,13 +62,15 @@ core_rst_n       ``core_rst_n`` must be held for at least three
                  assertion. The core reset reaches the rest through its
                  synchronizer and a three-stage reset tree, so ``bm_valid``
                  falls within 8 core cycles and ``cfg_ack`` within 3 reg
-                 cycles of assertion, and both stay 0 while it is held. An
-                 access acknowledged before the assertion is not served
-                 again, so a write that it made is undone. Any other
-                 access whose ``cfg_req`` is still 1 when the core reset
-                 ends is served after it. Both halves of every crossing
-                 are reset. Blocks held in the interleave buffer are
-                 discarded without output.
+                 cycles of assertion, and both stay 0 while it is held.
+                 The register port takes the reset at the second or
+                 third ``reg_clk`` edge after assertion. An access whose
+                 ``cfg_ack`` rose before that edge is acknowledged, and is
+                 not served again, so a write that it made is undone. Any
+                 other access whose ``cfg_req`` is still 1 when the core
+                 reset ends is served after it. Both halves of every
+                 crossing are reset. Blocks held in the interleave buffer
+                 are discarded without output.
 reg_rst_n        The reg-side handshake returns to idle and ``cfg_ack`` is 0.
                  Register contents are kept. An access in flight is
                  abandoned: a write whose request had already reached the
