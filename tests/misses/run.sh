@@ -118,59 +118,51 @@ else
   failed=$((failed + 1))
 fi
 
+# top_miss RELEASE RTL SPLIT WHAT RUN PATTERN...: on the RTL of RELEASE the
+# top unit test must fail in RUN alone, with every PATTERN in its log
+top_miss() {
+  local release=$1 rtl=$2 split=$3 what=$4 run=$5
+  shift 5
+  local top_log="$out/top_$release.log"
+  local run_log="$out/top_$release/$run.log"
+  local failing pattern
+  if [ ! -d "$rtl/rtl" ]; then
+    echo "FAIL  no $release sources at $rtl"
+    failed=$((failed + 1))
+    return
+  fi
+  WORK="$out/top_$release" RTL_ROOT="$rtl" SPLIT=$split "$root/tests/top/run.sh" > "$top_log" 2>&1
+  failing=$(grep -E '^[a-z0-9_]+: [0-9]+ passed, [1-9][0-9]* failed$' "$top_log" | cut -d: -f1 | sort | xargs)
+  for pattern in "$@"; do
+    if [ "$failing" != "$run" ] || ! grep -q "$pattern" "$run_log"; then
+      echo "FAIL  $what on the $release RTL: failing cases '$failing', listed '$run' ($top_log)"
+      failed=$((failed + 1))
+      return
+    fi
+  done
+  echo "MISS  $what on the $release RTL fails as listed: $(grep -m1 "$1" "$run_log")"
+}
+
 # Release 1.4 mends the register port across a short core reset. On the
 # 1.3 RTL a write acknowledged just before the reset is served again once
 # the reset ends, with cfg_req still held. held_reset must fail there with
-# the write undone by the reset back in METRIC_SHIFT, a cfg_ack that rises
-# after cfg_req has fallen and a next write lost to that acknowledge. Every
-# other run must pass.
-rtl13=$root/build/eco/restart
-if [ -d "$rtl13/rtl" ]; then
-  top_log="$out/top_1.3.log"
-  held_log="$out/top_1.3/held_reset.log"
-  WORK="$out/top_1.3" RTL_ROOT="$rtl13" SPLIT=no "$root/tests/top/run.sh" > "$top_log" 2>&1
-  failing=$(grep -E '^[a-z0-9_]+: [0-9]+ passed, [1-9][0-9]* failed$' "$top_log" | cut -d: -f1 | sort | xargs)
-  rewrite='METRIC_SHIFT after the reset: read 00000003, expected 00000001'
-  late_ack='cfg_ack rose with cfg_req 0'
-  lost='ERASE_THRESH after the next write: read 00000002, expected 00000004'
-  if [ "$failing" = "held_reset" ] && grep -q "$rewrite" "$held_log" && grep -q "$late_ack" "$held_log" \
-     && grep -q "$lost" "$held_log"; then
-    echo "MISS  acknowledged write across a core reset on the 1.3 RTL fails as listed: $(grep -m1 "$late_ack" "$held_log")"
-  else
-    echo "FAIL  acknowledged write across a core reset on the 1.3 RTL: failing cases '$failing', listed 'held_reset' ($top_log)"
-    failed=$((failed + 1))
-  fi
-else
-  echo "FAIL  no 1.3 sources at $rtl13 (make fix-sources)"
-  failed=$((failed + 1))
-fi
+# a cfg_ack that rises after cfg_req has fallen, the write undone by the
+# reset back in METRIC_SHIFT and a next write lost to that acknowledge.
+top_miss 1.3 "$root/build/eco/restart" no "acknowledged write across a core reset" held_reset \
+  'cfg_ack rose with cfg_req 0' \
+  'METRIC_SHIFT after the reset: read 00000003, expected 00000001' \
+  'ERASE_THRESH after the next write: read 00000002, expected 00000004'
 
 # Release 1.5 mends the register port's view of the core reset. On the 1.4
 # RTL, with the state registers and the acknowledge registers reading the
 # reset through delays of their own, a reset asserted just before the edge
-# at which cfg_ack rises splits them. held_split must fail there with
-# accesses that never end, a repeated acknowledge and a next write lost to
-# it. Every other run must pass.
-rtl14=$root/build/eco/held_access
-if [ -d "$rtl14/rtl" ]; then
-  top_log="$out/top_1.4.log"
-  split_log="$out/top_1.4/held_split.log"
-  WORK="$out/top_1.4" RTL_ROOT="$rtl14" "$root/tests/top/run.sh" > "$top_log" 2>&1
-  failing=$(grep -E '^[a-z0-9_]+: [0-9]+ passed, [1-9][0-9]* failed$' "$top_log" | cut -d: -f1 | sort | xargs)
-  hang='the first write never ended'
-  again='cfg_ack rose 3 times for two writes'
-  lost='ERASE_THRESH after the next write: read 00000002, expected 00000004'
-  if [ "$failing" = "held_split" ] && grep -q "$hang" "$split_log" && grep -q "$again" "$split_log" \
-     && grep -q "$lost" "$split_log"; then
-    echo "MISS  core reset split across the register port on the 1.4 RTL fails as listed: $(grep -m1 "$lost" "$split_log")"
-  else
-    echo "FAIL  core reset split across the register port on the 1.4 RTL: failing cases '$failing', listed 'held_split' ($top_log)"
-    failed=$((failed + 1))
-  fi
-else
-  echo "FAIL  no 1.4 sources at $rtl14 (make held-sources)"
-  failed=$((failed + 1))
-fi
+# at which cfg_ack rises splits them. held_split must fail there with a
+# next write lost to a repeated acknowledge, accesses that never end and
+# that repeated acknowledge.
+top_miss 1.4 "$root/build/eco/held_access" yes "core reset split across the register port" held_split \
+  'ERASE_THRESH after the next write: read 00000002, expected 00000004' \
+  'the first write never ended' \
+  'cfg_ack rose 3 times for two writes'
 
 [ "$failed" -eq 0 ] && echo "listed misses: every one fails as recorded" || echo "listed misses: $failed not as recorded"
 [ "$failed" -eq 0 ]

@@ -447,13 +447,32 @@ module tb_top;
     check(!cfg_ack, $sformatf("%s: cfg_ack still 1 8 reg edges after cfg_req fell", name));
   endtask
 
+  // Next access after the drop of cfg_req, a write of 4 to ERASE_THRESH gap
+  // edges later. A host must not raise cfg_req while it sees cfg_ack at 1,
+  // so a repeated acknowledge still up then is waited out first.
+  task automatic next_write(input string name, input integer gap);
+    integer waited;
+    integer edge_seen;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_wdata = 32'd0;
+    repeat (gap) @(posedge reg_clk);
+    #100;
+    waited = 0;
+    while (cfg_ack && waited < 8) begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end
+    raise_write(8'h05, 32'd4);
+    complete_access(name, reg_edges, edge_seen);
+  endtask
+
   // A write acknowledged just before the reset, with cfg_req held H reg
   // edges past its release, then a write raised gap edges after the drop
   task automatic held_seen(input integer core_cycles, input integer hold, input integer gap);
     string  name;
     integer waited;
-    integer edge_req;
-    integer edge_seen;
     integer again;
     name = $sformatf("held_reset reset %0d core cycles, H %0d, gap %0d", core_cycles, hold, gap);
     watch_start();
@@ -482,24 +501,7 @@ module tb_top;
     end
     check(again == 0, $sformatf("%s: cfg_ack 1 again for the acknowledged write, reg edge %0d after core_rst_n rose",
                                 name, again));
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_wdata = 32'd0;
-
-    // Next access, write 4 to ERASE_THRESH. A host must not raise cfg_req
-    // while it sees cfg_ack at 1, so a repeated acknowledge still up at the
-    // end of the gap is waited out first.
-    repeat (gap) @(posedge reg_clk);
-    #100;
-    waited = 0;
-    while (cfg_ack && waited < 8) begin
-      @(posedge reg_clk);
-      #100;
-      waited = waited + 1;
-    end
-    raise_write(8'h05, 32'd4);
-    edge_req = reg_edges;
-    complete_access(name, edge_req, edge_seen);
+    next_write(name, gap);
     watch_end(name);
 
     reg_expect(8'h05, 32'd4, {name, ": ERASE_THRESH after the next write"});
@@ -571,7 +573,6 @@ module tb_top;
     string  name;
     integer edge_req;
     integer edge_seen;
-    integer edge_next;
     integer target;
     integer waited;
     integer rises;
@@ -618,22 +619,7 @@ module tb_top;
       @(posedge reg_clk);
       #100;
     end
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_wdata = 32'd0;
-
-    // Next write, 4 to ERASE_THRESH, at the first edge after the drop at
-    // which cfg_ack is 0
-    @(posedge reg_clk);
-    #100;
-    waited = 0;
-    while (cfg_ack && waited < 8) begin
-      @(posedge reg_clk);
-      #100;
-      waited = waited + 1;
-    end
-    raise_write(8'h05, 32'd4);
-    complete_access(name, reg_edges, edge_next);
+    next_write(name, 1);
     watch_end(name);
     check(ack_rises - rises == 2, $sformatf("%s: cfg_ack rose %0d times for two writes", name, ack_rises - rises));
 
