@@ -21,7 +21,7 @@ sova_top,bench_max_lag_ns,2367.5
 sova_top,cell_area_um2,7360.58
 sova_top,core_area_um2,166981
 sova_top,die_area_um2,169112
-sova_top,excepted_endpoints,1300
+sova_top,excepted_endpoints,1302
 sova_top,exceptions,21
 sova_top,hold_slack_ns,0.005686
 sova_top,max_delays_ns,46.688
