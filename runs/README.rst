@@ -95,6 +95,8 @@ s11    top    sign-off    +46.1   0         +4.3 FF   -         0     7,364    s
 s12    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s12, clean clone, release
 s12    top    sign-off    +46.0   0         +5.7 FF   -         0     7,364    see s12, SIGNOFF PASS
 e05    top    ECO         +39.1   0         +9.0 FF   -         0     7,365    see e05, reset_edge on e04
+s13    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s13, clean clone, release
+s13    top    sign-off    +46.0   0         +5.7 FF   -         0     7,365    see s13, record FAIL, then PASS
 =====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
 
 2 Latest placement
