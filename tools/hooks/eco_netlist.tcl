@@ -90,11 +90,45 @@ proc eco_logic_patch {netlist top} {
 
     begin_trial
     update_netlist -top $top $netlist
+
+    # A register that synthesis names anew for a new cone (rx_ack$_DFF_P_
+    # for rx_ack$_SDFF_PP0_, say) would come in as a second flop on the old
+    # one's output. Where the old flop of the same RTL name is gone and the
+    # new one drives the same net, the old flop stays, on its scan chain,
+    # and only its D pin moves.
+    set gone {}
+    dict for {name state} $before {
+        if {[$block findInst $name] ne "NULL"} continue
+        set library_cell [[ord::get_db] findMaster [lindex $state 0]]
+        if {$library_cell ne "NULL" && [$library_cell isSequential]} {
+            dict lappend gone [lindex [split $name \$] 0] $name
+        }
+    }
+    set renamed {}
+
     set cells {}
     set moves {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
+        set base [lindex [split $name \$] 0]
+        if {![dict exists $before $name] && [[$inst getMaster] isSequential] && [dict exists $gone $base]
+            && [llength [dict get $gone $base]] == 1} {
+            set old_name [lindex [dict get $gone $base] 0]
+            set old_pins [lindex [dict get $before $old_name] 1]
+            set output [$inst findITerm QN]
+            set data [$inst findITerm D]
+            if {$output ne "NULL" && $data ne "NULL" && [dict exists $old_pins QN]
+                && [[$output getNet] getName] eq [dict get $old_pins QN]} {
+                if {[[$data getNet] getName] ne [dict get $old_pins D]} {
+                    puts "eco patch: $name takes the place of $old_name, whose D pin moves"
+                    lappend renamed [list $old_name D [[$data getNet] getName]]
+                } else {
+                    puts "eco patch: $name is $old_name under another name"
+                }
+                continue
+            }
+        }
         if {![dict exists $before $name]} {
             set pins {}
             set reaches {}
@@ -132,7 +166,14 @@ proc eco_logic_patch {netlist top} {
     if {[info exists ::env(ECO_SCOPE)]} {
         set cells [eco_scoped $cells $::env(ECO_SCOPE) "%s (%s)"]
         set moves [eco_scoped $moves $::env(ECO_SCOPE) "the move of %s/%s"]
+        foreach move $renamed {
+            if {![eco_in_scope [lindex $move 0] $::env(ECO_SCOPE)]} {
+                puts "eco patch: FAIL, [lindex $move 0] lies outside $::env(ECO_SCOPE)"
+                exit 1
+            }
+        }
     }
+    set moves [concat $moves $renamed]
     end_trial -undo
     return [list $cells $moves]
 }
