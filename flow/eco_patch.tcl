@@ -339,6 +339,90 @@ lassign [slacks] setup hold
 puts [format "eco patch: patched, routed setup SS %.1f ps, hold %.1f ps" $setup $hold]
 
 # =============================================================================
+# Fanout of new gates
+# =============================================================================
+
+# A new register can take over the loads of a reset net that the start
+# had buffered. Where the patched layout breaks a slew or load limit, a new
+# gate's net of more than 16 loads is split by place into groups of at
+# most 16, each behind a buffer of its own.
+proc limit_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+set fanout_limit 16
+
+proc load_groups {loads} {
+    if {[llength $loads] <= $::fanout_limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set violations [limit_violations]
+set split {}
+if {$violations} {
+    puts "eco patch: $violations slew and load violations"
+    remove_fillers
+    global_route -start_incremental
+}
+foreach inst [expr {$violations ? $added : {}}] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            lassign [[$load getInst] getLocation] x y
+            lappend loads [list $load $x $y]
+        }
+        if {[llength $loads] <= $fanout_limit} continue
+        foreach group [load_groups $loads] {
+            set pins {}
+            set x 0
+            set y 0
+            foreach load $group {
+                lassign $load pin px py
+                set name [string map {[ \\[ ] \\]} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+                lappend pins [get_pins $name]
+                incr x $px
+                incr y $py
+            }
+            set count [llength $group]
+            set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+                -location [list [expr {double($x) / $count / $micron}] [expr {double($y) / $count / $micron}]] \
+                -buffer_name ${eco_name}_fanout -net_name ${eco_name}_fanout]
+            if {[catch {$buffer getName} buffer_name]} {
+                set buffer_name [get_full_name $buffer]
+            }
+            lappend split [$block findInst $buffer_name]
+        }
+        lappend touched [$net getName]
+        puts "eco patch: [$net getName] split into [llength [load_groups $loads]] buffered groups of its [llength $loads] loads"
+    }
+}
+
+if {$violations} {
+    set added [concat $added $split]
+    set locked [lock_start_cells]
+    detailed_placement
+    unlock $locked
+    global_route -end_incremental
+    incr rerouted [drop_wires {}]
+    route_again
+    extract_and_read
+    lassign [slacks] setup hold
+    puts [format "eco patch: buffered, %d violations left, routed setup SS %.1f ps, hold %.1f ps" [limit_violations] $setup $hold]
+}
+
+# =============================================================================
 # Repair
 # =============================================================================
 
