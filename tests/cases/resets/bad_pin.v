@@ -1,0 +1,14 @@
+// ============================================================================
+// bad_pin.v  Connection to a pin that the cell lacks
+// ============================================================================
+
+module bad_pin (clk, rst_n, scan_en, test_mode, d, q);
+  input  clk;
+  input  rst_n;
+  input  scan_en;
+  input  test_mode;
+  input  d;
+  output q;
+
+  INVx1_ASAP7_75t_R u_inv (.A(d), .Z(q));
+endmodule
