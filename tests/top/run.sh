@@ -24,21 +24,23 @@ done
 
 python3 "$root/tests/top/gen_cases.py" "$work/cases"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
   --top-module tb_top -Mdir "$work/obj" -o tb_top -I"$root/tb" \
   "$root/tests/top/tb_top.sv" "$root/tests/top/tb_chan.sv" "$root/tests/top/tb_ecc.sv" "$root/tests/models/icg_cell.v" \
   $(ls "$rtl_root"/rtl/top/*.v | grep -v 'sova_ecc\|sova_gf') $sources > "$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; exit 1; }
 
-# The split run reads the register port from split_port.py, in a build of
-# its own. SPLIT=no leaves it out for a port that takes no core reset of
-# its own, as before release 1.4.
+# The split runs read the register port from split_port.py, in a build of
+# their own. SPLIT=no leaves them out for a port that takes no core reset
+# of its own, as before release 1.4.
 split=${SPLIT:-yes}
 if [ "$split" = yes ]; then
   mkdir -p "$work/split"
   if python3 "$root/tests/top/split_port.py" "$rtl_root/rtl/top/sova_reg_port.v" "$work/split/sova_reg_port.v" \
+       --split core_rst ack=ack_q,rdata_q,req_level state= \
+       --split rst address=hold_addr data=hold_wdata request=req_level,hold_we,state reference= \
        > "$work/split/split.log" 2>&1; then
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -DSPLIT_PORT \
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 -DSPLIT_PORT \
       --top-module tb_top -Mdir "$work/obj_split" -o tb_top -I"$root/tb" \
       "$root/tests/top/tb_top.sv" "$root/tests/top/tb_chan.sv" "$root/tests/top/tb_ecc.sv" "$root/tests/models/icg_cell.v" \
       $(ls "$rtl_root"/rtl/top/*.v | grep -v 'sova_ecc\|sova_gf\|sova_reg_port') "$work/split/sova_reg_port.v" $sources \
@@ -91,15 +93,16 @@ done
 run held_reset +case=$cases/clean +stall=30 +held_reset
 run held_unseen +case=$cases/clean +stall=30 +held_unseen
 
-# The same port with its state and acknowledge registers reading the core
-# reset through delays of their own
+# The same port with groups of its registers reading the core reset, or
+# the register reset, through delays of their own
 if [ "$split" = yes ]; then
   if [ -x "$work/obj_split/tb_top" ]; then
     binary=$work/obj_split/tb_top
     run held_split +case=$cases/clean +stall=30 +held_split
+    run reg_split +case=$cases/clean +stall=30 +reg_split
   else
-    echo "held_split: no split port ($(tail -1 "$work/split/split.log"))"
-    failed=$((failed + 1))
+    echo "held_split, reg_split: no split port ($(tail -1 "$work/split/split.log"))"
+    failed=$((failed + 2))
   fi
 fi
 echo "$passed passed, $failed failed"

@@ -578,8 +578,8 @@ module tb_top;
     integer rises;
     name = $sformatf("held_split reset %0d core cycles, state %0d ps, ack %0d ps, %0d ps before edge %0d, H %0d",
                      core_cycles, state_ps, ack_ps, lead_ps, shift, hold);
-    dut.u_reg_port.split_state_ps = state_ps;
-    dut.u_reg_port.split_ack_ps = ack_ps;
+    dut.u_reg_port.split_core_rst_state_ps = state_ps;
+    dut.u_reg_port.split_core_rst_ack_ps = ack_ps;
     watch_start();
     rises = ack_rises;
 
@@ -629,6 +629,229 @@ module tb_top;
     else
       reg_expect(8'h03, 32'd3, {name, ": METRIC_SHIFT written after the reset"});
   endtask
+
+  // --------------------------------------------------------------------------
+  // Register reset split across the register port
+  // --------------------------------------------------------------------------
+
+  // Registers of the map, with the values and read masks of the
+  // configuration registers
+  localparam CONFIG_LAST = 5;
+  localparam MAP_LAST = 10;
+  string     map_names [0:MAP_LAST] = '{"CTRL", "TRACK_EN", "TARGET", "METRIC_SHIFT", "REL_SHIFT",
+                                        "ERASE_THRESH", "STATUS", "BLOCKS_OUT", "BLOCKS_ERROR",
+                                        "BLOCKS_LOST", "SLOTS_DROPPED"};
+  reg [31:0] config_values [0:CONFIG_LAST] = '{32'h00000000, 32'hFFFFFFFF, 32'h38C00408,
+                                              32'h00000001, 32'h00000002, 32'h00000002};
+  reg [31:0] config_masks [0:CONFIG_LAST] = '{32'h00000001, 32'hFFFFFFFF, 32'h3FFFFFFF,
+                                             32'h00000003, 32'h00000003, 32'h00000007};
+
+  // Written registers with their old values, and the written data by RUN.
+  // Bit 0 of the data is the opposite of RUN, so a write that lands in CTRL
+  // changes it.
+  reg [7:0]  split_targets [0:1] = '{8'h01, 8'h02};
+  reg [31:0] split_old [0:1] = '{32'hFFFFFFFF, 32'h38C00408};
+  reg [31:0] split_data [0:1] = '{32'hCC6C5535, 32'h3393AACA};
+
+  // Delays of the late groups, and the cases and failures of each group
+  // and delay
+  integer    reg_split_delays [0:2] = '{0, 20, 50};
+  integer    reg_split_cases [0:2][0:2] = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
+  integer    reg_split_failed [0:2][0:2] = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
+
+  integer reg_edge_release = 0;
+  reg     reg_watch = 1'b0;
+  integer reg_split_landed = 0;
+  integer reg_split_margin = 100;
+  integer reg_ack_rises = 0;
+
+  always @(posedge cfg_ack)
+    if (reg_watch && !reg_rst_n)
+      reg_ack_rises = reg_ack_rises + 1;
+
+  function automatic string split_label(input integer group, input integer delay_ps);
+    case (group)
+      0:       return $sformatf("others %0d ps after hold_addr", delay_ps);
+      1:       return $sformatf("others %0d ps after hold_wdata", delay_ps);
+      default: return $sformatf("req_level, hold_we and state %0d ps late", delay_ps);
+    endcase
+  endfunction
+
+  // Four-phase access that reports a missing acknowledge instead of ending
+  // the run. edge_seen is -1 when cfg_ack never rose.
+  task automatic port_access(input bit write, input [7:0] addr, input [31:0] wdata,
+                             output [31:0] rdata, output integer edge_req,
+                             output integer edge_seen, output bit done);
+    integer waited;
+    @(posedge reg_clk);
+    #100;
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    edge_req = reg_edges;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end while (!cfg_ack && waited < 100);
+    edge_seen = cfg_ack ? reg_edges : -1;
+    rdata = cfg_rdata;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_wdata = 32'd0;
+    waited = 0;
+    while (cfg_ack && waited < 8) begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end
+    done = edge_seen >= 0 && !cfg_ack;
+  endtask
+
+  task automatic port_write(input [7:0] addr, input [31:0] wdata, inout string problems);
+    reg [31:0] unused;
+    integer    edge_req;
+    integer    edge_seen;
+    bit        done;
+    port_access(1'b1, addr, wdata, unused, edge_req, edge_seen, done);
+    if (!done)
+      problems = {problems, $sformatf("; write of %s not completed", map_names[addr])};
+  endtask
+
+  // The sweep places the reset by the edge at which the port takes a
+  // write, the first one after cfg_req rises once the port is idle.
+  task automatic split_take_edge;
+    reg [31:0] unused;
+    bit        early;
+    bit        taken;
+    integer    waited;
+    repeat (5) @(posedge reg_clk);
+    #1000;
+    raise_write(8'h03, config_values[3]);
+    #8900;
+    early = dut.u_reg_port.req_level;
+    #200;
+    taken = dut.u_reg_port.req_level;
+    waited = 0;
+    while (!cfg_ack && waited < 100) begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_wdata = 32'd0;
+    repeat (8) @(posedge reg_clk);
+    check(!early && taken && waited < 100,
+          $sformatf("reg_split: req_level %b before and %b after the first reg edge after cfg_req, %0d edges to cfg_ack",
+                    early, taken, waited));
+  endtask
+
+  // A write raised 1 ns after a reg edge and abandoned 1 ns after the next,
+  // at which the port takes it, with reg_rst_n asserted lead ps before that
+  // edge and held 3 reg cycles. The register reset reaches one group of the
+  // handshake registers delay ps after the others.
+  task automatic reg_split(input integer group, input integer delay_index, input integer run,
+                           input integer target, input integer lead_ps);
+    string     name;
+    string     problems;
+    integer    delay_ps;
+    reg [7:0]  addr;
+    reg [31:0] data;
+    reg [31:0] value;
+    integer    edge_req;
+    integer    edge_seen;
+    integer    deadline;
+    bit        done;
+
+    delay_ps = reg_split_delays[delay_index];
+    addr = split_targets[target];
+    data = split_data[run];
+    name = $sformatf("reg_split %s, RUN %0d, %h to %s, reset %0d ps before the edge",
+                     split_label(group, delay_ps), run, data, map_names[addr], lead_ps);
+    problems = "";
+    dut.u_reg_port.split_rst_address_ps = (group == 1) ? delay_ps : 0;
+    dut.u_reg_port.split_rst_data_ps = (group == 0) ? delay_ps : 0;
+    dut.u_reg_port.split_rst_request_ps = delay_ps;
+    dut.u_reg_port.split_rst_reference_ps = 0;
+
+    // RUN and the old value
+    port_write(8'h00, run, problems);
+    config_values[0] = run;
+    port_write(addr, split_old[target], problems);
+    config_values[addr] = split_old[target];
+    repeat (5) @(posedge reg_clk);
+
+    // Abandoned write
+    #1000;
+    raise_write(addr, data);
+    #(9000 - lead_ps);
+    reg_rst_n = 1'b0;
+    reg_ack_rises = 0;
+    reg_watch = 1'b1;
+    #1;
+    if (cfg_ack !== 1'b0)
+      problems = {problems, "; cfg_ack 1 after reg_rst_n fell"};
+    #(lead_ps + 999);
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = 8'd0;
+    cfg_wdata = 32'd0;
+    #(29000 - lead_ps);
+    reg_rst_n = 1'b1;
+    reg_edge_release = reg_edges;
+    reg_watch = 1'b0;
+    if (reg_ack_rises != 0)
+      problems = {problems, $sformatf("; cfg_ack rose %0d times with reg_rst_n held", reg_ack_rises)};
+
+    // Normal access after the reset
+    port_access(1'b0, addr, 32'd0, value, edge_req, edge_seen, done);
+    deadline = (edge_req + 8 > reg_edge_release + 12) ? edge_req + 8 : reg_edge_release + 12;
+    if (edge_seen < 0)
+      problems = {problems, "; no cfg_ack for the read after the reset"};
+    else if (!done)
+      problems = {problems, "; cfg_ack of the read after the reset still 1 8 reg edges after cfg_req fell"};
+    else if (edge_seen > deadline)
+      problems = {problems, $sformatf("; read after the reset acknowledged %0d reg edges after cfg_req rose and %0d after reg_rst_n rose",
+                                      edge_seen - edge_req, edge_seen - reg_edge_release)};
+    if (edge_seen >= 0 && deadline - edge_seen < reg_split_margin)
+      reg_split_margin = deadline - edge_seen;
+
+    // Every register of the map
+    while (reg_edges < reg_edge_release + 30)
+      @(posedge reg_clk);
+    for (integer index = 0; index <= MAP_LAST; index = index + 1) begin
+      port_access(1'b0, index, 32'd0, value, edge_req, edge_seen, done);
+      if (!done)
+        problems = {problems, $sformatf("; read of %s not completed", map_names[index])};
+      else if (index == addr && value != config_values[index] && value != (data & config_masks[index]))
+        problems = {problems, $sformatf("; %s read %h, expected %h or %h", map_names[index], value,
+                                        config_values[index], data & config_masks[index])};
+      else if (index == addr) begin
+        if (value != config_values[index])
+          reg_split_landed = reg_split_landed + 1;
+        config_values[index] = value;
+      end
+      else if (index <= CONFIG_LAST && value != config_values[index])
+        problems = {problems, $sformatf("; %s read %h, expected %h", map_names[index], value,
+                                        config_values[index])};
+    end
+
+    reg_split_cases[group][delay_index] = reg_split_cases[group][delay_index] + 1;
+    if (problems == "") begin
+      passed = passed + 1;
+    end else begin
+      failed = failed + 1;
+      reg_split_failed[group][delay_index] = reg_split_failed[group][delay_index] + 1;
+      $display("FAIL %s: %s", name, problems.substr(2, problems.len() - 1));
+
+      // Restore the map for the next case
+      for (integer index = 0; index <= CONFIG_LAST; index = index + 1)
+        port_write(index, config_values[index], problems);
+    end
+  endtask
 `endif
 
   task automatic held_checks;
@@ -666,6 +889,23 @@ module tb_top;
                 cases = cases + 1;
               end
     end
+    if ($test$plusargs("reg_split")) begin
+      split_take_edge();
+      for (integer group = 0; group < 3; group = group + 1)
+        foreach (reg_split_delays[delay])
+          for (integer run = 0; run <= 1; run = run + 1)
+            foreach (split_targets[target])
+              for (integer lead = 5; lead <= 95; lead = lead + 10) begin
+                reg_split(group, delay, run, target, lead);
+                cases = cases + 1;
+              end
+      for (integer group = 0; group < 3; group = group + 1)
+        foreach (reg_split_delays[delay])
+          $display("reg_split %s: %0d of %0d cases failed", split_label(group, reg_split_delays[delay]),
+                   reg_split_failed[group][delay], reg_split_cases[group][delay]);
+      $display("reg_split: the abandoned write landed in %0d cases, the read after the reset came %0d reg edges or more before its bound",
+               reg_split_landed, reg_split_margin);
+    end
 `endif
     $display("%0d cases", cases);
   endtask
@@ -702,7 +942,8 @@ module tb_top;
     released = 1'b1;
     check(bm_valid === 1'b0 && cfg_ack === 1'b0, "ports idle after reset");
 
-    if ($test$plusargs("held_reset") || $test$plusargs("held_unseen") || $test$plusargs("held_split")) begin
+    if ($test$plusargs("held_reset") || $test$plusargs("held_unseen") || $test$plusargs("held_split") ||
+        $test$plusargs("reg_split")) begin
       held_checks();
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
