@@ -534,6 +534,46 @@ module tb_xing;
     end
   end
 
+  // Once every reset is released and a unit read at the reset is returned,
+  // smp_ready must rise within 12 rx cycles and 10 core cycles.
+  time ready_from  = 0;
+  time ready_worst = 0;
+  time ready_bound = 0;
+  reg  ready_late  = 1'b0;
+
+  always @(posedge rx_rst_n) begin
+    ready_from = $time;
+  end
+
+  always @(negedge core_rst) begin
+    ready_from = $time;
+  end
+
+  always @(posedge core_clk) begin
+    if (unit_valid && unit_done && !smp_ready) begin
+      ready_from = $time;
+    end
+  end
+
+  always @(posedge smp_ready) begin
+    ready_bound = 12 * rx_period + 10 * core_period;
+    if ($time - ready_from > ready_worst) begin
+      ready_worst = $time - ready_from;
+    end
+    if ($time - ready_from > ready_bound) begin
+      fail($sformatf("smp_ready rose %0d ps after the last release or return, bound %0d ps", $time - ready_from, ready_bound));
+    end
+    ready_late = 1'b0;
+  end
+
+  always @(posedge rx_clk) begin
+    ready_bound = 12 * rx_period + 10 * core_period;
+    if (!smp_ready && rx_rst_n && !core_rst && !unit_valid && !ready_late && ($time - ready_from > ready_bound)) begin
+      fail($sformatf("smp_ready still 0 %0d ps after the last release or return", $time - ready_from));
+      ready_late = 1'b1;
+    end
+  end
+
   `include "tb_xing_scenarios.svh"
 
 endmodule

@@ -12,6 +12,7 @@
       fail("smp_ready was never checked under reset");
     end
     $display("%0d cases, %0d rx edges checked under reset", case_count, ready_checked);
+    $display("smp_ready up %0d ps after the last release or return at most, bound %0d ps", ready_worst, 12 * rx_period + 10 * core_period);
     if (errors == 0) begin
       $display("PASS");
     end else begin
