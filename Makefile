@@ -10,6 +10,7 @@ BUS ?= bus_windows
 FIX ?= restart
 HELD ?= held_access
 EDGE ?= reset_edge
+ENTRY ?= reset_entry
 include tools/tools.mk
 
 SHELL        := /bin/bash
@@ -256,9 +257,8 @@ pdn-top:        build/$(TOP)/pdn.odb
 scan-top:       build/$(TOP)/scan.odb
 place-top:      build/$(TOP)/place.odb build/$(TOP)/reports/place_summary.rpt
 
-# The releases before 1.5 are streamed to GDS unless EARLIER_GDS=no, but
-# for the 1.3 partition, which 1.5 takes. The landing check sets it,
-# because none of its checks reads those files.
+# The releases before 1.6 are streamed to GDS unless EARLIER_GDS=no. The
+# landing check sets it, because none of its checks reads those files.
 EARLIER_GDS ?= yes
 earlier_gds  = $(if $(filter yes,$(EARLIER_GDS)),$(1))
 
@@ -300,20 +300,20 @@ test-model:
 
 # The partition, crossing and top unit tests run on the RTL of the
 # release, patched for its ECOs.
-test-xing: edge-sources
-	$(MAKE) -C tests/xing all RTL_ROOT=$(abspath $(EDGE_SRC))
+test-xing: entry-sources
+	$(MAKE) -C tests/xing all RTL_ROOT=$(abspath $(ENTRY_SRC))
 
 test-engine:
 	tests/engine/run.sh
 
-test-chan: edge-sources
-	CHAN_SOURCES="$(foreach dir,chan lib mem,$(abspath $(EDGE_SRC))/rtl/$(dir)/*.v) $(abspath tests/models/icg_cell.v)" tests/chan/run.sh
+test-chan: entry-sources
+	CHAN_SOURCES="$(foreach dir,chan lib mem,$(abspath $(ENTRY_SRC))/rtl/$(dir)/*.v) $(abspath tests/models/icg_cell.v)" tests/chan/run.sh
 
 test-ecc:
 	tests/ecc/run.sh
 
-test-top: edge-sources
-	RTL_ROOT=$(abspath $(EDGE_SRC)) tests/top/run.sh
+test-top: entry-sources
+	RTL_ROOT=$(abspath $(ENTRY_SRC)) tests/top/run.sh
 
 cases:
 	python3 model/gen_cases.py
@@ -339,7 +339,7 @@ test-scan: build/$(CHAN)/place.odb build/$(TOP)/place.odb
 test-xcheck:
 	tests/xcheck/run.sh
 
-test-misses: eco-sources fix-sources held-sources
+test-misses: eco-sources fix-sources held-sources edge-sources
 	tests/misses/run.sh
 
 .PHONY: test-scan test-xcheck test-misses
@@ -350,6 +350,7 @@ include scripts/eco_bus.mk
 include scripts/eco_restart.mk
 include scripts/eco_held.mk
 include scripts/eco_edge.mk
+include scripts/eco_entry.mk
 include scripts/handoff.mk
 
 # =============================================================================
@@ -357,24 +358,25 @@ include scripts/handoff.mk
 # =============================================================================
 
 # Every level to GDS, then the 1.1 ECO, the 1.2 metal ECO on it, the 1.3
-# ECO on that at both levels, the 1.4 ECO on the 1.3 top and the 1.5 ECO
-# on the 1.4 top, every own check on the 1.5 databases and the sign-off
-# command on the 1.3 partition's configuration and the 1.5 top's, the
-# partition first. A listed miss fails here, and the target fails when any
-# step does, after all of them have run. A release passes
-# SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv,
-# so a change that moves them by more than 2% needs a run with --record to
-# renew that file first. The runs are static pattern rules, because make
-# skips plain pattern rules for phony targets. The earlier configurations
-# run with signoff-run-NAME.
+# ECO on that at both levels, the 1.4 ECO on the 1.3 top, the 1.5 ECO on
+# the 1.4 top and the 1.6 ECO on the 1.3 partition and the 1.5 top, every
+# own check on the 1.6 databases and the sign-off command on the 1.6
+# configurations of both levels, the partition first. A listed miss fails
+# here, and the target fails when any step does, after all of them have
+# run. A release passes SIGNOFF_FLAGS=--release, which compares the figures
+# with runs/signoff.csv, so a change that moves them by more than 2% needs
+# a run with --record to renew that file first. The runs are static
+# pattern rules, because make skips plain pattern rules for phony targets.
+# The earlier configurations run with signoff-run-NAME.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS   = $(CHAN)_$(FIX) $(TOP)_$(EDGE)
-SIGNOFF_EARLIER = $(CHAN) $(TOP) $(CHAN)_$(ECO) $(TOP)_$(ECO) $(CHAN)_$(BUS) $(TOP)_$(BUS) $(TOP)_$(FIX) $(TOP)_$(HELD)
+SIGNOFF_RUNS   = $(CHAN)_$(ENTRY) $(TOP)_$(ENTRY)
+SIGNOFF_EARLIER = $(CHAN) $(TOP) $(CHAN)_$(ECO) $(TOP)_$(ECO) $(CHAN)_$(BUS) $(TOP)_$(BUS) $(CHAN)_$(FIX) $(TOP)_$(FIX) \
+                  $(TOP)_$(HELD) $(TOP)_$(EDGE)
 
-SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-fix test-equiv-held test-equiv-edge test-reports test-report-loops \
-                 test-bus-rule test-handoff edge-checks
+SIGNOFF_CHECKS = check-floorplan test-misses test-equiv test-equiv-fix test-equiv-held test-equiv-edge test-equiv-entry \
+                 test-reports test-report-loops test-bus-rule test-handoff test-resets entry-checks
 
 .PHONY: signoff signoff-checks $(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS))
 
@@ -382,10 +384,10 @@ signoff:
 	$(MAKE) -k STRICT=1 signoff-checks $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # The hand-off's manifests name the run, signoff unless RUN_NAME is given.
-signoff-checks: all eco bus fix held edge
+signoff-checks: all eco bus fix held edge entry
 	$(MAKE) -k STRICT=1 $(SIGNOFF_CHECKS) RUN_NAME=$(or $(RUN_NAME),signoff)
 
-$(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS)): signoff-run-%: all eco bus fix held edge
+$(addprefix signoff-run-,$(SIGNOFF_EARLIER) $(SIGNOFF_RUNS)): signoff-run-%: all eco bus fix held edge entry
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
 	tail -1 $(SIGNOFF_DIR)/$*.log | grep -q '^SIGNOFF PASS'

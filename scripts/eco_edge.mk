@@ -48,7 +48,7 @@ $(eval $(call fix_final_rules,$(EDGE_TOP),$(TOP),$(TOP_SDC),$(EDGE_TOP_VIEWS),$(
 build/$(EDGE_TOP)/final.spef: $(EDGE_LEVELS_DIR)/$(CHAN)/abstract
 
 .PHONY: edge
-edge: build/$(EDGE_TOP)/final.spef build/$(EDGE_TOP)/final.gds
+edge: build/$(EDGE_TOP)/final.spef $(call earlier_gds,build/$(EDGE_TOP)/final.gds)
 
 # =============================================================================
 # Own checks of the 1.5 databases

@@ -120,7 +120,7 @@ $(FIX_LEVELS_DIR)/$(CHAN)/abstract: $(FIX_CHAN_VIEWS)
 	ln -sfn ../../$(FIX_TOP) $(FIX_LEVELS_DIR)/$(TOP)
 
 .PHONY: fix-chan fix-chan-views
-fix-chan:       build/$(FIX_CHAN)/eco.odb build/$(FIX_CHAN)/final.spef build/$(FIX_CHAN)/final.gds
+fix-chan:       build/$(FIX_CHAN)/eco.odb build/$(FIX_CHAN)/final.spef $(call earlier_gds,build/$(FIX_CHAN)/final.gds)
 fix-chan-views: $(FIX_CHAN_VIEWS) $(FIX_LEVELS_DIR)/$(CHAN)/abstract
 
 # =============================================================================
@@ -160,7 +160,7 @@ fix:     fix-chan fix-chan-views fix-top
 # every layout report with flat timing and the bus tracks on the rule.
 
 FIX_LEVELS = $(FIX_CHAN) $(FIX_TOP)
-FIX_BUILDS = build/$(FIX_CHAN)/final.spef build/$(FIX_CHAN)/final.gds $(FIX_CHAN_VIEWS) $(FIX_LEVELS_DIR)/$(CHAN)/abstract \
+FIX_BUILDS = build/$(FIX_CHAN)/final.spef $(call earlier_gds,build/$(FIX_CHAN)/final.gds) $(FIX_CHAN_VIEWS) $(FIX_LEVELS_DIR)/$(CHAN)/abstract \
              build/$(FIX_TOP)/final.spef $(call earlier_gds,build/$(FIX_TOP)/final.gds)
 
 $(eval $(call eco_clock_rules,$(FIX_CHAN),$(CHAN),$(FIX_LEVELS_DIR)))

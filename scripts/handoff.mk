@@ -11,16 +11,17 @@ HANDOFF_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 # know (make handoff CHAN_RUN_NAME=c22 TOP_RUN_NAME=t18).
 RUN_NAME        ?=
 CHAN_RUN_NAME   ?= $(RUN_NAME)
-HANDOFF_RELEASE ?= 1.5
+HANDOFF_RELEASE ?= 1.6
 TOP_RUN_NAME    ?= $(RUN_NAME)
 
-# The hand-off takes each level from HANDOFF_BUILD/LEVEL. Release 1.5
-# hands off the 1.3 partition and the 1.5 top, through the folder of level
-# links that the 1.5 ECO keeps. HANDOFF_BUILD=$(HELD_LEVELS_DIR)
-# HANDOFF_RELEASE=1.4 hands off 1.4, $(FIX_LEVELS_DIR) and 1.3 hand off
+# The hand-off takes each level from HANDOFF_BUILD/LEVEL. Release 1.6
+# hands off the 1.6 partition and top, through the folder of level links
+# that the 1.6 ECO keeps. HANDOFF_BUILD=$(EDGE_LEVELS_DIR)
+# HANDOFF_RELEASE=1.5 hands off 1.5, $(HELD_LEVELS_DIR) and 1.4 hand off
+# 1.4, $(FIX_LEVELS_DIR) and 1.3 hand off
 # 1.3, $(BUS_LEVELS_DIR) and 1.2 hand off 1.2, $(ECO_LEVELS_DIR) and 1.1
 # hand off 1.1, and build and 1.0 hand off v1.0.
-HANDOFF_BUILD   ?= $(EDGE_LEVELS_DIR)
+HANDOFF_BUILD   ?= $(ENTRY_LEVELS_DIR)
 HB              := $(HANDOFF_BUILD)
 
 TOP_VIEWS        = $(addprefix $(HB)/$(TOP)/abstract/$(TOP),.lef _ss.lib _ff.lib _tt.lib)

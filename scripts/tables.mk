@@ -74,10 +74,10 @@ table-pins-%:
 # Bus windows
 # =============================================================================
 # The window tracks are read from the DEFs of both levels that WINDOW_BUILD
-# links, by default those of release 1.5 (make table-windows RUN_NAME=...).
+# links, by default those of release 1.6 (make table-windows RUN_NAME=...).
 # WINDOW_BUILD=$(BUS_LEVELS_DIR) reads release 1.2.
 
-WINDOW_BUILD    ?= $(EDGE_LEVELS_DIR)
+WINDOW_BUILD    ?= $(ENTRY_LEVELS_DIR)
 WINDOW_RUN_NAME ?= $(RUN_NAME)
 
 .PHONY: table-windows
