@@ -118,13 +118,14 @@ else
   failed=$((failed + 1))
 fi
 
-# top_miss RELEASE RTL SPLIT WHAT RUN PATTERN...: on the RTL of RELEASE the
-# top unit test must fail in RUN alone, with every PATTERN in its log
+# top_miss RELEASE RTL SPLIT WHAT RUNS PATTERN...: on the RTL of RELEASE
+# the top unit test must fail in RUNS alone, with every PATTERN in the log
+# of the first of them
 top_miss() {
   local release=$1 rtl=$2 split=$3 what=$4 run=$5
   shift 5
   local top_log="$out/top_$release.log"
-  local run_log="$out/top_$release/$run.log"
+  local run_log="$out/top_$release/${run%% *}.log"
   local failing pattern
   if [ ! -d "$rtl/rtl" ]; then
     echo "FAIL  no $release sources at $rtl"
@@ -159,10 +160,45 @@ top_miss 1.3 "$root/build/eco/restart" no "acknowledged write across a core rese
 # at which cfg_ack rises splits them. held_split must fail there with a
 # next write lost to a repeated acknowledge, accesses that never end and
 # that repeated acknowledge.
-top_miss 1.4 "$root/build/eco/held_access" yes "core reset split across the register port" held_split \
+# reg_split fails there too, because the register reset of 1.4 is that of
+# 1.5 (see below).
+top_miss 1.4 "$root/build/eco/held_access" yes "core reset split across the register port" "held_split reg_split" \
   'ERASE_THRESH after the next write: read 00000002, expected 00000004' \
   'the first write never ended' \
   'cfg_ack rose 3 times for two writes'
+
+# Release 1.6 mends the register reset in the register port and the rx
+# reset in the crossing. On the 1.5 RTL, with groups of the port's
+# registers reading the register reset through delays of their own, a
+# reset asserted just before the edge at which the port takes a write
+# lets a write land at an address that the host never drove, or with data
+# that it never sent. reg_split must fail there with CTRL.RUN set by a
+# write meant for TRACK_EN, and TRACK_EN written with 0.
+top_miss 1.5 "$root/build/eco/reset_edge" yes "register reset split across the register port" reg_split \
+  'to TRACK_EN, reset 5 ps before the edge: CTRL read 00000001, expected 00000000' \
+  'TRACK_EN read 00000000, expected ffffffff or cc6c5535'
+
+# On the 1.5 RTL, with the rx half's registers and the rx request reading
+# the rx reset 20 or 50 ps after the ring's write enables, the crossing
+# offers a unit whose last word the ring never took. rx-split must fail
+# there in the four cases with those delays at each ENGINES.
+rtl15=$root/build/eco/reset_edge
+if [ -d "$rtl15/rtl" ]; then
+  xing_log="$out/xing_1.5.log"
+  make -s -C "$root/tests/xing" BUILD="$out/xing_1.5" RTL_ROOT="$rtl15" rx-split > "$xing_log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && [ "$(grep -c '^FAIL engines' "$xing_log")" -eq 8 ] \
+     && grep -q 'FAIL engines 4 rx split, registers and rx_req 20 ps late: 30 resets, 108 units read, 6 from the reset edge, 6 with a word not sent for them' "$xing_log" \
+     && grep -q 'ERROR unit block 100 slot 4 word 127 read' "$xing_log"; then
+    echo "MISS  unit with an unwritten word after an rx reset on the 1.5 RTL fails as listed: $(grep -m1 '^FAIL engines 4 rx split' "$xing_log")"
+  else
+    echo "FAIL  unit with an unwritten word after an rx reset on the 1.5 RTL does not fail as listed ($xing_log)"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL  no 1.5 sources at $rtl15 (make edge-sources)"
+  failed=$((failed + 1))
+fi
 
 [ "$failed" -eq 0 ] && echo "listed misses: every one fails as recorded" || echo "listed misses: $failed not as recorded"
 [ "$failed" -eq 0 ]
