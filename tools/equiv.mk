@@ -86,6 +86,24 @@ EQUIV_REF_sova_top_$(EDGE)       = $(EQUIV_REF_sova_top)
 EQUIV_MACROS_sova_top_$(EDGE)    = $(EQUIV_MACROS_sova_top)
 EQUIV_LIBS_sova_top_$(EDGE)      = $(EQUIV_LIBS_sova_top)
 
+# The release 1.6 ECO's levels against the RTL patched for it
+EQUIV_MODULE_sova_chan_$(ENTRY)    = sova_chan
+EQUIV_NETLIST_sova_chan_$(ENTRY)  ?= build/sova_chan_$(ENTRY)/final.v
+EQUIV_HINTS_sova_chan_$(ENTRY)    ?= build/sova_chan_$(ENTRY)/synth/stages
+EQUIV_CLOCKS_sova_chan_$(ENTRY)    = $(EQUIV_CLOCKS_sova_chan)
+EQUIV_RTL_sova_chan_$(ENTRY)       = $(ENTRY_CHAN_RTL)
+EQUIV_REF_sova_chan_$(ENTRY)       = $(EQUIV_REF_sova_chan)
+EQUIV_MACROS_sova_chan_$(ENTRY)    = $(EQUIV_MACROS_sova_chan)
+EQUIV_LIBS_sova_chan_$(ENTRY)      = $(EQUIV_LIBS_sova_chan)
+EQUIV_MODULE_sova_top_$(ENTRY)     = sova_top
+EQUIV_NETLIST_sova_top_$(ENTRY)   ?= build/sova_top_$(ENTRY)/final.v
+EQUIV_HINTS_sova_top_$(ENTRY)     ?= build/sova_top_$(ENTRY)/synth/stages
+EQUIV_CLOCKS_sova_top_$(ENTRY)     = $(EQUIV_CLOCKS_sova_top)
+EQUIV_RTL_sova_top_$(ENTRY)        = $(ENTRY_TOP_RTL)
+EQUIV_REF_sova_top_$(ENTRY)        = $(EQUIV_REF_sova_top)
+EQUIV_MACROS_sova_top_$(ENTRY)     = $(EQUIV_MACROS_sova_top)
+EQUIV_LIBS_sova_top_$(ENTRY)       = $(EQUIV_LIBS_sova_top)
+
 equiv_module = $(or $(EQUIV_MODULE_$(1)),$(1))
 
 # =============================================================================
@@ -194,5 +212,30 @@ test-equiv-edge: build/sova_top_$(HELD)/final.v
 	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-edge: pass, 1.4 differs from the RTL patched for 1.5"; \
 	else echo "test-equiv-edge: FAIL, exit $$status on the 1.4 netlist"; exit 1; fi
 
+equiv-entry-chan: build/sova_chan_$(ENTRY)/final.v
+	$(call equiv_job,sova_chan_$(ENTRY),$(EQUIV_ROOT)/sova_chan_$(ENTRY))
+	$(call equiv_run,$(EQUIV_ROOT)/sova_chan_$(ENTRY))
+
+equiv-entry-top: build/sova_top_$(ENTRY)/final.v
+	$(call equiv_job,sova_top_$(ENTRY),$(EQUIV_ROOT)/sova_top_$(ENTRY))
+	$(call equiv_run,$(EQUIV_ROOT)/sova_top_$(ENTRY))
+
+# The 1.3 partition and the 1.5 top against the RTL patched for 1.6 must
+# each end in exit 1.
+test-equiv-entry-sova_chan: build/sova_chan_$(FIX)/final.v
+	$(call equiv_job,sova_chan_$(ENTRY),$(EQUIV_ROOT)/entry_v13_chan,--netlist build/sova_chan_$(FIX)/final.v)
+	( $(call equiv_run,$(EQUIV_ROOT)/entry_v13_chan) ); \
+	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-entry-sova_chan: pass, the 1.3 partition differs from the RTL patched for 1.6"; \
+	else echo "test-equiv-entry-sova_chan: FAIL, exit $$status on the 1.3 partition"; exit 1; fi
+
+test-equiv-entry-sova_top: build/sova_top_$(EDGE)/final.v
+	$(call equiv_job,sova_top_$(ENTRY),$(EQUIV_ROOT)/entry_v15_top,--netlist build/sova_top_$(EDGE)/final.v)
+	( $(call equiv_run,$(EQUIV_ROOT)/entry_v15_top) ); \
+	status=$$?; if [ $$status -eq 1 ]; then echo "test-equiv-entry-sova_top: pass, the 1.5 top differs from the RTL patched for 1.6"; \
+	else echo "test-equiv-entry-sova_top: FAIL, exit $$status on the 1.5 top"; exit 1; fi
+
+test-equiv-entry: test-equiv-entry-sova_chan test-equiv-entry-sova_top
+
+.PHONY: equiv-entry-chan equiv-entry-top test-equiv-entry test-equiv-entry-sova_chan test-equiv-entry-sova_top
 .PHONY: equiv-chan equiv-top equiv-eco-chan equiv-bus-chan equiv-bus-top equiv-fix-chan equiv-fix-top equiv-held-top \
         equiv-edge-top test-equiv test-equiv-eco test-equiv-fix test-equiv-held test-equiv-edge

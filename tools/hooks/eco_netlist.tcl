@@ -95,7 +95,8 @@ proc eco_logic_patch {netlist top} {
     # for rx_ack$_SDFF_PP0_, say) would come in as a second flop on the old
     # one's output. Where the old flop of the same RTL name is gone and the
     # new one drives the same net, the old flop stays, on its scan chain,
-    # and only its D pin moves.
+    # takes the new name, which the equivalence job's hints know, and only
+    # its D pin moves.
     set gone {}
     dict for {name state} $before {
         if {[$block findInst $name] ne "NULL"} continue
@@ -105,6 +106,7 @@ proc eco_logic_patch {netlist top} {
         }
     }
     set renamed {}
+    set names {}
 
     set cells {}
     set moves {}
@@ -126,6 +128,7 @@ proc eco_logic_patch {netlist top} {
                 } else {
                     puts "eco patch: $name is $old_name under another name"
                 }
+                lappend names $old_name $name
                 continue
             }
         }
@@ -175,5 +178,5 @@ proc eco_logic_patch {netlist top} {
     }
     set moves [concat $moves $renamed]
     end_trial -undo
-    return [list $cells $moves]
+    return [list $cells $moves $names]
 }
