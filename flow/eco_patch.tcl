@@ -51,7 +51,7 @@ if {![file exists tools/hooks/eco_netlist.tcl]} {
     exit 1
 }
 source tools/hooks/eco_netlist.tcl
-lassign [eco_logic_patch $netlist $design] new_cells moves
+lassign [eco_logic_patch $netlist $design] new_cells moves names
 
 # Tie cells that only drive scan outputs stand for the RTL's tied scan_out,
 # which the stitched chains replace.
@@ -156,6 +156,15 @@ foreach move $moves {
     $iterm disconnect
     $iterm connect [patch_net $net_name]
     puts "eco patch: moved $name/$pin from [$old getName] to $net_name"
+}
+
+# A register of the start that the new netlist names otherwise takes that
+# name, after its pins have moved.
+foreach {old_name new_name} $names {
+    [$block findInst $old_name] rename $new_name
+    dict set start_cells $new_name [dict get $start_cells $old_name]
+    dict unset start_cells $old_name
+    puts "eco patch: renamed $old_name to $new_name"
 }
 
 # =============================================================================
