@@ -28,8 +28,16 @@ per-macro figures give, and are estimates. The ports and protocols are
 specified in the interface specification, and the floorplan, budgets and
 clock plan in the design specification. Neither is repeated here.
 
-Release 1.5 is release 1.4 with a functional ECO, ``reset_edge``, on the
-routed 1.4 top of run e04 (``make edge``, run e05). The register port
+Release 1.6 is release 1.5 with a functional ECO, ``reset_entry``, on the
+routed 1.3 partition of run e03 and the routed 1.5 top of run e05 (``make
+entry``, run e06). The register port takes the register reset, and each
+crossing's rx half the rx reset and the core reset, through one register
+of its own, so that every register behind such a reset and the ring's
+write enables take it at the same edge (section 5), with 6 gates added and
+2 removed at each level. Release 1.5 (tag ``v1.5``) was signed off at both
+levels with the release bars in run s13, ``make signoff`` from a clean
+checkout. Release 1.5 is release 1.4 with a functional ECO,
+``reset_edge``, on the routed 1.4 top of run e04 (``make edge``, run e05). The register port
 takes the core reset through one register of its own, so that all its
 other registers take it at the same ``reg_clk`` edge (interface
 specification, section 1.2), with 4 gates added at the top. No other cell
@@ -57,11 +65,11 @@ of runs c26 and t25 (``make eco``, run e01), which fixes finding R24 in
 the scheduler and takes the top's M6 supply pieces and one signal wire
 off the bus windows in the margins and channels. Outlines, pins, ports,
 clock trees, port budgets and scan chains are those of release 1.0, and
-so are the timing figures below unless a later figure is given: the 1.3
-partition gives setup +37.6 ps at SS and hold +3.4 ps at FF, and the 1.3,
-1.4 and 1.5 tops +39.1 ps and +9.0 ps (runs e03, e04 and e05), against
-+39.1, +4.3 and +9.0 ps in c26 and t25. The hand-off views of section 10
-are written from the 1.3 partition and the 1.5 top.
+so are the timing figures below unless a later figure is given: the 1.6
+partition gives setup +37.7 ps at SS and hold +3.5 ps at FF, and the 1.6
+top +39.1 ps and +9.0 ps (run e06), against +39.1, +4.3 and +9.0 ps in c26
+and t25. The hand-off views of section 10 are written from the 1.6
+partition and top.
 
 1 Outline
 =========
@@ -446,13 +454,21 @@ core_rst_n      core_clk   synchronizer, then three register        every core r
                            (``core_rst``, active high)
                 reg_clk    synchronizer, then one register in the   ``cfg_ack``, ``cfg_rdata`` and
                            register port                            the request to the core side
-reg_rst_n       reg_clk    synchronizer                             the reg-side handshake
-rx_rst_n(p)     rx_clk(p)  partition p's synchronizer, then the     partition p's crossing,
-                           crossing's reset handshake               ``smp(p)_ready`` at once
+                rx_clk(p)  ``core_rst`` through the crossing's      the rx half of every crossing,
+                           synchronizer, then one register          ``smp(p)_ready`` at once
+reg_rst_n       reg_clk    synchronizer, then one register in the   the reg-side handshake,
+                           register port                            ``cfg_ack`` and ``cfg_rdata``
+                                                                    at once
+rx_rst_n(p)     rx_clk(p)  partition p's synchronizer, then one     partition p's crossing,
+                           register, then the crossing's reset      ``smp(p)_ready`` at once
+                           handshake
 ==============  =========  =======================================  ==============================
 
 The core registers use synchronous reset, so ``core_clk`` must run while
-``core_rst_n`` is held. ``bm_valid`` falls within 8 core cycles and
+``core_rst_n`` is held. Each synchronizer output whose assertion is
+asynchronous reaches one register alone, which every other register of
+its domain reads, so a reset asserted in the setup window of an edge
+reaches all of them at the same edge (``make entry-resets``). ``bm_valid`` falls within 8 core cycles and
 ``cfg_ack`` within 3 reg cycles of assertion. ``smp(p)_ready`` falls before
 the first rx edge after either its rx reset or the core reset is asserted,
 and it rises again only after both are released and the crossing's reset
@@ -489,7 +505,9 @@ Top bits               Clock       Level                Flops   Inverted
 The top has 48 chains, 40 of them through the partitions. The partition
 holds 16,461 scan flops and the top 8,288 more. The first stages of
 the two-stage synchronizers, the reset synchronizers and the register of
-``smp_ready`` stay off the chains. ``scan_en`` is buffered as a tree (14
+``smp_ready`` stay off the chains, and so do the registers that the ECOs
+of releases 1.5 and 1.6 added behind the reset synchronizers and for the
+rx half's copy of ``smp_ready``. ``scan_en`` is buffered as a tree (14
 levels in the partition, 19 at the top, at most 25 pins a net, runs c26 and
 t25).
 
@@ -665,7 +683,7 @@ as well, which gives the partitions' register files the same derate.
 The hand-off target ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/``, where LEVEL is ``sova_chan`` or ``sova_top``, and
 each file takes the level's name. A manifest in each folder names the run
-of the routed databases (e03 and e05 for release 1.5) and the checksum of every
+of the routed databases (e06 for release 1.6) and the checksum of every
 file. The
 views are listed in the following table with the data each rests on.
 
@@ -789,10 +807,15 @@ before a short core reset, and held past it, was served again and could
 take the host's next access, which is fixed in release 1.4. A core reset
 asserted just before a ``reg_clk`` edge could reach the register port's
 registers at different edges, which then hung the port or lost the host's
-next write, and this is fixed in release 1.5. The top and crossing unit
-tests run their cases on the RTL of 1.5, and ``make test-misses`` shows
-R25 and R26 failing on the RTL of 1.2, the held access on the RTL of 1.3
-and the split port on the RTL of 1.4.
+next write, and this is fixed in release 1.5. A register reset asserted
+just before a ``reg_clk`` edge could let the port send the core a write
+with an address or data that the host never drove, and an rx reset just
+before an rx edge could let the crossing offer a unit whose last word the
+ring never took, which is fixed in release 1.6. The top and crossing unit
+tests run their cases on the RTL of 1.6, and ``make test-misses`` shows
+R25 and R26 failing on the RTL of 1.2, the held access on the RTL of 1.3,
+the split port on the RTL of 1.4 and the split register reset and rx
+reset on the RTL of 1.5.
 
 Some checks passed on part of the layout only, as listed in the following
 table. The chip's own checks must cover the rest.

@@ -47,7 +47,12 @@ is in reset.
 Reset held       Effect
 ===============  ==============================================================
 rx_rst_n(p)      ``smp(p)_ready`` falls before the first rx edge after
-                 assertion. Both halves of partition p's crossing are reset.
+                 assertion. The rx half takes the reset at that edge, or at
+                 the next one if assertion falls within its setup time,
+                 and still takes the word on the lines at each edge before,
+                 so a unit whose last word it takes then is whole and can
+                 be offered. Both halves of partition p's crossing are
+                 reset.
                  A unit that the core side is already reading is read to its
                  end first, and the rx half stays in reset until then; other
                  samples not yet detected are discarded. The core side
@@ -75,7 +80,11 @@ reg_rst_n        The reg-side handshake returns to idle and ``cfg_ack`` is 0.
                  Register contents are kept. An access in flight is
                  abandoned: a write whose request had already reached the
                  core side completes there, and the core side drops its
-                 acknowledge when it sees the request fall.
+                 acknowledge when it sees the request fall. The register
+                 port takes the reset at the first or second ``reg_clk``
+                 edge after assertion, and an access that it takes before
+                 that edge is sent to the core side whole, so such a write
+                 completes with the address and data that the host drove.
 ===============  ==============================================================
 
 After a reset is released the port behind it accepts a transfer in the first
