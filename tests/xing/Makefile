@@ -21,6 +21,7 @@ XING_RTL  := $(RTL)/chan/sova_xing.v \
              $(RTL)/mem/regfile_model.v \
              $(RTL)/mem/fakeregfile_128x64.v
 LIB_RTL   := $(wildcard $(RTL)/lib/*.v $(RTL)/mem/*.v)
+XING_TB   := tb_xing.sv tb_xing_bench.svh tb_xing_scenarios.svh
 
 VFLAGS := --binary --timing -j $(JOBS) --threads $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
@@ -55,7 +56,7 @@ $(BUILD)/rtl_root: FORCE
 	@mkdir -p $(BUILD)
 	@echo '$(abspath $(RTL_ROOT))' | cmp -s - $@ || echo '$(abspath $(RTL_ROOT))' > $@
 
-$(BUILD)/e%/Vtb_xing: tb_xing.sv tb_xing_scenarios.svh $(XING_RTL) $(BUILD)/rtl_root
+$(BUILD)/e%/Vtb_xing: $(XING_TB) $(XING_RTL) $(BUILD)/rtl_root
 	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) -GENGINES=$* -I. --top-module tb_xing --Mdir $(BUILD)/e$* -o Vtb_xing tb_xing.sv $(XING_RTL)
 
@@ -93,11 +94,11 @@ $(SPLIT)/views.log: split_xing.py $(XING_RTL) $(BUILD)/rtl_root
 	@python3 split_xing.py $(RTL) $(SPLIT)/rtl > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-$(SPLIT)/e%/Vtb_xing_split: tb_xing_split.sv split_delay.sv $(SPLIT)/views.log
-	$(VERILATOR) $(VFLAGS) -GENGINES=$* --top-module tb_xing_split --Mdir $(SPLIT)/e$* -o Vtb_xing_split tb_xing_split.sv $(SPLIT_RTL)
+$(SPLIT)/e%/Vtb_xing_split: tb_xing_split.sv tb_xing_bench.svh split_delay.sv $(SPLIT)/views.log
+	$(VERILATOR) $(VFLAGS) -GENGINES=$* -I. --top-module tb_xing_split --Mdir $(SPLIT)/e$* -o Vtb_xing_split tb_xing_split.sv $(SPLIT_RTL)
 	@touch $@
 
-$(SPLIT)/check%/Vtb_xing: tb_xing.sv tb_xing_scenarios.svh split_delay.sv $(SPLIT)/views.log
+$(SPLIT)/check%/Vtb_xing: $(XING_TB) split_delay.sv $(SPLIT)/views.log
 	$(VERILATOR) $(VFLAGS) -GENGINES=$* -I. --top-module tb_xing --Mdir $(SPLIT)/check$* -o Vtb_xing tb_xing.sv $(SPLIT_RTL)
 	@touch $@
 

@@ -8,100 +8,15 @@ module tb_xing;
 
   parameter ENGINES = 4;
 
-  localparam UNIT      = (ENGINES >= 4) ? 128 : 64;
+  localparam RX_PERIOD = 4004;
   localparam RING      = (ENGINES >= 4) ? 2 : 4;
   localparam MAX_UNITS = 4096;
 
-  // ==========================================================================
-  // clocks
-  // ==========================================================================
-
-  // Periods are even and the rx phase is odd, so rx and core edges never
-  // coincide and every reset assertion has a well-defined first rx edge.
-  integer rx_period   = 4004;
-  integer core_period = 952;
-  integer rx_phase    = 1237;
-
-  reg rx_clk   = 1'b0;
-  reg core_clk = 1'b0;
+  `include "tb_xing_bench.svh"
 
   initial begin
-    if ($value$plusargs("rx_period=%d", rx_period)) begin
-    end
-    if ($value$plusargs("core_period=%d", core_period)) begin
-    end
     $display("clocks: rx %0d ps, core %0d ps, engines %0d", rx_period, core_period, ENGINES);
   end
-
-  initial begin
-    if ($value$plusargs("rx_phase=%d", rx_phase) && (rx_phase % 2 == 0)) begin
-      $fatal(1, "rx_phase %0d must be odd", rx_phase);
-    end
-    #(rx_phase);
-    forever begin
-      #(rx_period / 2) rx_clk = ~rx_clk;
-    end
-  end
-
-  initial begin
-    forever begin
-      #(core_period / 2) core_clk = ~core_clk;
-    end
-  end
-
-  // ==========================================================================
-  // device under test
-  // ==========================================================================
-
-  reg         rx_rst_n  = 1'b0;
-  reg         core_rst  = 1'b1;
-  reg         test_mode = 1'b0;
-  reg         scan_en   = 1'b0;
-  reg         run       = 1'b0;
-  reg  [63:0] smp_data  = 64'd0;
-  reg         smp_valid = 1'b0;
-  reg         smp_sync  = 1'b0;
-  reg  [31:0] smp_block = 32'd0;
-  wire        smp_ready;
-  wire        unit_valid;
-  wire [31:0] unit_block;
-  wire [2:0]  unit_slot;
-  wire        unit_first;
-  reg         rd_en     = 1'b0;
-  reg  [6:0]  rd_word   = 7'd0;
-  wire [63:0] rd_data;
-  reg         unit_done = 1'b0;
-  wire        rx_in_reset;
-  wire        rx_running;
-  wire        drop_pulse;
-
-  sova_xing #(
-    .ENGINES (ENGINES)
-  ) dut (
-    .rx_clk      (rx_clk),
-    .rx_rst_n    (rx_rst_n),
-    .smp_data    (smp_data),
-    .smp_valid   (smp_valid),
-    .smp_sync    (smp_sync),
-    .smp_block   (smp_block),
-    .smp_ready   (smp_ready),
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .run         (run),
-    .unit_valid  (unit_valid),
-    .unit_block  (unit_block),
-    .unit_slot   (unit_slot),
-    .unit_first  (unit_first),
-    .rd_en       (rd_en),
-    .rd_word     (rd_word),
-    .rd_data     (rd_data),
-    .unit_done   (unit_done),
-    .rx_in_reset (rx_in_reset),
-    .rx_running  (rx_running),
-    .drop_pulse  (drop_pulse)
-  );
 
   // ==========================================================================
   // late rx_req path
@@ -116,9 +31,6 @@ module tb_xing;
   localparam PATH_BOUND = 952;
 
   integer rx_req_delay = -1;
-  reg     rx_req_late  = 1'b0;
-  reg     rx_req_first = 1'b0;
-  time    core_edge    = 0;
 
   initial begin
     if ($value$plusargs("rx_req_delay=%d", rx_req_delay)) begin
@@ -126,37 +38,15 @@ module tb_xing;
         $fatal(1, "rx_req_delay %0d ps must be even and below %0d ps", rx_req_delay, PATH_BOUND);
       end
       $display("rx_req %0d ps late into u_rx_req_sync", rx_req_delay);
-      force dut.u_rst.u_rx_req_sync.meta = rx_req_first;
+      force_rx_req_stage();
     end
   end
 
   always @(dut.u_rst.rx_req) begin
     if (rx_req_delay >= 0) begin
-      rx_req_late <= #(rx_req_delay) dut.u_rst.rx_req;
+      rx_req_copy <= #(rx_req_delay) dut.u_rst.rx_req;
     end
   end
-
-  // The second stage is compared with a copy, because a read of a forced
-  // variable from the bench does not show the forced value in Verilator.
-  reg rx_req_second = 1'b0;
-
-  always @(posedge core_clk) begin
-    if ((rx_req_delay >= 0) && (dut.u_rst.rx_req_core !== rx_req_second)) begin
-      fail("u_rx_req_sync does not follow the late rx_req");
-    end
-    rx_req_first  <= rx_req_late;
-    rx_req_second <= rx_req_first;
-    core_edge = $time;
-  end
-
-  integer errors = 0;
-
-  task automatic fail(input string message);
-    errors = errors + 1;
-    if (errors <= 20) begin
-      $display("%0t ERROR %s", $time, message);
-    end
-  endtask
 
   // ==========================================================================
   // front end
@@ -322,13 +212,8 @@ module tb_xing;
   integer    sched_hold  = 0;
   reg        sched_stall = 1'b0;
   integer    state       = 0;
-  integer    word_issue  = 0;
-  integer    word_seen   = 0;
   integer    hold_left   = 0;
-  reg        read_pending = 1'b0;
-  reg [6:0]  read_word   = 7'd0;
   reg [63:0] first_read [0:UNIT-1];
-  reg [63:0] second_read [0:UNIT-1];
   integer    last_segment = -1;
   integer    phantom_units = 0;
   reg        in_reset_seen = 1'b0;
@@ -378,23 +263,7 @@ module tb_xing;
   endtask
 
   always @(posedge core_clk) begin
-    if (read_pending) begin
-      if (state == READ1) begin
-        first_read[read_word] = rd_data;
-      end else begin
-        second_read[read_word] = rd_data;
-      end
-      word_seen = word_seen + 1;
-    end
-    read_pending = rd_en;
-    read_word    = rd_word;
-
-    rd_en     <= 1'b0;
-    unit_done <= 1'b0;
-
-    if (!core_rst && $isunknown({unit_valid, rx_in_reset, rx_running, drop_pulse})) begin
-      fail("unknown core control output after reset");
-    end
+    read_port();
 
     // rx reset watch
     if (reset_watch && (completes > 0)) begin
@@ -454,13 +323,13 @@ module tb_xing;
       case (state)
         IDLE: begin
           if (unit_valid) begin
-            state      = READ1;
-            word_issue = 0;
-            word_seen  = 0;
+            state = READ1;
+            read_start();
           end
         end
         READ1: begin
           if (word_seen == UNIT) begin
+            first_read = words;
             match_unit();
             state     = HOLD;
             hold_left = sched_hold;
@@ -471,16 +340,15 @@ module tb_xing;
             if (hold_left > 0) begin
               hold_left = hold_left - 1;
             end else begin
-              state      = READ2;
-              word_issue = 0;
-              word_seen  = 0;
+              state = READ2;
+              read_start();
             end
           end
         end
         READ2: begin
           if (word_seen == UNIT) begin
             for (integer word = 0; word < UNIT; word = word + 1) begin
-              if (second_read[word] !== first_read[word]) begin
+              if (words[word] !== first_read[word]) begin
                 fail($sformatf("unit block %0d slot %0d word %0d changed while held", unit_block, unit_slot, word));
                 word = UNIT;
               end
@@ -493,10 +361,8 @@ module tb_xing;
           state = IDLE;
         end
       endcase
-      if (((state == READ1) || (state == READ2)) && (word_issue < UNIT)) begin
-        rd_en      <= 1'b1;
-        rd_word    <= word_issue[6:0];
-        word_issue = word_issue + 1;
+      if ((state == READ1) || (state == READ2)) begin
+        read_issue();
       end
     end
   end
@@ -531,46 +397,6 @@ module tb_xing;
       if (smp_ready) begin
         fail("smp_ready is 1 within two rx edges of a reset release");
       end
-    end
-  end
-
-  // Once every reset is released and a unit read at the reset is returned,
-  // smp_ready must rise within 12 rx cycles and 10 core cycles.
-  time ready_from  = 0;
-  time ready_worst = 0;
-  time ready_bound = 0;
-  reg  ready_late  = 1'b0;
-
-  always @(posedge rx_rst_n) begin
-    ready_from = $time;
-  end
-
-  always @(negedge core_rst) begin
-    ready_from = $time;
-  end
-
-  always @(posedge core_clk) begin
-    if (unit_valid && unit_done && !smp_ready) begin
-      ready_from = $time;
-    end
-  end
-
-  always @(posedge smp_ready) begin
-    ready_bound = 12 * rx_period + 10 * core_period;
-    if ($time - ready_from > ready_worst) begin
-      ready_worst = $time - ready_from;
-    end
-    if ($time - ready_from > ready_bound) begin
-      fail($sformatf("smp_ready rose %0d ps after the last release or return, bound %0d ps", $time - ready_from, ready_bound));
-    end
-    ready_late = 1'b0;
-  end
-
-  always @(posedge rx_clk) begin
-    ready_bound = 12 * rx_period + 10 * core_period;
-    if (!smp_ready && rx_rst_n && !core_rst && !unit_valid && !ready_late && ($time - ready_from > ready_bound)) begin
-      fail($sformatf("smp_ready still 0 %0d ps after the last release or return", $time - ready_from));
-      ready_late = 1'b1;
     end
   end
 

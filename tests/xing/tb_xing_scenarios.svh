@@ -13,20 +13,7 @@
     end
     $display("%0d cases, %0d rx edges checked under reset", case_count, ready_checked);
     $display("smp_ready up %0d ps after the last release or return at most, bound %0d ps", ready_worst, 12 * rx_period + 10 * core_period);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL: %0d errors", errors);
-    end
-    $finish;
-  endtask
-
-  task automatic rx_cycles(input integer count);
-    repeat (count) @(posedge rx_clk);
-  endtask
-
-  task automatic core_cycles(input integer count);
-    repeat (count) @(posedge core_clk);
+    report_result();
   endtask
 
   task automatic phase_start();
@@ -287,11 +274,7 @@
     unit_time = (UNIT * rx_period) / core_period;
     fast_core = (2 * UNIT + 8) * core_period < UNIT * rx_period;
 
-    // power-up reset of both sides
-    rx_cycles(3);
-    rx_rst_n = 1'b1;
-    core_cycles(5);
-    core_rst <= 1'b0;
+    power_up();
     release_cycles = 0;
     while (!smp_ready && (release_cycles < 200)) begin
       rx_cycles(1);

@@ -8,107 +8,10 @@ module tb_xing_split;
 
   parameter ENGINES = 4;
 
-  localparam UNIT   = (ENGINES >= 4) ? 128 : 64;
-  localparam RESETS = 10;
+  localparam RX_PERIOD = 4000;
+  localparam RESETS    = 10;
 
-  // ==========================================================================
-  // clocks
-  // ==========================================================================
-
-  // Periods are even and the rx phase is odd, so rx and core edges never
-  // coincide. rx_stretch lengthens one low phase of rx_clk, so that the next
-  // rx edge lands on the wanted point of the core period.
-  integer rx_period   = 4000;
-  integer core_period = 952;
-  integer rx_phase    = 1237;
-  integer rx_stretch  = 0;
-
-  reg  rx_clk    = 1'b0;
-  reg  core_clk  = 1'b0;
-  time core_edge = 0;
-
-  initial begin
-    #(rx_phase);
-    forever begin
-      #(rx_period / 2);
-      if (!rx_clk && (rx_stretch > 0)) begin
-        #(rx_stretch);
-        rx_stretch = 0;
-      end
-      rx_clk = ~rx_clk;
-    end
-  end
-
-  initial begin
-    forever begin
-      #(core_period / 2) core_clk = ~core_clk;
-    end
-  end
-
-  always @(posedge core_clk) begin
-    core_edge = $time;
-  end
-
-  // ==========================================================================
-  // device under test
-  // ==========================================================================
-
-  reg         rx_rst_n  = 1'b0;
-  reg         core_rst  = 1'b1;
-  reg         run       = 1'b0;
-  reg  [63:0] smp_data  = 64'd0;
-  reg         smp_valid = 1'b0;
-  reg         smp_sync  = 1'b0;
-  reg  [31:0] smp_block = 32'd0;
-  wire        smp_ready;
-  wire        unit_valid;
-  wire [31:0] unit_block;
-  wire [2:0]  unit_slot;
-  wire        unit_first;
-  reg         rd_en     = 1'b0;
-  reg  [6:0]  rd_word   = 7'd0;
-  wire [63:0] rd_data;
-  reg         unit_done = 1'b0;
-  wire        rx_in_reset;
-  wire        rx_running;
-  wire        drop_pulse;
-
-  sova_xing #(
-    .ENGINES (ENGINES)
-  ) dut (
-    .rx_clk      (rx_clk),
-    .rx_rst_n    (rx_rst_n),
-    .smp_data    (smp_data),
-    .smp_valid   (smp_valid),
-    .smp_sync    (smp_sync),
-    .smp_block   (smp_block),
-    .smp_ready   (smp_ready),
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .test_mode   (1'b0),
-    .scan_en     (1'b0),
-    .run         (run),
-    .unit_valid  (unit_valid),
-    .unit_block  (unit_block),
-    .unit_slot   (unit_slot),
-    .unit_first  (unit_first),
-    .rd_en       (rd_en),
-    .rd_word     (rd_word),
-    .rd_data     (rd_data),
-    .unit_done   (unit_done),
-    .rx_in_reset (rx_in_reset),
-    .rx_running  (rx_running),
-    .drop_pulse  (drop_pulse)
-  );
-
-  integer errors = 0;
-
-  task automatic fail(input string message);
-    errors = errors + 1;
-    if (errors <= 20) begin
-      $display("%0t ERROR %s", $time, message);
-    end
-  endtask
+  `include "tb_xing_bench.svh"
 
   // ==========================================================================
   // split views
@@ -147,30 +50,18 @@ module tb_xing_split;
   // late first stage of the rx_req synchronizer
   // ==========================================================================
 
-  // With +rx_req_late the first stage of u_rx_req_sync is forced to rx_req
-  // as sampled one core edge before, as a first stage that resolves a core
-  // cycle late. The second stage is compared with a copy, because a read of
-  // a forced variable from the bench does not show the forced value.
-  reg rx_req_late   = 1'b0;
-  reg rx_req_early  = 1'b0;
-  reg rx_req_first  = 1'b0;
-  reg rx_req_second = 1'b0;
-
+  // With +rx_req_late the first stage of u_rx_req_sync follows rx_req as
+  // sampled one core edge before, as a first stage that resolves a core
+  // cycle late.
   initial begin
-    rx_req_late = $test$plusargs("rx_req_late");
-    if (rx_req_late) begin
+    if ($test$plusargs("rx_req_late")) begin
       $display("rx_req first stage a core cycle late");
-      force dut.u_rst.u_rx_req_sync.meta = rx_req_first;
+      force_rx_req_stage();
     end
   end
 
   always @(posedge core_clk) begin
-    if (rx_req_late && (dut.u_rst.rx_req_core !== rx_req_second)) begin
-      fail("u_rx_req_sync does not follow the late first stage");
-    end
-    rx_req_early  <= dut.u_rst.rx_req;
-    rx_req_first  <= rx_req_early;
-    rx_req_second <= rx_req_first;
+    rx_req_copy <= dut.u_rst.rx_req;
   end
 
   // ==========================================================================
@@ -225,13 +116,8 @@ module tb_xing_split;
   localparam READ = 2;
   localparam DONE = 3;
 
-  integer    state        = IDLE;
-  integer    hold_left    = 0;
-  integer    word_issue   = 0;
-  integer    word_seen    = 0;
-  reg        read_pending = 1'b0;
-  reg [6:0]  read_word    = 7'd0;
-  reg [63:0] words [0:UNIT-1];
+  integer state     = IDLE;
+  integer hold_left = 0;
 
   task automatic check_unit();
     integer bad_word;
@@ -265,18 +151,7 @@ module tb_xing_split;
   endtask
 
   always @(posedge core_clk) begin
-    if (read_pending) begin
-      words[read_word] = rd_data;
-      word_seen = word_seen + 1;
-    end
-    read_pending = rd_en;
-    read_word    = rd_word;
-    rd_en     <= 1'b0;
-    unit_done <= 1'b0;
-
-    if (!core_rst && $isunknown({unit_valid, rx_in_reset, rx_running, drop_pulse})) begin
-      fail("unknown core control output after reset");
-    end
+    read_port();
     if (!unit_valid && ((state == HOLD) || (state == READ))) begin
       fail($sformatf("unit block %0d slot %0d withdrawn before unit_done", unit_block, unit_slot));
       state = IDLE;
@@ -293,9 +168,8 @@ module tb_xing_split;
         if (hold_left > 0) begin
           hold_left = hold_left - 1;
         end else begin
-          state      = READ;
-          word_issue = 0;
-          word_seen  = 0;
+          state = READ;
+          read_start();
         end
       end
       READ: begin
@@ -309,54 +183,8 @@ module tb_xing_split;
         state = IDLE;
       end
     endcase
-    if ((state == READ) && (word_issue < UNIT)) begin
-      rd_en      <= 1'b1;
-      rd_word    <= word_issue[6:0];
-      word_issue = word_issue + 1;
-    end
-  end
-
-  // ==========================================================================
-  // rise of smp_ready
-  // ==========================================================================
-
-  // Once every reset is released and a unit read at the reset is returned,
-  // smp_ready must rise within 12 rx cycles and 10 core cycles.
-  time ready_from  = 0;
-  time ready_worst = 0;
-  time ready_bound = 0;
-  reg  ready_late  = 1'b0;
-
-  always @(posedge rx_rst_n) begin
-    ready_from = $time;
-  end
-
-  always @(negedge core_rst) begin
-    ready_from = $time;
-  end
-
-  always @(posedge core_clk) begin
-    if (unit_valid && unit_done && !smp_ready) begin
-      ready_from = $time;
-    end
-  end
-
-  always @(posedge smp_ready) begin
-    ready_bound = 12 * rx_period + 10 * core_period;
-    if ($time - ready_from > ready_worst) begin
-      ready_worst = $time - ready_from;
-    end
-    if ($time - ready_from > ready_bound) begin
-      fail($sformatf("smp_ready rose %0d ps after the last release or return, bound %0d ps", $time - ready_from, ready_bound));
-    end
-    ready_late = 1'b0;
-  end
-
-  always @(posedge rx_clk) begin
-    ready_bound = 12 * rx_period + 10 * core_period;
-    if (!smp_ready && rx_rst_n && !core_rst && !unit_valid && !ready_late && ($time - ready_from > ready_bound)) begin
-      fail($sformatf("smp_ready still 0 %0d ps after the last release or return", $time - ready_from));
-      ready_late = 1'b1;
+    if (state == READ) begin
+      read_issue();
     end
   end
 
@@ -383,21 +211,28 @@ module tb_xing_split;
   // after a core edge. The reset is held for 6 rx cycles.
   integer resets = 0;
 
-  task automatic split_reset(input integer lead);
-    integer guard;
-    integer skip;
+  task automatic wait_units(input integer count, output bit reached);
     integer units_before;
-    integer offset;
-    time    nominal;
-    time    target;
-
+    integer guard;
     units_before = units_read;
     guard = 0;
-    while ((units_read < units_before + 2) && (guard < 20000)) begin
+    while ((units_read < units_before + count) && (guard < 20000)) begin
       @(posedge rx_clk);
       guard = guard + 1;
     end
-    if (guard >= 20000) begin
+    reached = (guard < 20000);
+  endtask
+
+  task automatic split_reset(input integer lead);
+    integer guard;
+    integer skip;
+    integer offset;
+    bit     reached;
+    time    nominal;
+    time    target;
+
+    wait_units(2, reached);
+    if (!reached) begin
       fail($sformatf("no unit read before the reset %0d ps ahead", lead));
     end
 
@@ -448,15 +283,12 @@ module tb_xing_split;
 
   initial begin
     integer lead;
+    bit     reached;
     #(1);
 
-    // power-up reset of both sides
-    repeat (3) @(posedge rx_clk);
-    rx_rst_n = 1'b1;
-    repeat (5) @(posedge core_clk);
-    core_rst <= 1'b0;
+    power_up();
     run = 1'b1;
-    repeat (4) @(posedge rx_clk);
+    rx_cycles(4);
     fe_on = 1'b1;
 
     for (integer index = 0; index < RESETS; index = index + 1) begin
@@ -466,25 +298,11 @@ module tb_xing_split;
 
     // units after the last reset
     edge_armed = 1'b0;
-    begin
-      integer units_before;
-      integer guard;
-      units_before = units_read;
-      guard = 0;
-      while ((units_read < units_before + 2) && (guard < 20000)) begin
-        @(posedge rx_clk);
-        guard = guard + 1;
-      end
-    end
+    wait_units(2, reached);
 
     $display("SUMMARY resets %0d units %0d edge %0d bad %0d writes %0d ready %0d bound %0d errors %0d",
              resets, units_read, edge_units, units_bad, reset_writes, ready_worst, 12 * rx_period + 10 * core_period, errors);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL: %0d errors", errors);
-    end
-    $finish;
+    report_result();
   end
 
 endmodule
