@@ -16,6 +16,21 @@ class CheckError(Exception):
     pass
 
 
+def split_tokens(pattern, text):
+    """Group 1 of each match of pattern along text, or None where none fits."""
+    tokens = []
+    position = 0
+    while position < len(text):
+        match = pattern.match(text, position)
+        if not match:
+            return None
+        tokens.append(match.group(1))
+        position = match.end()
+        while position < len(text) and text[position].isspace():
+            position += 1
+    return tokens
+
+
 # =============================================================================
 # Boolean functions
 # =============================================================================
@@ -56,17 +71,10 @@ class Function:
 
     @staticmethod
     def tokenize(text):
-        tokens = []
-        position = 0
         text = text.strip()
-        while position < len(text):
-            match = FUNCTION_TOKEN.match(text, position)
-            if not match:
-                raise CheckError(f"cannot read function \"{text}\"")
-            tokens.append(match.group(1))
-            position = match.end()
-            while position < len(text) and text[position].isspace():
-                position += 1
+        tokens = split_tokens(FUNCTION_TOKEN, text)
+        if tokens is None:
+            raise CheckError(f"cannot read function \"{text}\"")
         return tokens
 
     def peek(self):
@@ -77,13 +85,17 @@ class Function:
         self.position += 1
         return token
 
+    # operands joined by any of symbols, left to right
+    def parse_chain(self, operand, symbols, operator):
+        code = operand()
+        while self.peek() in symbols:
+            self.take()
+            code = f"({code} {operator} {operand()})"
+        return code
+
     # precedence from low to high: or, and, xor, not
     def parse_or(self):
-        code = self.parse_and()
-        while self.peek() in ("+", "|"):
-            self.take()
-            code = f"({code} | {self.parse_and()})"
-        return code
+        return self.parse_chain(self.parse_and, ("+", "|"), "|")
 
     def parse_and(self):
         code = self.parse_xor()
@@ -96,11 +108,7 @@ class Function:
             code = f"({code} & {self.parse_xor()})"
 
     def parse_xor(self):
-        code = self.parse_not()
-        while self.peek() == "^":
-            self.take()
-            code = f"({code} ^ {self.parse_not()})"
-        return code
+        return self.parse_chain(self.parse_not, ("^",), "^")
 
     def parse_not(self):
         if self.peek() == "!":
@@ -539,17 +547,10 @@ class Netlist:
         return [name]
 
     def expression(self, text):
-        tokens = []
-        position = 0
         text = text.strip()
-        while position < len(text):
-            match = EXPRESSION_TOKEN.match(text, position)
-            if not match:
-                raise CheckError(f"cannot read connection \"{text[:80]}\"")
-            tokens.append(match.group(1))
-            position = match.end()
-            while position < len(text) and text[position].isspace():
-                position += 1
+        tokens = split_tokens(EXPRESSION_TOKEN, text)
+        if tokens is None:
+            raise CheckError(f"cannot read connection \"{text[:80]}\"")
         bits, rest = self.items(tokens, 0)
         if rest != len(tokens):
             raise CheckError(f"cannot read connection \"{text[:80]}\"")
@@ -838,19 +839,14 @@ class Diagram:
         return found
 
     def apply(self, operator, a, b):
-        if operator == "and":
-            if a == 0 or b == 0:
-                return 0
-            if a == 1 or a == b:
+        if operator in ("and", "or"):
+            # 0 decides an and, 1 an or
+            deciding, neutral = (0, 1) if operator == "and" else (1, 0)
+            if a == deciding or b == deciding:
+                return deciding
+            if a == neutral or a == b:
                 return b
-            if b == 1:
-                return a
-        elif operator == "or":
-            if a == 1 or b == 1:
-                return 1
-            if a == 0 or a == b:
-                return b
-            if b == 0:
+            if b == neutral:
                 return a
         else:
             if a == b:

@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/resets
-cases=$root/tests/cases/resets
+cases=$root/tests/cases/resets/cases.v
 
 mode=check
 case ${1:-} in
@@ -106,10 +106,10 @@ case $mode in
     case_options=(--macro-lib "$nldm/fakeregfile_64x64.lib" --port rst_n)
     for item in fanout:1 single:0 clock:1 unknown_cell:2 unparsed:2 bad_pin:2; do
       echo "=== case ${item%:*}"
-      run "case ${item%:*}" "${item#*:}" "$cases/${item%:*}.v" "${case_options[@]}"
+      run "case ${item%:*}" "${item#*:}" "$cases" --top "${item%:*}" "${case_options[@]}"
     done
     echo "=== case missing Liberty"
-    run "case missing Liberty" 2 "$cases/single.v" "${case_options[@]}" --lib "$nldm/missing.lib"
+    run "case missing Liberty" 2 "$cases" --top single "${case_options[@]}" --lib "$nldm/missing.lib"
 
     # The 1.5 netlists must fail, with these sources among the findings.
     ring='u_xing\.u_ring0\.u_macro/wen_in::u_xing\.u_ring1\.u_macro/wen_in::u_xing\.u_rx\.'

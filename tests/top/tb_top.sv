@@ -57,15 +57,36 @@ module tb_top;
   // Register port
   // --------------------------------------------------------------------------
 
+  task automatic raise_access(input bit write, input [7:0] addr, input [31:0] wdata);
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+  endtask
+
+  task automatic drop_access;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_wdata = 32'd0;
+  endtask
+
+  // Waits reg edges until cfg_ack reads level 100 ps after one, taking at
+  // least fewest edges and at most limit
+  task automatic wait_ack(input bit level, input integer fewest, input integer limit, output integer waited);
+    waited = 0;
+    while (waited < limit && (waited < fewest || cfg_ack != level)) begin
+      @(posedge reg_clk);
+      #100;
+      waited = waited + 1;
+    end
+  endtask
+
   task automatic reg_access(input bit write, input [7:0] addr, input [31:0] wdata,
                             output [31:0] rdata);
     integer wait_cycles;
     @(posedge reg_clk);
     #100;
-    cfg_req = 1'b1;
-    cfg_we = write;
-    cfg_addr = addr;
-    cfg_wdata = wdata;
+    raise_access(write, addr, wdata);
     wait_cycles = 0;
     do begin
       @(posedge reg_clk);
@@ -75,9 +96,7 @@ module tb_top;
     if (!cfg_ack)
       $fatal(1, "no acknowledge at address %h", addr);
     #100;
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_wdata = 32'd0;
+    drop_access();
     do
       @(posedge reg_clk);
     while (cfg_ack);
@@ -403,13 +422,6 @@ module tb_top;
     check(reset_bad == 0, {name, ": ", reset_note});
   endtask
 
-  task automatic raise_write(input [7:0] addr, input [31:0] data);
-    cfg_req = 1'b1;
-    cfg_we = 1'b1;
-    cfg_addr = addr;
-    cfg_wdata = data;
-  endtask
-
   task automatic core_pulse(input integer core_cycles);
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -423,27 +435,15 @@ module tb_top;
   task automatic complete_access(input string name, input integer edge_req, output integer edge_seen);
     integer deadline;
     integer waited;
-    waited = 0;
-    while (!cfg_ack && waited < 100) begin
-      @(posedge reg_clk);
-      #100;
-      waited = waited + 1;
-    end
+    wait_ack(1'b1, 0, 100, waited);
     edge_seen = reg_edges;
     deadline = (edge_req + 8 > edge_release + 12) ? edge_req + 8 : edge_release + 12;
     check(cfg_ack && reg_edges <= deadline,
           !cfg_ack ? $sformatf("%s: no cfg_ack within 100 reg cycles of cfg_req", name) :
           $sformatf("%s: cfg_ack seen %0d reg edges after cfg_req rose and %0d after core_rst_n rose, due by %0d after cfg_req",
                     name, reg_edges - edge_req, reg_edges - edge_release, deadline - edge_req));
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_wdata = 32'd0;
-    waited = 0;
-    while (cfg_ack && waited < 8) begin
-      @(posedge reg_clk);
-      #100;
-      waited = waited + 1;
-    end
+    drop_access();
+    wait_ack(1'b0, 0, 8, waited);
     check(!cfg_ack, $sformatf("%s: cfg_ack still 1 8 reg edges after cfg_req fell", name));
   endtask
 
@@ -453,18 +453,11 @@ module tb_top;
   task automatic next_write(input string name, input integer gap);
     integer waited;
     integer edge_seen;
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_wdata = 32'd0;
+    drop_access();
     repeat (gap) @(posedge reg_clk);
     #100;
-    waited = 0;
-    while (cfg_ack && waited < 8) begin
-      @(posedge reg_clk);
-      #100;
-      waited = waited + 1;
-    end
-    raise_write(8'h05, 32'd4);
+    wait_ack(1'b0, 0, 8, waited);
+    raise_access(1'b1, 8'h05, 32'd4);
     complete_access(name, reg_edges, edge_seen);
   endtask
 
@@ -480,13 +473,8 @@ module tb_top;
     // Write 3 to METRIC_SHIFT up to its acknowledge
     @(posedge reg_clk);
     #100;
-    raise_write(8'h03, 32'd3);
-    waited = 0;
-    do begin
-      @(posedge reg_clk);
-      #100;
-      waited = waited + 1;
-    end while (!cfg_ack && waited < 100);
+    raise_access(1'b1, 8'h03, 32'd3);
+    wait_ack(1'b1, 1, 100, waited);
     if (!cfg_ack)
       $fatal(1, "%s: no acknowledge of the first write", name);
 
@@ -521,7 +509,7 @@ module tb_top;
 
     @(posedge reg_clk);
     #100;
-    raise_write(8'h03, 32'd3);
+    raise_access(1'b1, 8'h03, 32'd3);
     edge_req = reg_edges;
     made = 1'b1;
     repeat (delay) begin
@@ -556,7 +544,7 @@ module tb_top;
     watch_start();
     @(posedge reg_clk);
     #100;
-    raise_write(8'h03, 32'd1);
+    raise_access(1'b1, 8'h03, 32'd1);
     edge_req = reg_edges;
     complete_access("held_split latency", edge_req, edge_seen);
     watch_end("held_split latency");
@@ -586,7 +574,7 @@ module tb_top;
     // First write, 3 to METRIC_SHIFT, and the reset near its acknowledge
     @(posedge reg_clk);
     #100;
-    raise_write(8'h03, 32'd3);
+    raise_access(1'b1, 8'h03, 32'd3);
     edge_req = reg_edges;
     target = edge_req + ack_edges + shift;
     edge_seen = -1;
@@ -685,28 +673,13 @@ module tb_top;
     integer waited;
     @(posedge reg_clk);
     #100;
-    cfg_req = 1'b1;
-    cfg_we = write;
-    cfg_addr = addr;
-    cfg_wdata = wdata;
+    raise_access(write, addr, wdata);
     edge_req = reg_edges;
-    waited = 0;
-    do begin
-      @(posedge reg_clk);
-      #100;
-      waited = waited + 1;
-    end while (!cfg_ack && waited < 100);
+    wait_ack(1'b1, 1, 100, waited);
     edge_seen = cfg_ack ? reg_edges : -1;
     rdata = cfg_rdata;
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_wdata = 32'd0;
-    waited = 0;
-    while (cfg_ack && waited < 8) begin
-      @(posedge reg_clk);
-      #100;
-      waited = waited + 1;
-    end
+    drop_access();
+    wait_ack(1'b0, 0, 8, waited);
     done = edge_seen >= 0 && !cfg_ack;
   endtask
 
@@ -723,26 +696,18 @@ module tb_top;
   // The sweep places the reset by the edge at which the port takes a
   // write, the first one after cfg_req rises once the port is idle.
   task automatic split_take_edge;
-    reg [31:0] unused;
     bit        early;
     bit        taken;
     integer    waited;
     repeat (5) @(posedge reg_clk);
     #1000;
-    raise_write(8'h03, config_values[3]);
+    raise_access(1'b1, 8'h03, config_values[3]);
     #8900;
     early = dut.u_reg_port.req_level;
     #200;
     taken = dut.u_reg_port.req_level;
-    waited = 0;
-    while (!cfg_ack && waited < 100) begin
-      @(posedge reg_clk);
-      #100;
-      waited = waited + 1;
-    end
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_wdata = 32'd0;
+    wait_ack(1'b1, 0, 100, waited);
+    drop_access();
     repeat (8) @(posedge reg_clk);
     check(!early && taken && waited < 100,
           $sformatf("reg_split: req_level %b before and %b after the first reg edge after cfg_req, %0d edges to cfg_ack",
@@ -786,7 +751,7 @@ module tb_top;
 
     // Abandoned write
     #1000;
-    raise_write(addr, data);
+    raise_access(1'b1, addr, data);
     #(9000 - lead_ps);
     reg_rst_n = 1'b0;
     reg_ack_rises = 0;
@@ -795,10 +760,8 @@ module tb_top;
     if (cfg_ack !== 1'b0)
       problems = {problems, "; cfg_ack 1 after reg_rst_n fell"};
     #(lead_ps + 999);
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
+    drop_access();
     cfg_addr = 8'd0;
-    cfg_wdata = 32'd0;
     #(29000 - lead_ps);
     reg_rst_n = 1'b1;
     reg_edge_release = reg_edges;
