@@ -81,6 +81,30 @@ else
   failed=$((failed + 1))
 fi
 
+# xing_miss RELEASE RTL TARGET WHAT COUNTED COUNT PATTERN...: on the RTL of
+# RELEASE the crossing test's TARGET must fail, with COUNT lines that match
+# COUNTED and every PATTERN in its output
+xing_miss() {
+  local release=$1 rtl=$2 target=$3 what=$4 counted=$5 count=$6
+  shift 6
+  local xing_log="$out/xing_$release.log"
+  local pattern
+  if make -s -C "$root/tests/xing" BUILD="$out/xing_$release" RTL_ROOT="$rtl" "$target" > "$xing_log" 2>&1 \
+     || [ "$(grep -c "$counted" "$xing_log")" -ne "$count" ]; then
+    echo "FAIL  $what on the $release RTL does not fail as listed ($xing_log)"
+    failed=$((failed + 1))
+    return
+  fi
+  for pattern in "$@"; do
+    if ! grep -q "$pattern" "$xing_log"; then
+      echo "FAIL  $what on the $release RTL does not fail as listed ($xing_log)"
+      failed=$((failed + 1))
+      return
+    fi
+  done
+  echo "MISS  $what on the $release RTL fails as listed: $(grep -m1 "$counted" "$xing_log")"
+}
+
 # Release 1.3 fixes the first block of a run at the top and the unit
 # offered after an rx reset in the crossing. On the 1.2 RTL the unit tests'
 # cases of both must fail as recorded; test-top and test-xing run them on
@@ -103,16 +127,8 @@ if [ -d "$rtl12/rtl" ]; then
     failed=$((failed + 1))
   fi
 
-  xing_log="$out/xing_1.2.log"
-  make -s -C "$root/tests/xing" BUILD="$out/xing_1.2" RTL_ROOT="$rtl12" rx-reset > "$xing_log" 2>&1
-  status=$?
-  if [ $status -ne 0 ] && grep -q 'offered after the rx reset' "$xing_log" && grep -q 'drop pulse after the rx reset' "$xing_log" \
-     && [ "$(grep -c '^FAIL engines 4 rx reset' "$xing_log")" -eq 4 ]; then
-    echo "MISS  unit after an rx reset on the 1.2 RTL fails as listed: $(grep -m1 '^FAIL engines 4 rx reset returned' "$xing_log")"
-  else
-    echo "FAIL  unit after an rx reset on the 1.2 RTL does not fail as listed ($xing_log)"
-    failed=$((failed + 1))
-  fi
+  xing_miss 1.2 "$rtl12" rx-reset "unit after an rx reset" '^FAIL engines 4 rx reset' 4 \
+    'offered after the rx reset' 'drop pulse after the rx reset'
 else
   echo "FAIL  no 1.2 sources at $rtl12 (make eco-sources)"
   failed=$((failed + 1))
@@ -184,17 +200,9 @@ top_miss 1.5 "$root/build/eco/reset_edge" yes "register reset split across the r
 # there in the four cases with those delays at each ENGINES.
 rtl15=$root/build/eco/reset_edge
 if [ -d "$rtl15/rtl" ]; then
-  xing_log="$out/xing_1.5.log"
-  make -s -C "$root/tests/xing" BUILD="$out/xing_1.5" RTL_ROOT="$rtl15" rx-split > "$xing_log" 2>&1
-  status=$?
-  if [ $status -ne 0 ] && [ "$(grep -c '^FAIL engines' "$xing_log")" -eq 8 ] \
-     && grep -q 'FAIL engines 4 rx split, registers and rx_req 20 ps late: 30 resets, 108 units read, 6 from the reset edge, 6 with a word not sent for them' "$xing_log" \
-     && grep -q 'ERROR unit block 100 slot 4 word 127 read' "$xing_log"; then
-    echo "MISS  unit with an unwritten word after an rx reset on the 1.5 RTL fails as listed: $(grep -m1 '^FAIL engines 4 rx split' "$xing_log")"
-  else
-    echo "FAIL  unit with an unwritten word after an rx reset on the 1.5 RTL does not fail as listed ($xing_log)"
-    failed=$((failed + 1))
-  fi
+  xing_miss 1.5 "$rtl15" rx-split "unit with an unwritten word after an rx reset" '^FAIL engines' 8 \
+    'FAIL engines 4 rx split, registers and rx_req 20 ps late: 30 resets, 108 units read, 6 from the reset edge, 6 with a word not sent for them' \
+    'ERROR unit block 100 slot 4 word 127 read'
 else
   echo "FAIL  no 1.5 sources at $rtl15 (make edge-sources)"
   failed=$((failed + 1))
