@@ -36,73 +36,28 @@ EQUIV_MACROS_sova_top   = $(TOP_MACROS)
 EQUIV_LIBS_sova_chan    = $(EQUIV_CELLS) $(addprefix $(EQUIV_LIB_DIR)/,$(addsuffix .lib,$(CHAN_MACROS)))
 EQUIV_LIBS_sova_top     = $(EQUIV_CELLS) $(addprefix $(EQUIV_LIB_DIR)/,$(addsuffix .lib,$(TOP_MACROS)))
 
-# The release 1.1 ECO's partition: its netlist against the patched RTL
-EQUIV_LEVEL_ECO                  = sova_chan_$(ECO)
-EQUIV_MODULE_sova_chan_$(ECO)    = sova_chan
-EQUIV_NETLIST_sova_chan_$(ECO)  ?= build/sova_chan_$(ECO)/final.v
-EQUIV_HINTS_sova_chan_$(ECO)    ?= build/sova_chan_$(ECO)/synth/stages
-EQUIV_CLOCKS_sova_chan_$(ECO)    = $(EQUIV_CLOCKS_sova_chan)
-EQUIV_RTL_sova_chan_$(ECO)       = $(ECO_CHAN_RTL)
-EQUIV_REF_sova_chan_$(ECO)       = $(EQUIV_REF_sova_chan)
-EQUIV_MACROS_sova_chan_$(ECO)    = $(EQUIV_MACROS_sova_chan)
-EQUIV_LIBS_sova_chan_$(ECO)      = $(EQUIV_LIBS_sova_chan)
+# An ECO's level against the RTL patched for it: $(1) level folder, $(2)
+# level, $(3) patched RTL
+define equiv_eco_level
+EQUIV_MODULE_$(1)    = $(2)
+EQUIV_NETLIST_$(1)  ?= build/$(1)/final.v
+EQUIV_HINTS_$(1)    ?= build/$(1)/synth/stages
+EQUIV_CLOCKS_$(1)    = $$(EQUIV_CLOCKS_$(2))
+EQUIV_RTL_$(1)       = $(3)
+EQUIV_REF_$(1)       = $$(EQUIV_REF_$(2))
+EQUIV_MACROS_$(1)    = $$(EQUIV_MACROS_$(2))
+EQUIV_LIBS_$(1)      = $$(EQUIV_LIBS_$(2))
+endef
 
-# The release 1.3 ECO's levels against the RTL patched for it
-EQUIV_MODULE_sova_chan_$(FIX)    = sova_chan
-EQUIV_NETLIST_sova_chan_$(FIX)  ?= build/sova_chan_$(FIX)/final.v
-EQUIV_HINTS_sova_chan_$(FIX)    ?= build/sova_chan_$(FIX)/synth/stages
-EQUIV_CLOCKS_sova_chan_$(FIX)    = $(EQUIV_CLOCKS_sova_chan)
-EQUIV_RTL_sova_chan_$(FIX)       = $(FIX_CHAN_RTL)
-EQUIV_REF_sova_chan_$(FIX)       = $(EQUIV_REF_sova_chan)
-EQUIV_MACROS_sova_chan_$(FIX)    = $(EQUIV_MACROS_sova_chan)
-EQUIV_LIBS_sova_chan_$(FIX)      = $(EQUIV_LIBS_sova_chan)
+EQUIV_LEVEL_ECO = sova_chan_$(ECO)
 
-EQUIV_MODULE_sova_top_$(FIX)     = sova_top
-EQUIV_NETLIST_sova_top_$(FIX)   ?= build/sova_top_$(FIX)/final.v
-EQUIV_HINTS_sova_top_$(FIX)     ?= build/sova_top_$(FIX)/synth/stages
-EQUIV_CLOCKS_sova_top_$(FIX)     = $(EQUIV_CLOCKS_sova_top)
-EQUIV_RTL_sova_top_$(FIX)        = $(FIX_TOP_RTL)
-EQUIV_REF_sova_top_$(FIX)        = $(EQUIV_REF_sova_top)
-EQUIV_MACROS_sova_top_$(FIX)     = $(EQUIV_MACROS_sova_top)
-EQUIV_LIBS_sova_top_$(FIX)       = $(EQUIV_LIBS_sova_top)
-
-# The release 1.4 ECO's top against the RTL patched for it
-EQUIV_MODULE_sova_top_$(HELD)    = sova_top
-EQUIV_NETLIST_sova_top_$(HELD)  ?= build/sova_top_$(HELD)/final.v
-EQUIV_HINTS_sova_top_$(HELD)    ?= build/sova_top_$(HELD)/synth/stages
-EQUIV_CLOCKS_sova_top_$(HELD)    = $(EQUIV_CLOCKS_sova_top)
-EQUIV_RTL_sova_top_$(HELD)       = $(HELD_TOP_RTL)
-EQUIV_REF_sova_top_$(HELD)       = $(EQUIV_REF_sova_top)
-EQUIV_MACROS_sova_top_$(HELD)    = $(EQUIV_MACROS_sova_top)
-EQUIV_LIBS_sova_top_$(HELD)      = $(EQUIV_LIBS_sova_top)
-
-# The release 1.5 ECO's top against the RTL patched for it
-EQUIV_MODULE_sova_top_$(EDGE)    = sova_top
-EQUIV_NETLIST_sova_top_$(EDGE)  ?= build/sova_top_$(EDGE)/final.v
-EQUIV_HINTS_sova_top_$(EDGE)    ?= build/sova_top_$(EDGE)/synth/stages
-EQUIV_CLOCKS_sova_top_$(EDGE)    = $(EQUIV_CLOCKS_sova_top)
-EQUIV_RTL_sova_top_$(EDGE)       = $(EDGE_TOP_RTL)
-EQUIV_REF_sova_top_$(EDGE)       = $(EQUIV_REF_sova_top)
-EQUIV_MACROS_sova_top_$(EDGE)    = $(EQUIV_MACROS_sova_top)
-EQUIV_LIBS_sova_top_$(EDGE)      = $(EQUIV_LIBS_sova_top)
-
-# The release 1.6 ECO's levels against the RTL patched for it
-EQUIV_MODULE_sova_chan_$(ENTRY)    = sova_chan
-EQUIV_NETLIST_sova_chan_$(ENTRY)  ?= build/sova_chan_$(ENTRY)/final.v
-EQUIV_HINTS_sova_chan_$(ENTRY)    ?= build/sova_chan_$(ENTRY)/synth/stages
-EQUIV_CLOCKS_sova_chan_$(ENTRY)    = $(EQUIV_CLOCKS_sova_chan)
-EQUIV_RTL_sova_chan_$(ENTRY)       = $(ENTRY_CHAN_RTL)
-EQUIV_REF_sova_chan_$(ENTRY)       = $(EQUIV_REF_sova_chan)
-EQUIV_MACROS_sova_chan_$(ENTRY)    = $(EQUIV_MACROS_sova_chan)
-EQUIV_LIBS_sova_chan_$(ENTRY)      = $(EQUIV_LIBS_sova_chan)
-EQUIV_MODULE_sova_top_$(ENTRY)     = sova_top
-EQUIV_NETLIST_sova_top_$(ENTRY)   ?= build/sova_top_$(ENTRY)/final.v
-EQUIV_HINTS_sova_top_$(ENTRY)     ?= build/sova_top_$(ENTRY)/synth/stages
-EQUIV_CLOCKS_sova_top_$(ENTRY)     = $(EQUIV_CLOCKS_sova_top)
-EQUIV_RTL_sova_top_$(ENTRY)        = $(ENTRY_TOP_RTL)
-EQUIV_REF_sova_top_$(ENTRY)        = $(EQUIV_REF_sova_top)
-EQUIV_MACROS_sova_top_$(ENTRY)     = $(EQUIV_MACROS_sova_top)
-EQUIV_LIBS_sova_top_$(ENTRY)       = $(EQUIV_LIBS_sova_top)
+$(eval $(call equiv_eco_level,sova_chan_$(ECO),sova_chan,$$(ECO_CHAN_RTL)))
+$(eval $(call equiv_eco_level,sova_chan_$(FIX),sova_chan,$$(FIX_CHAN_RTL)))
+$(eval $(call equiv_eco_level,sova_top_$(FIX),sova_top,$$(FIX_TOP_RTL)))
+$(eval $(call equiv_eco_level,sova_top_$(HELD),sova_top,$$(HELD_TOP_RTL)))
+$(eval $(call equiv_eco_level,sova_top_$(EDGE),sova_top,$$(EDGE_TOP_RTL)))
+$(eval $(call equiv_eco_level,sova_chan_$(ENTRY),sova_chan,$$(ENTRY_CHAN_RTL)))
+$(eval $(call equiv_eco_level,sova_top_$(ENTRY),sova_top,$$(ENTRY_TOP_RTL)))
 
 equiv_module = $(or $(EQUIV_MODULE_$(1)),$(1))
 
