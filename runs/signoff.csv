@@ -4,7 +4,7 @@ sova_chan,bench_stop_units_waiting,3
 sova_chan,cell_area_um2,11501.3
 sova_chan,core_area_um2,21613.2
 sova_chan,die_area_um2,22253
-sova_chan,excepted_endpoints,710
+sova_chan,excepted_endpoints,276
 sova_chan,exceptions,14
 sova_chan,hold_slack_ns,0.004519
 sova_chan,max_delays_ns,10.952
@@ -12,7 +12,7 @@ sova_chan,multicycles,26
 sova_chan,period_ns,0.952
 sova_chan,power_mw,109.34
 sova_chan,setup_slack_ns,0.035189
-sova_chan,synth_cells,64673
+sova_chan,synth_cells,64578
 sova_chan,timed_endpoints,67730
 sova_chan,wire_length_um,422112
 sova_top,bench_cycles,25127
