@@ -21,7 +21,7 @@ sova_top,bench_max_lag_ns,2367.5
 sova_top,cell_area_um2,7360.58
 sova_top,core_area_um2,166981
 sova_top,die_area_um2,169112
-sova_top,excepted_endpoints,1302
+sova_top,excepted_endpoints,1080
 sova_top,exceptions,21
 sova_top,hold_slack_ns,0.005686
 sova_top,max_delays_ns,46.688
@@ -29,6 +29,6 @@ sova_top,multicycles,26
 sova_top,period_ns,0.952
 sova_top,power_mw,522.372
 sova_top,setup_slack_ns,0.045956
-sova_top,synth_cells,40241
+sova_top,synth_cells,39946
 sova_top,timed_endpoints,37014
 sova_top,wire_length_um,725864
