@@ -173,14 +173,16 @@ except = ["_096299_", "_096306_", "u_xing.u_rst.own_rst_n$_DFF_P_", "u_xing.u_rs
           "u_xing.u_rst.rx_ack$_SDFF_PP0_", "u_xing.u_rst.rx_ack$_DFF_P_", "u_outarb.skid_valid$_DFFE_PP_", "u_outarb.skid_valid$_SDFFE_PP0P_"]
 reason = "release 1.6 is a functional ECO of the routed 1.3 partition in the crossing's reset handshake; the two gates listed are those that the patch leaves without a load, which the ECO stage removes, the three registers named _DFF_P_ in u_xing.u_rst beside rx_ack are the new ones behind the rx reset's and the core reset's synchronizers and the copy of smp_ready, which join the rx_clk leaf nets, and rx_ack and skid_valid keep their place and their cells under the names that the new synthesis gives them"
 
-# The change itself: 6 gates in, 2 out, no cell moved or resized
+# The change itself: 6 gates in, 2 out, no cell moved or resized. The
+# figures compare names, so the two registers that keep their cells and
+# places under new names count once as added and once as removed.
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 8
 
 [[goal]]
 figure = "cells_removed"
-max = 2
+max = 4
 
 [[goal]]
 figure = "cells_resized"
