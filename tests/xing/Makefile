@@ -46,9 +46,9 @@ CAPTURE_DELAYS := 0 10 20 30 40 50 60 70 80 90
 SPLIT_RTL      := split_delay.sv $(SPLIT)/rtl/sova_xing_rx.v $(SPLIT)/rtl/sova_xing_rst.v \
                   $(filter-out %/sova_xing_rx.v %/sova_xing_rst.v,$(XING_RTL))
 
-.PHONY: all xing rx-reset rx-split lib clean FORCE
+.PHONY: all xing rx-reset stray-sync rx-split lib clean FORCE
 
-all: lib xing rx-reset rx-split
+all: lib xing rx-reset stray-sync rx-split
 
 # The benches are built again when RTL_ROOT names another tree, because the
 # files of an older tree can carry older times than the binaries.
@@ -84,6 +84,20 @@ rx-reset: $(BUILD)/e4/Vtb_xing
 	  if [ $$bad -eq 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "$$result engines 4 rx reset $$case, rx_req $$delay ps late: $$symptom of $(words $(RX_PHASES)) phases offer a unit or pulse a drop after the reset, $$bad fail"; \
 	  [ -z "$$first" ] || echo "  $$first"; \
+	done; done; [ $$failed -eq 0 ]
+
+# Stray sync words on the lines in every rx cycle with smp_ready 0, through
+# an rx reset and a core reset, at every pair of clocks.
+stray-sync: $(BUILD)/e4/Vtb_xing $(BUILD)/e2/Vtb_xing
+	@failed=0; for engines in 4 2; do for clocks in $(CLOCKS); do \
+	  rx=$${clocks%%:*}; core=$${clocks##*:}; \
+	  log=$(BUILD)/e$$engines.stray.$$rx.$$core.log; \
+	  $(BUILD)/e$$engines/Vtb_xing +case=stray_sync +rx_period=$$rx +core_period=$$core > $$log 2>&1; \
+	  counts=$$(sed -n 's/^stray sync words: //p' $$log); \
+	  errors=$$(sed -n 's/^FAIL: \([0-9]*\) errors$$/, \1 errors/p' $$log); \
+	  if grep -q '^PASS' $$log && [ -n "$$counts" ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$result engines $$engines stray sync, rx $$rx ps core $$core ps: $${counts:-no stray word count}$$errors"; \
+	  [ $$result = PASS ] || echo "  $$(grep -m1 ERROR $$log || tail -1 $$log)"; \
 	done; done; [ $$failed -eq 0 ]
 
 # The split model is made again with the benches whenever RTL_ROOT changes.

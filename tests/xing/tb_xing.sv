@@ -107,6 +107,39 @@ module tb_xing;
     end
   end
 
+  // stray sync words while smp_ready is 0
+  localparam [31:0] STRAY_BLOCK = 32'h005a_5a5a;
+
+  reg        fe_stray        = 1'b0;
+  reg [31:0] fe_resume_block = 32'd0;
+  reg [8:0]  fe_resume_count = 9'd0;
+  integer    stray_words     = 0;
+
+  // The word of each cycle is chosen 1 ps after the edge that opens it, once
+  // smp_ready has its value for the cycle, and replaces the word set above.
+  // Normal words resume at fe_resume_count of fe_resume_block in the first
+  // cycle in which smp_ready is 1.
+  always @(posedge rx_clk) begin
+    if (fe_stray) begin
+      #(1);
+      smp_valid <= 1'b1;
+      if (!smp_ready) begin
+        smp_sync    <= 1'b1;
+        smp_block   <= STRAY_BLOCK;
+        smp_data    <= word_data(fe_serial, STRAY_BLOCK, 9'd0);
+        stray_words = stray_words + 1;
+      end else begin
+        smp_sync  <= (fe_resume_count == 9'd0);
+        smp_block <= (fe_resume_count == 9'd0) ? fe_resume_block : $urandom;
+        smp_data  <= word_data(fe_serial, fe_resume_block, fe_resume_count);
+        fe_count  = fe_resume_count;
+        fe_block  = fe_resume_block;
+        fe_on     = 1'b1;
+        fe_stray  = 1'b0;
+      end
+    end
+  end
+
   // ==========================================================================
   // reference model of the rx counting
   // ==========================================================================
@@ -235,6 +268,15 @@ module tb_xing;
   localparam READ2 = 3;
   localparam DONE  = 4;
 
+  task automatic check_stray_words();
+    for (integer word = 0; word < UNIT; word = word + 1) begin
+      if (first_read[word][31:9] == STRAY_BLOCK[22:0]) begin
+        fail($sformatf("unit block %0d slot %0d word %0d is a stray sync word offered while smp_ready was 0", unit_block, unit_slot, word));
+        word = UNIT;
+      end
+    end
+  endtask
+
   task automatic match_unit();
     reg found;
     found = 1'b0;
@@ -330,6 +372,7 @@ module tb_xing;
         READ1: begin
           if (word_seen == UNIT) begin
             first_read = words;
+            check_stray_words();
             match_unit();
             state     = HOLD;
             hold_left = sched_hold;

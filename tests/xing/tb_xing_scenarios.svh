@@ -265,6 +265,110 @@
   endtask
 
   // ==========================================================================
+  // stray sync words around a reset
+  // ==========================================================================
+
+  reg        stray_watch       = 1'b0;
+  reg        stray_offered     = 1'b0;
+  reg [31:0] stray_first_block = 32'd0;
+  integer    stray_at_rise     = 0;
+
+  // stray word on the lines at the edge at which smp_ready rises
+  always @(posedge rx_clk) begin
+    if (fe_stray && !smp_ready && smp_valid && smp_sync && (smp_block == STRAY_BLOCK)) begin
+      #(1);
+      if (smp_ready) begin
+        stray_at_rise = stray_at_rise + 1;
+      end
+    end
+  end
+
+  // stray block on the core side
+  always @(posedge core_clk) begin
+    if (unit_valid && !stray_offered && (unit_block == STRAY_BLOCK)) begin
+      fail($sformatf("unit block %0d slot %0d offered with the block number of the stray sync words", unit_block, unit_slot));
+    end
+    if (stray_watch && drop_pulse) begin
+      fail("drop pulse after the rise of smp_ready, before the first unit");
+    end
+    if (stray_watch && unit_valid && !stray_offered) begin
+      stray_watch = 1'b0;
+      if ((unit_block != stray_first_block) || (unit_slot != 3'd0) || !unit_first) begin
+        fail($sformatf("first unit after the reset is block %0d slot %0d first %0d, expected block %0d slot 0 first 1",
+                       unit_block, unit_slot, unit_first, stray_first_block));
+      end
+    end
+    stray_offered = unit_valid;
+  end
+
+  // Normal words resume on the sync word of a new block (resume_count 0) or
+  // on word 1 of it, so that the first unit is that of the next block.
+  task automatic stray_sync_case(input integer kind, input integer resume_count);
+    string  name;
+    integer guard;
+    integer strays_before;
+    integer rises_before;
+    name = (kind == 0) ? "rx reset 40 ns" : "core reset";
+    name = $sformatf("stray sync, %s, resume at word %0d", name, resume_count);
+
+    phase_start();
+    count_drops = 1'b1;
+    sched_hold  = 0;
+    sched_stall = 1'b0;
+    traffic_start(300);
+    rx_cycles(512 + 60);
+
+    // reset away from every rx edge, stray words from its first rx edge
+    @(negedge rx_clk);
+    #(37);
+    strays_before     = stray_words;
+    rises_before      = stray_at_rise;
+    model_reset();
+    reset_pending     = 1'b1;
+    fe_on             = 1'b0;
+    fe_resume_block   = fe_block + 32'd4;
+    fe_resume_count   = resume_count[8:0];
+    stray_first_block = (resume_count == 0) ? fe_resume_block : fe_resume_block + 32'd1;
+    fe_stray          = 1'b1;
+    if (kind == 0) begin
+      rx_rst_n = 1'b0;
+      #(40000);
+      rx_rst_n = 1'b1;
+    end else begin
+      core_rst <= 1'b1;
+      core_cycles(3);
+      core_rst <= 1'b0;
+    end
+
+    // normal words from the first cycle with smp_ready 1
+    guard = 0;
+    while (fe_stray && (guard < 20000)) begin
+      @(negedge rx_clk);
+      guard = guard + 1;
+    end
+    if (fe_stray) begin
+      fail($sformatf("%s: smp_ready never rose after the reset", name));
+      fe_stray = 1'b0;
+      fe_on    = 1'b1;
+    end
+    if (reset_pending) begin
+      fail($sformatf("%s: rx_in_reset never rose", name));
+    end
+    phase_start();
+    stray_watch = 1'b1;
+    rx_cycles(3 * 512);
+    if (stray_watch) begin
+      fail($sformatf("%s: no unit offered after the reset", name));
+    end
+    stray_watch = 1'b0;
+    if (stray_at_rise == rises_before) begin
+      fail($sformatf("%s: no stray sync word on the lines at the rise of smp_ready", name));
+    end
+    quiesce(name, fast_core);
+    $display("%s: %0d stray sync words offered, first unit expected at block %0d", name, stray_words - strays_before, stray_first_block);
+  endtask
+
+  // ==========================================================================
   // scenarios
   // ==========================================================================
 
@@ -287,6 +391,12 @@
     if ($value$plusargs("case=%s", case_name)) begin
       if ((case_name == "returned") || (case_name == "drops")) begin
         rx_reset_empty_case(case_name);
+      end else if (case_name == "stray_sync") begin
+        for (integer kind = 0; kind < 2; kind = kind + 1) begin
+          stray_sync_case(kind, 0);
+          stray_sync_case(kind, 1);
+        end
+        $display("stray sync words: %0d resets, %0d words offered while smp_ready was 0, %0d at its rise", case_count, stray_words, stray_at_rise);
       end else begin
         fail($sformatf("unknown case %s", case_name));
       end
