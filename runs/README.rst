@@ -97,6 +97,10 @@ s12    top    sign-off    +46.0   0         +5.7 FF   -         0     7,364    s
 e05    top    ECO         +39.1   0         +9.0 FF   -         0     7,365    see e05, reset_edge on e04
 s13    chan   sign-off    +33.7   0         +3.4 FF   -         0     11,502   see s13, clean clone, release
 s13    top    sign-off    +46.0   0         +5.7 FF   -         0     7,365    see s13, record FAIL, then PASS
+e06    chan   ECO         +37.7   0         +3.5 FF   -         0     11,503   see e06, reset_entry on e03
+e06    top    ECO         +39.1   0         +9.0 FF   -         0     7,365    see e06, reset_entry on e05
+s14    chan   sign-off    +33.9   0         +3.5 FF   -         0     11,503   see s14, goals FAIL, then PASS
+s14    top    sign-off    +46.0   0         +5.7 FF   -         0     7,365    see s14, clean clone, release
 =====  =====  ==========  ======  ========  ========  ========  ====  =======  =============================
 
 2 Latest placement
